@@ -1,0 +1,186 @@
+# Operation model tests
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from mxu_arith import dot4  # noqa: E402
+from mxu_model import (  # noqa: E402
+    ModelError, MxuModel, decode, encode_config, encode_load, encode_mma,
+    encode_store, pack_beat, unpack_beat)
+
+A_GROUP = 1
+B_GROUP = 0
+C_GROUP = 1
+
+
+def random_bf16(generator):
+    sign = generator.getrandbits(1)
+    exponent = generator.randint(110, 140)
+    return sign << 15 | exponent << 7 | generator.getrandbits(7)
+
+
+def random_fp32(generator):
+    sign = generator.getrandbits(1)
+    exponent = generator.randint(110, 140)
+    return sign << 31 | exponent << 23 | generator.getrandbits(23)
+
+
+class Problem:
+    """Random A (lanes x 4K), B (4K x 16) and C (lanes x 16) with their loads."""
+
+    def __init__(self, lanes, seed):
+        generator = random.Random(seed)
+        self.lanes = lanes
+        depth = lanes
+        self.a = [[random_bf16(generator) for _ in range(depth)] for _ in range(lanes)]
+        self.b = [[random_bf16(generator) for _ in range(16)] for _ in range(depth)]
+        self.c = [[random_fp32(generator) for _ in range(16)] for _ in range(lanes)]
+
+    def a_beat(self, reg):
+        return [self.a[lane][2 * reg + 1] << 16 | self.a[lane][2 * reg]
+                for lane in range(self.lanes)]
+
+    def b_beat(self, reg):
+        return [self.b[lane][2 * reg + 1] << 16 | self.b[lane][2 * reg]
+                for lane in range(self.lanes)]
+
+    def c_beat(self, column):
+        return [self.c[lane][column] for lane in range(self.lanes)]
+
+    def load_ops(self):
+        ops = []
+        beats = []
+        for reg in range(8):
+            ops.append(encode_load(len(ops), 8 * B_GROUP + reg))
+            beats.append(self.b_beat(reg))
+        for reg in range(self.lanes // 2):
+            ops.append(encode_load(len(ops), 8 * A_GROUP + reg))
+            beats.append(self.a_beat(reg))
+        for column in range(16):
+            ops.append(encode_load(len(ops), 16 * C_GROUP + column))
+            beats.append(self.c_beat(column))
+        return ops, beats
+
+    def expected(self, kquads, cpairs, mask):
+        """Direct dot4 loop over the same data."""
+        result = [row[:] for row in self.c]
+        for lane in range(self.lanes):
+            if not mask >> lane & 1:
+                continue
+            for column in range(2 * cpairs):
+                for quad in range(kquads):
+                    a = self.a[lane][4 * quad:4 * quad + 4]
+                    b = [self.b[4 * quad + m][column] for m in range(4)]
+                    result[lane][column] = dot4(a, b, result[lane][column])
+        return result
+
+
+def run_product(problem, config=None):
+    ops, beats = problem.load_ops()
+    if config is not None:
+        ops.append(encode_config(200, *config))
+    ops.append(encode_mma(201, A_GROUP, B_GROUP, C_GROUP))
+    for column in range(16):
+        ops.append(encode_store(column, 16 * C_GROUP + column))
+    model = MxuModel(problem.lanes)
+    st_beats, tags = model.run(ops, beats)
+    assert len(tags) == len(ops)
+    assert len(st_beats) == 16
+
+    # Transpose store beats to rows
+    return [[st_beats[column][lane] for column in range(16)]
+            for lane in range(problem.lanes)]
+
+
+def test_product_matches_dot4_loop():
+    for lanes in (16, 12):
+        problem = Problem(lanes, seed=lanes)
+        result = run_product(problem)
+        expected = problem.expected(lanes // 4, 8, (1 << lanes) - 1)
+        assert result == expected, f"{lanes} lanes: product differs from dot4 loop"
+
+
+def test_disabled_lane_keeps_c():
+    problem = Problem(16, seed=3)
+    mask = 0xFFFF & ~(1 << 3) & ~(1 << 12)
+    result = run_product(problem, (4, 8, mask))
+    assert result[3] == problem.c[3], "disabled lane 3 changed its C"
+    assert result[12] == problem.c[12], "disabled lane 12 changed its C"
+    assert result == problem.expected(4, 8, mask), "enabled lanes differ from dot4 loop"
+
+
+def test_config_sets_kquads_and_cpairs():
+    problem = Problem(16, seed=4)
+    result = run_product(problem, (2, 3, 0xFFFF))
+    expected = problem.expected(2, 3, 0xFFFF)
+    assert result == expected, "2 k-quads and 3 C pairs differ from dot4 loop"
+    for lane in range(16):
+        assert result[lane][6:] == problem.c[lane][6:], f"lane {lane} wrote C beyond 3 pairs"
+
+
+def test_kquads_clamped_to_lanes():
+    problem = Problem(12, seed=5)
+    result = run_product(problem, (4, 8, 0xFFFF))
+    assert result == problem.expected(3, 8, 0xFFF), "k-quads not clamped to 3 with 12 lanes"
+
+
+def test_encoding_round_trip():
+    operation = decode(encode_mma(0xA5, 3, 2, 1))
+    assert (operation.opcode, operation.tag) == (0, 0xA5)
+    assert (operation.a_group, operation.b_group, operation.c_group) == (3, 2, 1)
+    assert encode_load(1, 17) == 0x4040000000000011
+    assert encode_store(0xFF, 31) == 0xBFC000000000001F
+    assert encode_config(2, 4, 8, 0xFFFF) == 0xC0800000FFFF001F
+
+
+def test_beat_format():
+    beat = list(range(1, 17))
+    text = pack_beat(beat)
+    assert len(text) == 128
+    assert text.endswith("0000000200000001")
+    assert text.startswith("00000010")
+    assert unpack_beat(text, 16) == beat
+
+
+def test_unwritten_register_raises():
+    model = MxuModel()
+    for ops, label in (([encode_store(0, 5)], "store"),
+                       ([encode_mma(0, 0, 1, 1)], "product")):
+        try:
+            model.run(ops, [])
+        except ModelError:
+            continue
+        raise AssertionError(f"{label} of unwritten register did not raise")
+
+
+TESTS = [
+    test_product_matches_dot4_loop,
+    test_disabled_lane_keeps_c,
+    test_config_sets_kquads_and_cpairs,
+    test_kquads_clamped_to_lanes,
+    test_encoding_round_trip,
+    test_beat_format,
+    test_unwritten_register_raises,
+]
+
+
+def main():
+    passed = 0
+    failed = 0
+    for test in TESTS:
+        try:
+            test()
+            passed += 1
+            print(f"ok    {test.__name__}")
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL  {test.__name__} {error}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
