@@ -1,0 +1,97 @@
+# Tool commands
+#
+# Synthesis is gatesyn, place and route is laypnr (taken by the ORFS flow as
+# its OpenROAD), equivalence is eqcheck. Nothing outside tools/ names them.
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := /usr/local/bin/laypnr
+EQUIVALENCE_TOOL := eqcheck
+PICTURE_TOOL := openroad
+
+THREADS := 4
+
+# Slow corner libraries for synthesis, low threshold first
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VTS := LVT RVT
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# Cells that synthesis must not pick: the platform's congested sizes, scan
+# flops and clock gates (placed by the flow and the RTL), DFFHQx4 and the
+# other flops that have no scan twin, and latches.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
+
+# Cells that layout must not pick; scan flops of the H kind may be resized
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHLx* DLLx*
+
+# Run synthesis: $(1) output folder, $(2) top, $(3) sources, $(4) black boxes,
+# $(5) constraints, $(6) timing views of the black boxes
+define synthesize
+	rm -rf $(1)/stages
+	mkdir -p $(1)
+	SYNTH_TOP=$(2) SYNTH_OUT=$(1) SYNTH_RTL="$(3)" SYNTH_BLACKBOX="$(4)" SYNTH_SDC=$(5) SYNTH_MACRO_LIBS="$(6)" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(THREADS) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+	grep -E "FLOW-040|PROOF-001" $(1)/synth.log
+endef
+
+# Run a flow stage of ORFS on the router: $(1) flow settings, $(2) stage targets
+define orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
+		OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(PNR_DONT_USE)" $(2)
+endef
+
+# Run a Tcl script on the router: $(1) script, $(2) log
+define pnr_script
+	$(PNR_TOOL) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+endef
+
+# Draw a layout: $(1) script, $(2) log
+define picture
+	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+endef
+
+# Prove a netlist equal to the RTL, with scan held off and the scan outputs,
+# which the RTL ties low, taken off both sides.
+# $(1) work folder, $(2) top, $(3) sources, $(4) netlist, $(5) synthesis stages
+define equivalence
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(SYNTH_TOOL) ref --top $(2) --lib "$(SYNTH_LIBS)" --remove-port scan_out \
+		--findings $(1)/in/ref.found -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || (cat $(1)/ref.log; exit 1)
+	python3 flow/common/strip_ports.py --top $(2) --port scan_out $(4) $(1)/in/netlist.v
+	cp -r $(5) $(1)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'check.log'"; } > $(1)/job.yaml
+	cd $$(realpath $(1)) && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; \
+		status=$$?; tail -5 run.log; exit $$status
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Fail early when a tool of the flow is missing
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIVALENCE_TOOL) poppy; do \
+		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+		echo "found $$tool"; \
+	done
