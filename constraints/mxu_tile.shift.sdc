@@ -1,0 +1,36 @@
+# Lane tile, scan shift mode
+source /opt/signoff/sdc.tcl
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Test enable is held high while shifting: every scan flop takes its scan input
+# and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# Scan chains: half the period on each side of the tile's pins
+set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Other ports, unused while shifting, at half the period as well
+set other_inputs [get_ports {ctl_* bcst_data[*] ldw_* rst_n}]
+set_input_delay {*}$outside -max 5000 $other_inputs
+set_input_delay {*}$outside -min 0 $other_inputs
+set_output_delay {*}$outside -max 5000 [get_ports {rdo_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {rdo_data[*]}]

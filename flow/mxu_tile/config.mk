@@ -1,0 +1,45 @@
+# Lane tile flow settings
+
+TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TILE_FLOW)/../..)
+TILE_BUILD ?= $(PROJECT_ROOT)/build/mxu_tile
+
+export DESIGN_NAME = mxu_tile
+export DESIGN_NICKNAME = mxu_tile
+export PLATFORM = asap7
+export WORK_HOME = $(TILE_BUILD)/orfs
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
+
+# Netlist and constraints from synthesis
+export VERILOG_FILES = $(PROJECT_ROOT)/build/synth/mxu_tile/mxu_tile.v
+export SYNTH_NETLIST_FILES = $(VERILOG_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mxu_tile.func.sdc
+
+# Libraries: low and regular threshold, slow and fast corners
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan: outline and pin places come from floorplan.py
+include $(TILE_BUILD)/floorplan/floorplan.mk
+export TILE_FLOORPLAN_TCL = $(TILE_BUILD)/floorplan/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan.tcl
+export TAPCELL_TCL = $(TILE_FLOW)/tapcell.tcl
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+
+# Routing layers of the tile; M6 and up belong to the top
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# Placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+
+# Run settings
+export NUM_CORES = 4
