@@ -117,6 +117,7 @@ module mxu_dpu (
     assign b_nan[m] = b_exponent[m] == 8'hFF && b_fraction[m] != 7'h00;
   end
 
+  // Classify the addend
   logic        c_sign;
   logic [7:0]  c_exponent;
   logic [22:0] c_fraction;
@@ -147,6 +148,7 @@ module mxu_dpu (
   end
 
   // Bias the addend exponent like a product exponent
+  // A product's top bit weighs 2 to the exponent sum less 253, so the addend, biased by 127, gets 126 added.
   // Terms 0 to 3 are the products and term 4 is the addend.
   logic [4:0][8:0] term_exponent;
   logic [4:0]      term_zero;
@@ -387,12 +389,13 @@ module mxu_dpu (
   // D3 stage
 
   // Finish the shift with the sign filling from the top, truncating what falls out
-  logic [4:0][48:0] term_extended;
   logic [4:0][48:0] term_row;
 
   for (genvar i = 0; i < 5; i++) begin : gen_fine_align
-    assign term_extended[i] = {{4{d3_term_negative[i]}}, d3_term_inverted[i]};
-    assign term_row[i] = $signed(term_extended[i]) >>> d3_term_distance[i];
+    logic signed [48:0] extended;
+
+    assign extended = {{4{d3_term_negative[i]}}, d3_term_inverted[i]};
+    assign term_row[i] = extended >>> d3_term_distance[i];
   end
 
   // Count the increments that finish the complements, less one
@@ -549,21 +552,21 @@ module mxu_dpu (
     end
   end
 
-  // Normalize, dropping the leading one
-  logic [46:0] normalized;
+  // Normalize by the even part of the count
+  // Bit 47 is dropped, as it is either the leading one or a zero above it.
+  logic [46:0] coarse_normalized;
 
-  assign normalized = 47'(d5_magnitude << leading_zeros);
+  assign coarse_normalized = 47'(d5_magnitude << {leading_zeros[5:1], 1'b0});
 
-  // Classify the range of the exponent before rounding
-  logic exponent_high;
-  logic exponent_low;
-  logic exponent_zero;
-
-  // Compare the count with masks of the magnitude, beside the count itself
-  // A one in the top n + 1 bits means a count of n or less, where n is the base, or the base less 255 for overflow.
+  // Classify the exponent range before rounding
+  // A one in the top n + 1 bits of the magnitude means a count of n or less, so masks compare the count beside
+  // the count itself, with n the base, or the base less 255 for overflow.
   logic [47:0] margin_mask;
   logic [47:0] base_mask;
   logic [47:0] below_base_mask;
+  logic        exponent_high;
+  logic        exponent_low;
+  logic        exponent_zero;
 
   assign margin_mask = ~(48'hFFFF_FFFF_FFFF >> 7'(d5_exponent_base + 8'd2));
   assign base_mask = ~(48'hFFFF_FFFF_FFFF >> ({1'b0, d5_exponent_base[5:0]} + 7'd1));
@@ -574,7 +577,7 @@ module mxu_dpu (
   assign exponent_zero = d5_base_small & (d5_magnitude & base_mask) != 48'h0 & (d5_magnitude & below_base_mask) == 48'h0;
 
   // Stage registers
-  logic [46:0] wb_normalized;
+  logic [46:0] wb_coarse_normalized;
   logic [5:0]  wb_leading_zeros;
   logic [7:0]  wb_exponent_base;
   logic        wb_exponent_high;
@@ -588,7 +591,7 @@ module mxu_dpu (
   logic        wb_negative_zero;
 
   always_ff @(posedge wb_clk) begin
-    wb_normalized <= normalized;
+    wb_coarse_normalized <= coarse_normalized;
     wb_leading_zeros <= leading_zeros;
     wb_exponent_base <= d5_exponent_base;
     wb_exponent_high <= exponent_high;
@@ -604,16 +607,21 @@ module mxu_dpu (
 
   // WB stage
 
+  // Finish the normalization, dropping the leading one
+  logic [46:0] normalized;
+
+  assign normalized = 47'(wb_coarse_normalized << wb_leading_zeros[0]);
+
   // Round to nearest even
   logic guard;
   logic sticky;
   logic round_up;
   logic fraction_full;
 
-  assign guard = wb_normalized[23];
-  assign sticky = wb_normalized[22:0] != 23'h0;
-  assign round_up = guard & (sticky | wb_normalized[24]);
-  assign fraction_full = &wb_normalized[46:24];
+  assign guard = normalized[23];
+  assign sticky = normalized[22:0] != 23'h0;
+  assign round_up = guard & (sticky | normalized[24]);
+  assign fraction_full = &normalized[46:24];
 
   // Compute the exponent before rounding
   // Only its low eight bits matter here, since the range checks are done.
@@ -625,7 +633,7 @@ module mxu_dpu (
   // A carry out of the fraction raises the exponent, and from 254 it gives exactly the infinity pattern.
   logic [30:0] rounded;
 
-  assign rounded = {unrounded_exponent, wb_normalized[46:24]} + 31'(round_up);
+  assign rounded = {unrounded_exponent, normalized[46:24]} + 31'(round_up);
 
   // Flush results whose rounded exponent is zero or below
   logic underflow;

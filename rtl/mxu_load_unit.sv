@@ -36,7 +36,7 @@ module mxu_load_unit
   output logic [4:0]                               done_address
 );
 
-  // Load operations waiting for their beat, in a ring
+  // Keep the waiting load operations in a ring
   // The ring has one entry more than the unit may hold, so the head of the
   // queue can be written at the tail before the beat of this cycle is known.
   // An entry's older bit k is set while the entry is older than the product
