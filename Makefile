@@ -46,3 +46,27 @@ $(TOP_SYNTH)/mxu.v: $(PROJECT_ROOT)/build/stamps/synth-top.in
 
 # Top level floorplan and placement
 -include flow/mxu/rules.mk
+
+# Own checks and continuous integration
+include scripts/checks/checks.mk
+
+# Continuous integration: model, cases, benches with mutants, the tile through
+# global placement with its checks and equivalence, and early sign-off runs
+.PHONY: ci test-model test-cases
+test-model:
+	python3 model/test_arith.py
+	python3 model/test_model.py
+
+test-cases:
+	rm -rf build/cases
+	python3 tests/make_cases.py --out build/cases
+	diff -r build/cases tests/cases
+	@echo "generated cases equal the committed ones"
+
+ci: check-tools test-model test-cases
+	signoff run signoff/mxu_tile.toml --only lock,design,bench,mutants --out build/signoff/ci-mxu_tile
+	signoff run signoff/mxu.toml --only lock,design,bench,mutants,goals --out build/signoff/ci-mxu
+	$(MAKE) ci-tile check-floorplan-tile check-slvt-tile synth-top $(TILE_BUILD)/ci/global_place.def
+	signoff run signoff/mxu_tile.toml --early $(TILE_BUILD)/ci/global_place.def --out build/signoff/ci-early-mxu_tile
+	signoff run signoff/mxu.toml --early build/mxu/synth/mxu.v --out build/signoff/ci-early-mxu
+	@echo "ci: 1 passed, 0 failed"

@@ -59,7 +59,3 @@ set_input_delay {*}$outside -max 200 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 250 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-
-# What a chain shows on scan_out is captured only while shifting, where the
-# shift mode times it, so setup to scan_out is left out here; hold is kept.
-set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -38,9 +38,3 @@ set_input_delay {*}$outside -max 600 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
-
-# A chain ends on whichever functional flop lies last, often one with a large
-# fanout, and what it shows on scan_out is captured only while shifting, where
-# the shift mode times it. Setup to scan_out is therefore left out here; hold
-# is kept.
-set_false_path -setup -to [get_ports {scan_out[*]}]
