@@ -112,7 +112,8 @@ module mxu_regfile (
 
   // Check the write ports
   // The sequencer never issues a C write and a load to one register in the same cycle.
-  assert property (@(posedge clk) disable iff (!reset_n[0]) (c_write & load_write) == 32'h0)
+  // The check waits for a known reset, because four-state runs start unknown.
+  assert property (@(posedge clk) disable iff (reset_n[0] !== 1'b1) (c_write & load_write) == 32'h0)
     else $error("C write and load write to one register in the same cycle");
 
 endmodule
