@@ -28,14 +28,16 @@ module mxu_tb;
   localparam logic [1:0] OPCODE_CONFIG = 2'd3;
 
   // Reserved op bits carry hints to the bench and are cleared before the op is driven
+  localparam int HINT_LATE = 49;
   localparam int HINT_BARRIER = 50;
   localparam int HINT_CALIBRATE = 51;
   localparam int HINT_COLLIDE = 52;
   localparam int HINT_RESET = 53;
-  localparam logic [63:0] HINT_MASK = 64'hF << HINT_BARRIER;
+  localparam logic [63:0] HINT_MASK = 64'h1F << HINT_LATE;
 
-  // Completion offsets tried against a product, in cycles
+  // Completion offsets tried against a product, and delays of late load beats, in cycles
   localparam int OFFSETS [8] = '{0, 1, -1, 2, -2, 0, 3, -3};
+  localparam int LATE_DELAYS [6] = '{2, 5, 9, 14, 22, 35};
 
   // Ports
   logic clk;
@@ -139,6 +141,8 @@ module mxu_tb;
   int store_low_left;
   int load_release_cycle;
   int store_release_cycle;
+  bit beats_held;
+  int late_groups;
 
   // Reset and output checks
   int reset_left;
@@ -250,6 +254,7 @@ module mxu_tb;
     stop_cycle = -1;
     load_release_cycle = 0;
     store_release_cycle = 0;
+    beats_held = 0;
     first_accept_cycle = -1;
     last_completion_cycle = -1;
     macs = 0;
@@ -502,6 +507,13 @@ module mxu_tb;
       end
     endcase
 
+    if (op[HINT_LATE])
+      beats_held = 1;
+    if (op[63:62] == OPCODE_MMA && beats_held) begin
+      load_release_cycle = cycle + LATE_DELAYS[late_groups % 6];
+      beats_held = 0;
+      late_groups++;
+    end
     if (op[HINT_RESET])
       stop_cycle = cycle + reset_delay;
     op_index++;
@@ -540,7 +552,12 @@ module mxu_tb;
     if (checks_enabled && ld_ready === 1'b1 && loads_before <= load_index)
       report_error("ld_ready high while no accepted LOAD waits for its beat");
     gap = chance(load_gap_percent) && !first_beat_pending;
-    if (!load_offered && offer_allowed() && load_index < load_count && cycle >= load_release_cycle
+    // Release held beats when no further op can be accepted
+    if (beats_held && outstanding >= MAX_OUTSTANDING) begin
+      beats_held = 0;
+      $display("cycle %0d: held load beats released with %0d ops outstanding", cycle, outstanding);
+    end
+    if (!load_offered && offer_allowed() && !beats_held && load_index < load_count && cycle >= load_release_cycle
         && (!beat_after_op || load_index < loads_before) && !gap) begin
       load_offered = 1;
       ld_data = load_beats[load_index];
@@ -639,8 +656,13 @@ module mxu_tb;
 
   // Reset in mid-traffic
   task automatic reset_now(input string next_case);
-    $display("cycle %0d: reset with %0d ops outstanding, %0d/%0d ops, %0d/%0d load beats, %0d/%0d store beats",
-             cycle + 1, outstanding, op_index, op_count, load_index, load_count, store_index, store_count);
+    int in_flight [4];
+    in_flight = '{0, 0, 0, 0};
+    for (int tag = 0; tag < TAGS; tag++)
+      if (pending[tag])
+        in_flight[tag_opcode[tag]]++;
+    $display("cycle %0d: reset with %0d products, %0d loads, %0d stores and %0d configurations outstanding",
+             cycle + 1, in_flight[OPCODE_MMA], in_flight[OPCODE_LOAD], in_flight[OPCODE_STORE], in_flight[OPCODE_CONFIG]);
     if (outstanding == 0)
       report_error("the reset found no operation in flight");
     reset_left = MID_RESET_CYCLES;
@@ -748,6 +770,7 @@ module mxu_tb;
     groups_adjacent = 0;
     group_wants_store = 0;
     group_wants_load = 0;
+    late_groups = 0;
     forget_outstanding();
   endtask
 
@@ -771,6 +794,8 @@ module mxu_tb;
     random_state = 32'h9E3779B9 ^ (32'(seed) * 32'h85EBCA6B);
     if (random_state == 0)
       random_state = 1;
+    repeat (32)
+      void'(next_random());
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
 
     clear_state();
@@ -779,9 +804,10 @@ module mxu_tb;
       "workload": run_workload("workload", "workload");
       "workload_ab": run_workload("workload_ab", "workload_ab");
       "random": begin
-        op_gap_percent = 30;
-        load_gap_percent = 30;
-        store_low_percent = 30;
+        op_gap_percent = 5 + next_random() % 40;
+        load_gap_percent = 5 + next_random() % 50;
+        store_low_percent = 5 + next_random() % 50;
+        $display("gaps: op %0d%%, load %0d%%, st_ready low %0d%%", op_gap_percent, load_gap_percent, store_low_percent);
         junk_when_idle = 1;
         load_case($sformatf("random_%0d", seed));
         start_program();
@@ -797,7 +823,15 @@ module mxu_tb;
       end
       "review_r4": run_collisions();
       "reset_mid": run_reset_mid();
-      "arith", "review_r1", "review_r2": begin
+      "review_r1": begin
+        beat_after_op = 1;
+        load_case(test_name);
+        start_program();
+        run_program();
+        drain();
+        $display("%0d products waited for late load beats", late_groups);
+      end
+      "arith", "review_r2": begin
         load_case(test_name);
         start_program();
         run_program();

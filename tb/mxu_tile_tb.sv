@@ -238,6 +238,8 @@ module mxu_tile_tb;
       for (int word = 0; word < 4; word++)
         junk_block[32*word +: 32] = next_random();
       bcst_data = on_pins.step ? on_pins.block : junk_block;
+      // Queues are read by index and then trimmed, because pop_front of a
+      // wide packed struct returned zeros in the simulator
       next = idle_item();
       if (stream.size() > 0) begin
         next = stream[0];
@@ -556,6 +558,8 @@ module mxu_tile_tb;
     random_state = 32'h9E3779B9 ^ (32'(seed) * 32'h85EBCA6B);
     if (random_state == 0)
       random_state = 1;
+    repeat (32)
+      void'(next_random());
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
 
     cycle = 0;
