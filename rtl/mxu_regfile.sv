@@ -4,11 +4,11 @@ module mxu_regfile (
   input  logic        clk,
   input  logic [1:0]  reset_n,
   input  logic        test_enable,
-  input  logic [15:0] a_select_low,
-  input  logic [15:0] a_select_high,
-  input  logic [15:0] c_select_low,
-  input  logic [15:0] c_select_high,
-  input  logic [31:0] read_out_select,
+  input  logic [1:0][15:0] a_select_low,
+  input  logic [1:0][15:0] a_select_high,
+  input  logic [1:0][15:0] c_select_low,
+  input  logic [1:0][15:0] c_select_high,
+  input  logic [1:0][31:0] read_out_select,
   input  logic        read_out_enable,
   input  logic [15:0] c_pair_write,
   input  logic [31:0] c_even_data,
@@ -73,15 +73,17 @@ module mxu_regfile (
     assign registers[r] = value_q;
   end
 
-  // Read the A and C pairs
+  // Read the A and C pairs, each 16-bit quarter under its own select copy
   always_comb begin
     a_data = '0;
     c_data = '0;
     for (int n = 0; n < 16; n++) begin
-      a_data[31:0] = a_data[31:0] | ({32{a_select_low[n]}} & registers[2*n]);
-      a_data[63:32] = a_data[63:32] | ({32{a_select_high[n]}} & registers[2*n+1]);
-      c_data[31:0] = c_data[31:0] | ({32{c_select_low[n]}} & registers[2*n]);
-      c_data[63:32] = c_data[63:32] | ({32{c_select_high[n]}} & registers[2*n+1]);
+      for (int copy = 0; copy < 2; copy++) begin
+        a_data[16*copy +: 16] = a_data[16*copy +: 16] | ({16{a_select_low[copy][n]}} & registers[2*n][16*copy +: 16]);
+        a_data[32+16*copy +: 16] = a_data[32+16*copy +: 16] | ({16{a_select_high[copy][n]}} & registers[2*n+1][16*copy +: 16]);
+        c_data[16*copy +: 16] = c_data[16*copy +: 16] | ({16{c_select_low[copy][n]}} & registers[2*n][16*copy +: 16]);
+        c_data[32+16*copy +: 16] = c_data[32+16*copy +: 16] | ({16{c_select_high[copy][n]}} & registers[2*n+1][16*copy +: 16]);
+      end
     end
   end
 
@@ -93,7 +95,9 @@ module mxu_regfile (
   always_comb begin
     read_out = '0;
     for (int r = 0; r < 32; r++) begin
-      read_out = read_out | ({32{read_out_select[r]}} & registers[r]);
+      for (int copy = 0; copy < 2; copy++) begin
+        read_out[16*copy +: 16] = read_out[16*copy +: 16] | ({16{read_out_select[copy][r]}} & registers[r][16*copy +: 16]);
+      end
     end
   end
 

@@ -30,11 +30,11 @@ module mxu_tile (
 
   // Control
   logic [1:0]  regfile_reset_n;
-  logic [15:0] a_select_low;
-  logic [15:0] a_select_high;
-  logic [15:0] c_select_low;
-  logic [15:0] c_select_high;
-  logic [31:0] read_out_select;
+  logic [1:0][15:0] a_select_low;
+  logic [1:0][15:0] a_select_high;
+  logic [1:0][15:0] c_select_low;
+  logic [1:0][15:0] c_select_high;
+  logic [1:0][31:0] read_out_select;
   logic        read_out_enable;
   logic        broadcast_enable;
   logic        d1_enable;

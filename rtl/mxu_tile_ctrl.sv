@@ -12,11 +12,11 @@ module mxu_tile_ctrl (
   input  logic        ctl_stall,
   input  logic        ctl_lane_en,
   output logic [1:0]  regfile_reset_n,
-  output logic [15:0] a_select_low,
-  output logic [15:0] a_select_high,
-  output logic [15:0] c_select_low,
-  output logic [15:0] c_select_high,
-  output logic [31:0] read_out_select,
+  output logic [1:0][15:0] a_select_low,
+  output logic [1:0][15:0] a_select_high,
+  output logic [1:0][15:0] c_select_low,
+  output logic [1:0][15:0] c_select_high,
+  output logic [1:0][31:0] read_out_select,
   output logic        read_out_enable,
   output logic        broadcast_enable,
   output logic        d1_enable,
@@ -85,14 +85,11 @@ module mxu_tile_ctrl (
   end
 
   // Select input registers
-  // Each leaf half decodes from its own copy, so that no input flop feeds more than 16 decoders.
-  logic       input_clk;
-  logic [3:0] a_pair_low_q;
-  logic [3:0] a_pair_high_q;
-  logic [3:0] c_pair_low_q;
-  logic [3:0] c_pair_high_q;
-  logic [4:0] read_out_address_low_q;
-  logic [4:0] read_out_address_high_q;
+  // Each leaf quarter decodes from its own copy, so that no input flop feeds more than 16 decoders.
+  logic            input_clk;
+  logic [3:0][3:0] a_pair_q;
+  logic [3:0][3:0] c_pair_q;
+  logic [3:0][4:0] read_out_address_q;
 
   mxu_clock_gate gate_input (
     .clk        (clk),
@@ -102,21 +99,19 @@ module mxu_tile_ctrl (
   );
 
   always_ff @(posedge input_clk) begin
-    a_pair_low_q <= ctl_a_pair;
-    a_pair_high_q <= ctl_a_pair;
-    c_pair_low_q <= ctl_c_pair;
-    c_pair_high_q <= ctl_c_pair;
-    read_out_address_low_q <= ctl_rdo_addr;
-    read_out_address_high_q <= ctl_rdo_addr;
+    a_pair_q <= {4{ctl_a_pair}};
+    c_pair_q <= {4{ctl_c_pair}};
+    read_out_address_q <= {4{ctl_rdo_addr}};
   end
 
   // Step select leaf copies
-  // The pair selects are decoded one-hot, one copy per 32-bit half, so that each flop drives 32 read gates.
+  // The pair selects are decoded one-hot, one copy per 16-bit quarter of a
+  // pair, so that each flop drives 16 read gates and its scan successor.
   logic step_leaf_clk;
-  logic [15:0] a_select_low_q;
-  logic [15:0] a_select_high_q;
-  logic [15:0] c_select_low_q;
-  logic [15:0] c_select_high_q;
+  logic [1:0][15:0] a_select_low_q;
+  logic [1:0][15:0] a_select_high_q;
+  logic [1:0][15:0] c_select_low_q;
+  logic [1:0][15:0] c_select_high_q;
 
   mxu_clock_gate gate_step_leaf (
     .clk        (clk),
@@ -126,11 +121,13 @@ module mxu_tile_ctrl (
   );
 
   always_ff @(posedge step_leaf_clk) begin
-    for (int n = 0; n < 16; n++) begin
-      a_select_low_q[n] <= a_pair_low_q == 4'(n);
-      a_select_high_q[n] <= a_pair_high_q == 4'(n);
-      c_select_low_q[n] <= c_pair_low_q == 4'(n);
-      c_select_high_q[n] <= c_pair_high_q == 4'(n);
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int n = 0; n < 16; n++) begin
+        a_select_low_q[copy][n] <= a_pair_q[copy] == 4'(n);
+        a_select_high_q[copy][n] <= a_pair_q[copy+2] == 4'(n);
+        c_select_low_q[copy][n] <= c_pair_q[copy] == 4'(n);
+        c_select_high_q[copy][n] <= c_pair_q[copy+2] == 4'(n);
+      end
     end
   end
 
@@ -140,8 +137,9 @@ module mxu_tile_ctrl (
   assign c_select_high = c_select_high_q;
 
   // Read-out select leaf copies
+  // One copy per 16-bit half of the read-out, each decoded from two address copies.
   logic read_out_leaf_clk;
-  logic [31:0] read_out_select_q;
+  logic [1:0][31:0] read_out_select_q;
 
   mxu_clock_gate gate_read_out_leaf (
     .clk        (clk),
@@ -151,9 +149,11 @@ module mxu_tile_ctrl (
   );
 
   always_ff @(posedge read_out_leaf_clk) begin
-    for (int r = 0; r < 16; r++) begin
-      read_out_select_q[r] <= read_out_address_low_q == 5'(r);
-      read_out_select_q[r+16] <= read_out_address_high_q == 5'(r + 16);
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int r = 0; r < 16; r++) begin
+        read_out_select_q[copy][r] <= read_out_address_q[copy] == 5'(r);
+        read_out_select_q[copy][r+16] <= read_out_address_q[copy+2] == 5'(r + 16);
+      end
     end
   end
 
@@ -202,7 +202,7 @@ module mxu_tile_ctrl (
 
   always_ff @(posedge clk) begin
     if (!stall_early_tag_q) begin
-      rd_tag_q <= c_pair_low_q;
+      rd_tag_q <= c_pair_q[0];
       d1_tag_q <= rd_tag_q;
       d2_tag_q <= d1_tag_q;
     end
