@@ -36,8 +36,13 @@ set_design_rules -same_polarity -keep_tap_names
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Build
-synthesize -stages $out/stages
+# Build, at the level's own synthesis period where it sets one; reports
+# still time against the constraints
+set period_option {}
+if {[env_or SYNTH_PERIOD {}] ne ""} {
+    set period_option [list -period $::env(SYNTH_PERIOD)]
+}
+synthesize -stages $out/stages {*}$period_option
 
 # Write netlist and reports
 write_netlist $out/$top.v

@@ -28,11 +28,13 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* 
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHLx* DLLx*
 
 # Run synthesis: $(1) output folder, $(2) top, $(3) sources, $(4) black boxes,
-# $(5) constraints, $(6) timing views of the black boxes
+# $(5) constraints, $(6) timing views of the black boxes, $(7) synthesis
+# period in ps in place of the constraints' clock (optional)
 define synthesize
 	rm -rf $(1)/stages
 	mkdir -p $(1)
 	SYNTH_TOP=$(2) SYNTH_OUT=$(1) SYNTH_RTL="$(3)" SYNTH_BLACKBOX="$(4)" SYNTH_SDC=$(5) SYNTH_MACRO_LIBS="$(6)" \
+	SYNTH_PERIOD="$(7)" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_THREADS=$(THREADS) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
 	grep -E "FLOW-040|PROOF-001" $(1)/synth.log
@@ -95,3 +97,5 @@ check-tools:
 		command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 		echo "found $$tool"; \
 	done
+
+include tools/checks.mk
