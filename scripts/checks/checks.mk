@@ -19,3 +19,174 @@ check-slvt-tile: $(TILE_BUILD)/ci/checks.txt
 $(TILE_BUILD)/ci/global_place.def: $(TILE_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(TILE_BUILD)/ci
 	DEF_ODB=$< DEF_OUT=$@ $(call pnr_script,flow/common/write_def.tcl,$(TILE_BUILD)/ci/write_def.log)
+
+# Layouts that the own checks read: the newest netlist that each level's flow has written
+CHECKS_BUILD := $(PROJECT_ROOT)/build/checks
+CHECKS_LEFS := $(ASAP7_LEFS) $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+CHECKS_CELL_LIB := $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
+CHECK_TILE_LAYOUT ?= $(call newest,$(TILE_BUILD)/final/mxu_tile.def $(TILE_BUILD)/place.def $(TILE_BUILD)/ci/global_place.v)
+CHECK_TOP_LAYOUT ?= $(call newest,$(PROJECT_ROOT)/build/mxu/final/mxu.def $(PROJECT_ROOT)/build/mxu/place.def)
+CHECK_TILE_LEF ?= $(TILE_BUILD)/views/mxu_tile.lef
+
+.PHONY: check-fanout check-fanout-tile check-fanout-top
+
+check-fanout: check-fanout-tile check-fanout-top
+
+# Fanout of the broadcast, stall and select flops, synthesized and laid out
+check-fanout-tile:
+	@test -n "$(CHECK_TILE_LAYOUT)" || { echo "flop fanout mxu_tile: FAIL no placed or routed netlist"; exit 1; }
+	mkdir -p $(CHECKS_BUILD)/fanout
+	@status=0; \
+	for netlist in $(TILE_SYNTH)/mxu_tile.v $(CHECK_TILE_LAYOUT); do \
+		python3 scripts/checks/flop_fanout.py $$netlist --level mxu_tile --lef $(CHECKS_LEFS) \
+			--rtl $(TILE_RTL) --cell-lib $(CHECKS_CELL_LIB) --work $(CHECKS_BUILD)/fanout \
+			--report $(CHECKS_BUILD)/fanout/mxu_tile.$$(basename $$netlist).txt || status=1; \
+	done; \
+	exit $$status
+
+check-fanout-top:
+	@test -n "$(CHECK_TOP_LAYOUT)" || { echo "flop fanout mxu: FAIL no placed or routed netlist"; exit 1; }
+	mkdir -p $(CHECKS_BUILD)/fanout
+	@status=0; \
+	for netlist in $(TOP_SYNTH)/mxu.v $(CHECK_TOP_LAYOUT); do \
+		python3 scripts/checks/flop_fanout.py $$netlist --level mxu --lef $(CHECKS_LEFS) $(CHECK_TILE_LEF) \
+			--rtl $(TOP_RTL) --blackbox mxu_tile --cell-lib $(CHECKS_CELL_LIB) --work $(CHECKS_BUILD)/fanout \
+			--report $(CHECKS_BUILD)/fanout/mxu.$$(basename $$netlist).txt || status=1; \
+	done; \
+	exit $$status
+
+# Four-state reset runs: the top and the tile as RTL, and the synthesized tile
+.PHONY: check-reset-sim check-reset-sim-top check-reset-sim-tile check-reset-sim-tile-gates
+CHECKS_CELL_MODELS := $(ASAP7_DIR)/verilog/stdcell
+CHECK_TILE_GATES ?= $(TILE_SYNTH)/mxu_tile.v
+
+check-reset-sim: check-reset-sim-top check-reset-sim-tile check-reset-sim-tile-gates
+
+check-reset-sim-top:
+	mkdir -p $(CHECKS_BUILD)/reset
+	{ python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))"; \
+	  echo "-v $(CHECKS_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v"; \
+	  echo scripts/checks/reset_x_top_tb.sv; } > $(CHECKS_BUILD)/reset/top.f
+	$(call simulate,$(CHECKS_BUILD)/reset/top.f,reset_x_top_tb,$(CHECKS_BUILD)/reset/top.log,)
+
+check-reset-sim-tile:
+	mkdir -p $(CHECKS_BUILD)/reset
+	{ for file in $(TILE_RTL); do echo $$file; done; \
+	  echo "-v $(CHECKS_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v"; \
+	  echo scripts/checks/reset_x_tile_tb.sv; } > $(CHECKS_BUILD)/reset/tile.f
+	$(call simulate,$(CHECKS_BUILD)/reset/tile.f,reset_x_tile_tb,$(CHECKS_BUILD)/reset/tile.log,)
+
+# The kit has Verilog models of its regular threshold cells only, so a copy of
+# the netlist names every cell in that flavour, which has the same function.
+check-reset-sim-tile-gates:
+	@test -f "$(CHECK_TILE_GATES)" || { echo "reset x tile gates: FAIL no netlist $(CHECK_TILE_GATES)"; exit 1; }
+	mkdir -p $(CHECKS_BUILD)/reset
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(CHECK_TILE_GATES) > $(CHECKS_BUILD)/reset/mxu_tile_gates.v
+	{ for model in $(CHECKS_SCAN_MODELS); do echo "-v $$model"; done; \
+	  echo $(CHECKS_BUILD)/reset/mxu_tile_gates.v; \
+	  echo scripts/checks/reset_x_tile_tb.sv; } > $(CHECKS_BUILD)/reset/tile_gates.f
+	$(call simulate,$(CHECKS_BUILD)/reset/tile_gates.f,reset_x_tile_tb,$(CHECKS_BUILD)/reset/tile_gates.log,$(SIM_GATE_OPTIONS) -DGATE_LEVEL)
+
+# Scan shift through every chain of each level's newest layout. At the top
+# each tile is simulated from its own layout, so the tiles' chains are shifted
+# from the top's ports too.
+.PHONY: check-scan check-scan-tile check-scan-top
+CHECKS_SCAN_MODELS := $(foreach family,AO INVBUF OA SIMPLE,$(CHECKS_CELL_MODELS)/asap7sc7p5t_$(family)_RVT_TT_201020.v) \
+	$(CHECKS_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CHECKS_CELL_MODELS)/empty.v
+CHECK_TILE_STITCH ?= $(TILE_BUILD)/orfs/reports/asap7/mxu_tile/base/scan_chains.txt
+CHECK_TOP_STITCH ?= $(PROJECT_ROOT)/build/mxu/orfs/reports/asap7/mxu/base/scan_chains.txt
+
+check-scan: check-scan-tile check-scan-top
+
+check-scan-tile:
+	@test -n "$(CHECK_TILE_LAYOUT)" || { echo "scan shift mxu_tile: FAIL no placed or routed netlist"; exit 1; }
+	rm -rf $(CHECKS_BUILD)/scan/mxu_tile
+	python3 scripts/checks/scan_shift.py $(CHECK_TILE_LAYOUT) --top mxu_tile --stitch $(CHECK_TILE_STITCH) \
+		--lef $(CHECKS_LEFS) --cell-models $(CHECKS_SCAN_MODELS) --work $(CHECKS_BUILD)/scan/mxu_tile
+	$(call simulate,$(CHECKS_BUILD)/scan/mxu_tile/files.f,scan_shift_tb,$(CHECKS_BUILD)/scan/mxu_tile/sim.log,$(SIM_GATE_OPTIONS))
+
+check-scan-top:
+	@test -n "$(CHECK_TOP_LAYOUT)" || { echo "scan shift mxu: FAIL no placed or routed netlist"; exit 1; }
+	@test -n "$(CHECK_TILE_LAYOUT)" || { echo "scan shift mxu: FAIL no layout of the tile"; exit 1; }
+	rm -rf $(CHECKS_BUILD)/scan/mxu
+	python3 scripts/checks/scan_shift.py $(CHECK_TOP_LAYOUT) --top mxu --chains 4 \
+		--block-layout mxu_tile $(CHECK_TILE_LAYOUT) $(CHECK_TILE_STITCH) \
+		--stitch $(CHECK_TOP_STITCH) --lef $(CHECKS_LEFS) $(CHECK_TILE_LEF) --cell-models $(CHECKS_SCAN_MODELS) \
+		--work $(CHECKS_BUILD)/scan/mxu
+	$(call simulate,$(CHECKS_BUILD)/scan/mxu/files.f,scan_shift_tb,$(CHECKS_BUILD)/scan/mxu/sim.log,$(SIM_GATE_OPTIONS))
+
+# Flat timing of the top with all its tiles, each mode at the slow and fast
+# corners. Each level comes from the best source that exists: the sign-off
+# run's netlist and extraction, the flow's final netlist and extraction, or
+# the placed layout with wires estimated from placement.
+.PHONY: check-flat-timing
+CHECK_FLAT_MODES ?= func shift
+CHECK_FLAT_SDC_DIR ?= constraints
+CHECK_FLAT_CORNERS ?= slow fast
+CHECKS_FLAT := $(CHECKS_BUILD)/flat
+flat_libs = $(foreach family,AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib, \
+	$(foreach vt,LVT RVT SLVT,$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(family))))
+FLAT_LIBS_slow := $(call flat_libs,SS)
+FLAT_LIBS_fast := $(call flat_libs,FF)
+
+# Source of one level: $(1) level, $(2) its build folder
+flat_source = $(if $(wildcard $(PROJECT_ROOT)/build/signoff/$(1)/parasitics/slow.spef),signoff,$(if $(wildcard $(2)/final/$(1).spef),final,placed))
+FLAT_TILE_SOURCE ?= $(call flat_source,mxu_tile,$(TILE_BUILD))
+FLAT_TOP_SOURCE ?= $(call flat_source,mxu,$(PROJECT_ROOT)/build/mxu)
+
+# Netlist and parasitics of a level for a corner: $(1) level, $(2) build folder, $(3) source, $(4) corner
+flat_netlist = $(if $(filter signoff,$(3)),$(PROJECT_ROOT)/build/signoff/$(1)/layout/final.v,$(if $(filter final,$(3)),$(2)/final/$(1).v,$(CHECKS_FLAT)/$(1).v))
+flat_spef = $(if $(filter signoff,$(3)),$(PROJECT_ROOT)/build/signoff/$(1)/parasitics/$(4).spef,$(if $(filter final,$(3)),$(2)/final/$(1).spef,$(CHECKS_FLAT)/$(1).spef))
+FLAT_TILE_NETLIST = $(call flat_netlist,mxu_tile,$(TILE_BUILD),$(FLAT_TILE_SOURCE))
+FLAT_TOP_NETLIST = $(call flat_netlist,mxu,$(PROJECT_ROOT)/build/mxu,$(FLAT_TOP_SOURCE))
+FLAT_CLOCKS = $(if $(filter placed,$(FLAT_TILE_SOURCE) $(FLAT_TOP_SOURCE)),ideal,propagated)
+CHECK_FLAT_TILE_DEF ?= $(call newest,$(TILE_BUILD)/final/mxu_tile.def $(TILE_BUILD)/place.def)
+CHECK_FLAT_TOP_DEF ?= $(call newest,$(PROJECT_ROOT)/build/mxu/final/mxu.def $(PROJECT_ROOT)/build/mxu/place.def)
+
+check-flat-timing:
+	@echo "flat timing: tile from its $(FLAT_TILE_SOURCE) layout ($(FLAT_TILE_NETLIST))"
+	@echo "flat timing: top from its $(FLAT_TOP_SOURCE) layout ($(FLAT_TOP_NETLIST))"
+	mkdir -p $(CHECKS_FLAT)
+ifeq ($(FLAT_TILE_SOURCE),placed)
+	@test -n "$(CHECK_FLAT_TILE_DEF)" || { echo "flat timing: FAIL no layout of the tile"; exit 1; }
+	FLAT_LEFS="$(CHECKS_LEFS)" FLAT_LIBS="$(FLAT_LIBS_slow)" FLAT_DEF=$(CHECK_FLAT_TILE_DEF) \
+	FLAT_VERILOG=$(FLAT_TILE_NETLIST) FLAT_SPEF=$(CHECKS_FLAT)/mxu_tile.spef \
+		$(call pnr_script,scripts/checks/flat_export.tcl,$(CHECKS_FLAT)/export_mxu_tile.log)
+endif
+ifeq ($(FLAT_TOP_SOURCE),placed)
+	@test -n "$(CHECK_FLAT_TOP_DEF)" || { echo "flat timing: FAIL no layout of the top"; exit 1; }
+	FLAT_LEFS="$(CHECKS_LEFS) $(CHECK_TILE_LEF)" FLAT_LIBS="$(FLAT_LIBS_slow) $(TILE_VIEWS)/mxu_tile_slow.lib" \
+	FLAT_DEF=$(CHECK_FLAT_TOP_DEF) FLAT_VERILOG=$(FLAT_TOP_NETLIST) FLAT_SPEF=$(CHECKS_FLAT)/mxu.spef \
+		$(call pnr_script,scripts/checks/flat_export.tcl,$(CHECKS_FLAT)/export_mxu.log)
+endif
+	@status=0; \
+	for mode in $(CHECK_FLAT_MODES); do \
+		for corner in $(CHECK_FLAT_CORNERS); do \
+			case $$corner in \
+				slow) libs="$(FLAT_LIBS_slow)"; \
+					tile_spef=$(call flat_spef,mxu_tile,$(TILE_BUILD),$(FLAT_TILE_SOURCE),slow); \
+					top_spef=$(call flat_spef,mxu,$(PROJECT_ROOT)/build/mxu,$(FLAT_TOP_SOURCE),slow);; \
+				*) libs="$(FLAT_LIBS_fast)"; \
+					tile_spef=$(call flat_spef,mxu_tile,$(TILE_BUILD),$(FLAT_TILE_SOURCE),fast); \
+					top_spef=$(call flat_spef,mxu,$(PROJECT_ROOT)/build/mxu,$(FLAT_TOP_SOURCE),fast);; \
+			esac; \
+			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=$(CHECK_FLAT_SDC_DIR)/mxu.$$mode.sdc \
+			FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+			FLAT_TILE_SPEF=$$tile_spef FLAT_TOP_SPEF=$$top_spef FLAT_CLOCKS=$(FLAT_CLOCKS) \
+				$(call pnr_script,scripts/checks/flat_timing.tcl,$(CHECKS_FLAT)/$$mode.$$corner.log) || status=1; \
+			grep -E "^flat timing|^FIGURE" $(CHECKS_FLAT)/$$mode.$$corner.log; \
+			grep -q "^flat timing: PASS" $(CHECKS_FLAT)/$$mode.$$corner.log || status=1; \
+		done; \
+	done; \
+	basis="tile $(FLAT_TILE_SOURCE), top $(FLAT_TOP_SOURCE), $(FLAT_CLOCKS) clocks"; \
+	if [ $$status -ne 0 ]; then echo "flat timing: FAIL ($$basis)"; exit 1; fi; \
+	case "$(FLAT_TILE_SOURCE) $(FLAT_TOP_SOURCE)" in \
+		"signoff signoff") echo "flat timing: PASS ($$basis)";; \
+		*) echo "flat timing: PASS as an estimate only ($$basis); the sign-off figure needs both levels extracted by sign-off";; \
+	esac
+
+# Every own check of this file that needs a layout or a simulation
+.PHONY: check-own
+check-own:
+	$(MAKE) --no-print-directory -k check-fanout check-reset-sim check-scan check-flat-timing

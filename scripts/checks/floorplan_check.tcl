@@ -168,6 +168,7 @@ if {$level eq "mxu_tile"} {
     set utilization [expr {$cell_area / $core_area}]
     set start $::env(CHECK_UTILIZATION)
     puts "floorplan check: utilization [format %.1f [expr {100 * $utilization}]]% against a start of [format %.0f [expr {100 * $start}]]%"
+    puts "FIGURE tile_utilization_pct [format %.1f [expr {100 * $utilization}]]"
     if {$utilization < $start - 0.03 || $utilization > $start + 0.12} {
         fail "placed utilization [format %.3f $utilization] is not within -3 and +12 points of $start"
     } else {
@@ -192,6 +193,7 @@ if {$level eq "mxu"} {
         dict lappend rows [$box yMin] $tile
     }
     set row_index 0
+    set widest_channel 0.0
     set orientations {}
     set row_boxes {}
     foreach y [lsort -integer [dict keys $rows]] {
@@ -207,6 +209,11 @@ if {$level eq "mxu"} {
             set gap [expr {double([lindex $xs $index 0] - [lindex $xs [expr {$index - 1}] 1]) / $units}]
             if {$gap > 12.0} {
                 fail "channel of $gap um between tiles in row $row_index"
+            } elseif {$gap < 0.0} {
+                fail "tiles overlap by [expr {-$gap}] um in row $row_index"
+            }
+            if {$gap > $widest_channel} {
+                set widest_channel $gap
             }
         }
         lappend row_boxes [list [[lindex $row 0] getBBox]]
@@ -221,13 +228,19 @@ if {$level eq "mxu"} {
         }
         # The plain channel between rows 1 and 2 holds the fabric stage and may not exceed 12 um
         set ys [lsort -integer [dict keys $rows]]
-        set row_height [expr {[[lindex [dict get $rows [lindex $ys 0]] 0] getBBox] dy}]
+        set row_height [[[lindex [dict get $rows [lindex $ys 0]] 0] getBBox] dy]
         set middle_gap [expr {double([lindex $ys 2] - [lindex $ys 1] - $row_height) / $units}]
         if {$middle_gap > 12.0} {
             fail "plain channel between rows 1 and 2 is $middle_gap um"
+        } elseif {$middle_gap < 0.0} {
+            fail "rows 1 and 2 overlap by [expr {-$middle_gap}] um"
         } else {
             pass "plain channel between rows 1 and 2 is $middle_gap um"
         }
+        if {$middle_gap > $widest_channel} {
+            set widest_channel $middle_gap
+        }
+        puts "FIGURE widest_plain_channel_um [format %.3f $widest_channel]"
     }
 }
 

@@ -1,0 +1,38 @@
+Flat timing check on a halved clock period
+==========================================
+
+``make check-flat-timing`` links the top's netlist with the tile's netlist in
+all sixteen places, reads the top's parasitics and the tile's with
+``read_spef -path`` for each instance, and reports the worst setup and hold
+slack in each mode at the slow and fast corners. Each level comes from the
+sign-off run's extraction when there is one, else from the flow's final
+netlist and extraction, else from its placed layout with wires estimated from
+placement. Clocks are ideal while a level has no clock tree.
+
+Failing run
+-----------
+
+The functional constraints with the clock period set to 500 ps::
+
+   flat timing: func slow worst setup slack -495.8 ps, worst hold slack 10.7 ps
+   FIGURE flat_setup_slack_func_slow_ps -495.8
+   flat timing: FAIL func slow
+
+Current results
+---------------
+
+The tile came from its routed layout and the flow's extraction, and the top
+from its placed layout with estimated wires, with ideal clocks. These figures
+are estimates, and the check says so in its last line.
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup (ps)   Hold (ps)
+=====  ======  ===========  ==========
+func   slow    4.2          10.7
+func   fast    235.7        1.7
+shift  slow    4565.9       10.7
+shift  fast    4759.3       1.7
+=====  ======  ===========  ==========
+
+The worst setup path runs from a tile's read-out register through the top's
+repeaters to the gather's staging register.
