@@ -1,0 +1,60 @@
+# Top layout settings
+
+export MXU_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+MXU_ROOT := $(abspath $(MXU_FLOW)/../..)
+MXU_BUILD ?= $(MXU_ROOT)/build/mxu
+MXU_TILE_VIEWS ?= $(MXU_ROOT)/build/mxu_tile/views
+
+export DESIGN_NAME = mxu
+export DESIGN_NICKNAME = mxu
+export PLATFORM = asap7
+export WORK_HOME = $(MXU_BUILD)/orfs
+export FLOW_COMMON = $(MXU_ROOT)/flow/common
+export SDC_FILE = $(MXU_ROOT)/constraints/mxu.func.sdc
+
+# Libraries: low and regular threshold cells, and the tile's views, at the slow and fast corners
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(MXU_TILE_VIEWS)/mxu_tile.lef
+export ADDITIONAL_LIBS = $(MXU_TILE_VIEWS)/mxu_tile_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MXU_TILE_VIEWS)/mxu_tile_fast.lib
+
+# Floorplan: outline, tile slots, fences, pin spans and grid numbers come from floorplan.py
+include $(MXU_BUILD)/floorplan/floorplan.mk
+export MXU_FLOORPLAN_TCL = $(MXU_BUILD)/floorplan/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(MXU_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS = $(MXU_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(MXU_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(MXU_FLOW)/regions.tcl
+export PDN_TCL = $(MXU_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(MXU_FLOW)/bus_band.tcl
+
+# Rows stop a row height short of the tiles' long edges, and the gaps between
+# tile columns lose their rows altogether.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.27
+
+# Routing layers of the top; M8 and M9 carry the supply mesh alone
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(MXU_FLOW)/fastroute.tcl
+
+# Wire estimates
+export LAYER_PARASITICS_FILE = $(MXU_FLOW)/parasitics.tcl
+
+# Placement. The top's own chains are scan_in[3:0]; the higher scan ports
+# belong to the tiles.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MXU_FLOW)/place_repair.tcl
+export TNS_END_PERCENT = 100
+
+# Run settings
+export NUM_CORES = 4
+export SKIP_REPORT_METRICS = 0

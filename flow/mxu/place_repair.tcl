@@ -1,0 +1,4 @@
+# Setup repair of the placement
+
+# The flow's repair step sets no cells to avoid, unlike its other steps
+set_dont_use $::env(DONT_USE_CELLS)
