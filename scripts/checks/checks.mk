@@ -1,6 +1,6 @@
 # Own checks of the placed levels
 
-.PHONY: check-floorplan-tile check-slvt-tile
+.PHONY: check-floorplan-tile check-slvt-tile check-floorplan-top check-slvt-top
 
 # Floorplan, pin, layer, utilization and scan targets of the tile after global placement
 check-floorplan-tile: $(TILE_RESULTS)/3_3_place_gp.odb
@@ -8,8 +8,22 @@ check-floorplan-tile: $(TILE_RESULTS)/3_3_place_gp.odb
 	CHECK_LEVEL=mxu_tile CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=flow/mxu_tile/config.mk \
 	CHECK_SCAN_CHAINS=2 CHECK_UTILIZATION=0.60 \
 		$(call pnr_script,scripts/checks/floorplan_check.tcl,$(TILE_BUILD)/checks/floorplan.log) || true
-	grep "^floorplan check" $(TILE_BUILD)/checks/floorplan.log
+	grep -E "^floorplan check|^FIGURE" $(TILE_BUILD)/checks/floorplan.log
 	grep -q "^floorplan check: 0 failures" $(TILE_BUILD)/checks/floorplan.log
+
+# The same targets of the top after global placement: outline, pin sides,
+# tile orientation, channels, bus keep-outs, fences and the top's own chains
+check-floorplan-top: $(TOP_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(TOP_BUILD)/checks
+	CHECK_LEVEL=mxu CHECK_ODB=$(TOP_RESULTS)/3_3_place_gp.odb CHECK_CONFIG=flow/mxu/config.mk \
+	CHECK_SCAN_CHAINS=4 CHECK_UTILIZATION=0 \
+		$(call pnr_script,scripts/checks/floorplan_check.tcl,$(TOP_BUILD)/checks/floorplan.log) || true
+	grep -E "^floorplan check|^FIGURE" $(TOP_BUILD)/checks/floorplan.log
+	grep -q "^floorplan check: 0 failures" $(TOP_BUILD)/checks/floorplan.log
+
+# SLVT share of the top's own cells in its synthesized netlist
+check-slvt-top: $(TOP_SYNTH)/mxu.v
+	python3 scripts/checks/slvt_share.py $(TOP_SYNTH)/mxu.v --top mxu --allow-macro mxu_tile
 
 # SLVT share of the tile's netlist after global placement
 check-slvt-tile: $(TILE_BUILD)/ci/checks.txt

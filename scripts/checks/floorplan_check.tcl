@@ -244,6 +244,38 @@ if {$level eq "mxu"} {
     }
 }
 
+# Top: keep-outs of the fabric bus band and the register fences
+if {$level eq "mxu"} {
+    set band_blockages 0
+    foreach obstruction [$block getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+            incr band_blockages
+        }
+    }
+    set fab_x {}
+    foreach bterm [$block getBTerms] {
+        if {[string match fab_* [$bterm getName]]} {
+            lappend fab_x [[[lindex [$bterm getBPins] 0] getBBox] xMin]
+        }
+    }
+    set east_column [lindex [lsort -integer [lmap tile $tiles {[$tile getBBox] xMin}]] end]
+    set west_bus [expr {[llength $fab_x] ? [tcl::mathfunc::min {*}$fab_x] : -1}]
+    if {$band_blockages == 0} {
+        fail "no M7 keep-out between the fabric bus tracks"
+    } elseif {[llength $fab_x] != 576 || $west_bus < $east_column} {
+        fail "[llength $fab_x] fabric pins, westmost at [expr {double($west_bus) / $units}] um, not all over the east column"
+    } else {
+        pass "fabric bus over the east column with $band_blockages M7 keep-outs"
+    }
+    set fences [lmap region [$block getRegions] {$region getName}]
+    set spine_fences [llength [lsearch -all $fences *spine*]]
+    if {[lsearch $fences *fabric*] < 0 || $spine_fences < 8} {
+        fail "register fences $fences: want the fabric stage and eight spine column groups"
+    } else {
+        pass "[llength $fences] register fences, $spine_fences of them in the spines"
+    }
+}
+
 # Scan: no plain flop left, chains balanced within 10%
 set plain_flops 0
 set scan_flops 0
