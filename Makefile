@@ -64,8 +64,8 @@ test-cases:
 	@echo "generated cases equal the committed ones"
 
 ci: check-tools test-model test-cases
-	signoff run signoff/mxu_tile.toml --only lock,design,bench,mutants --out build/signoff/ci-mxu_tile
-	signoff run signoff/mxu.toml --only lock,design,bench,mutants,goals --out build/signoff/ci-mxu
+	signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-mxu_tile
+	signoff run signoff/mxu.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci-mxu
 	$(MAKE) ci-tile check-floorplan-tile check-slvt-tile synth-top $(TILE_BUILD)/ci/global_place.def
 	signoff run signoff/mxu_tile.toml --early $(TILE_BUILD)/ci/global_place.def --out build/signoff/ci-early-mxu_tile
 	signoff run signoff/mxu.toml --early build/mxu/synth/mxu.v --out build/signoff/ci-early-mxu
