@@ -116,6 +116,7 @@ module mxu
   logic                                  quad_capture;
   logic [1:0]                            quad;
   logic                                  stage_capture;
+  logic                                  store_capture;
   logic                                  store_write;
   logic [TAG_BITS-1:0]                   store_tag;
   logic                                  product_done;
@@ -159,6 +160,7 @@ module mxu
     .quad_capture       (quad_capture),
     .quad               (quad),
     .stage_capture      (stage_capture),
+    .store_capture      (store_capture),
     .store_write        (store_write),
     .store_tag          (store_tag),
     .product_done       (product_done),
@@ -239,6 +241,7 @@ module mxu
     .reset_n      (reset_n),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .capture      (store_capture),
     .write        (store_write),
     .write_tag    (store_tag),
     .read_out_data(read_out_data),

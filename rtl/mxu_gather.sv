@@ -33,23 +33,32 @@ module mxu_gather #(
     .gated_clk  (staging_clk)
   );
 
+  // Decode the quad once for every copy
+  logic [QUADS-1:0] quad_onehot;
+
+  always_comb begin
+    quad_onehot = '0;
+    for (int q = 0; q < QUADS; q++) begin
+      quad_onehot[q] = quad == 2'(q);
+    end
+  end
+
   // Select and stage 16 bits per copy
-  // Copy c serves half c%2 of the word from lane 4q + c/2.
+  // Copy c serves half c%2 of the word from lane 4q + c/2. Each copy keeps
+  // its own one-hot select, so the read-out wire meets one AND-OR level.
   for (genvar c = 0; c < 8; c++) begin : gen_copy
-    logic [1:0]  quad_select_q;
-    logic [15:0] staging_q;
-    logic [15:0] gathered;
+    logic [QUADS-1:0] quad_select_q;
+    logic [15:0]      staging_q;
+    logic [15:0]      gathered;
 
     always_ff @(posedge select_clk) begin
-      quad_select_q <= quad;
+      quad_select_q <= quad_onehot;
     end
 
     always_comb begin
       gathered = '0;
       for (int q = 0; q < QUADS; q++) begin
-        if (quad_select_q == 2'(q)) begin
-          gathered = read_out_data[32*(4*q + c/2) + 16*(c%2) +: 16];
-        end
+        gathered = gathered | ({16{quad_select_q[q]}} & read_out_data[32*(4*q + c/2) + 16*(c%2) +: 16]);
       end
     end
 

@@ -78,15 +78,20 @@ module mxu_load_unit
   // Decide the ready for the next cycle
   // The entry that will be oldest next cycle is the second one if this cycle
   // takes a beat. Its register may be read by the step issued this cycle,
-  // which is harmless only when that step's read is final.
+  // which is harmless only when that step's read is final. That issue is
+  // known late in the cycle, so it enters last.
   logic [1:0] entry_ok;
+  logic       ready_hold;
+  logic       ready_advance;
   logic       ready_next;
 
   for (genvar e = 0; e < 2; e++) begin : gen_ok
-    assign entry_ok[e] = entry_clear[e] & ~(entry_pointer_read[e] & ~pointer_read_issued);
+    assign entry_ok[e] = entry_clear[e] & (~entry_pointer_read[e] | pointer_read_issued);
   end
 
-  assign ready_next = rst_n & run & (accept ? ((count_q > 4'd1) & entry_ok[1]) : ((count_q > 4'd0) & entry_ok[0]));
+  assign ready_hold = (count_q > 4'd0) & entry_ok[0];
+  assign ready_advance = (count_q > 4'd1) & entry_ok[1];
+  assign ready_next = rst_n & run & (accept ? ready_advance : ready_hold);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -116,15 +121,59 @@ module mxu_load_unit
   assign entry_address = address_q;
   assign entry_older = older_q;
 
-  logic [1:0][3:0] oldest;
+  // Keep copies of the entries next to the head
+  // The copies follow the ring's next state, so the scoreboard's load check
+  // starts from registers instead of a select by the head pointer. The beat
+  // of this cycle arrives late, so the copies are kept for both outcomes and
+  // its registered accept picks between them.
+  logic [LOAD_SLOTS-1:0][4:0] address_next;
+  logic [LOAD_SLOTS-1:0][1:0] older_next;
+  logic [2:0][3:0]            near;
+  logic [2:0][4:0]            near_address_q;
+  logic [2:0][1:0]            near_older_q;
+  logic                       accept_q;
+  logic [1:0][4:0]            oldest_address_copy;
+  logic [1:0][1:0]            oldest_older_copy;
 
-  assign oldest[0] = head_q;
-  assign oldest[1] = ring_next(head_q);
+  always_comb begin
+    for (int i = 0; i < LOAD_SLOTS; i++) begin
+      address_next[i] = address_q[i];
+      older_next[i] = older_q[i];
+      if (offer && tail == 4'(i)) begin
+        address_next[i] = offer_address;
+        older_next[i] = 2'b00;
+      end else if (slot_fill) begin
+        older_next[i][slot_fill_index] = 1'b1;
+      end
+    end
+  end
+
+  assign near[0] = reset_n ? head_q : 4'd0;
+  assign near[1] = ring_next(near[0]);
+  assign near[2] = ring_next(near[1]);
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 3; n++) begin
+      near_address_q[n] <= address_next[near[n]];
+      near_older_q[n] <= older_next[near[n]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      accept_q <= 1'b0;
+    end else begin
+      accept_q <= accept;
+    end
+  end
 
   for (genvar e = 0; e < 2; e++) begin : gen_oldest
-    assign oldest_address[e] = address_q[oldest[e]];
-    assign oldest_older[e] = older_q[oldest[e]];
+    assign oldest_address_copy[e] = accept_q ? near_address_q[e+1] : near_address_q[e];
+    assign oldest_older_copy[e] = accept_q ? near_older_q[e+1] : near_older_q[e];
   end
+
+  assign oldest_address = oldest_address_copy;
+  assign oldest_older = oldest_older_copy;
 
   // Register the beat
   logic                      input_clk;
@@ -189,6 +238,13 @@ module mxu_load_unit
   assign done_valid = tile_valid_q;
   assign done_tag = tile_tag_q;
   assign done_address = tile_address_q;
+
+  // Check the oldest copies
+  assert property (@(posedge clk) disable iff (!reset_n) count_q == 4'd0 || (oldest_address_copy[0] == address_q[head_q] && oldest_older_copy[0] == older_q[head_q]))
+    else $error("load unit oldest copy differs from the ring");
+
+  assert property (@(posedge clk) disable iff (!reset_n) count_q <= 4'd1 || (oldest_address_copy[1] == address_q[ring_next(head_q)] && oldest_older_copy[1] == older_q[ring_next(head_q)]))
+    else $error("load unit second copy differs from the ring");
 
   // Check the bounds
   assert property (@(posedge clk) disable iff (!reset_n) count_q <= 4'(LOAD_UNIT_DEPTH))

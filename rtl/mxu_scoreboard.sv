@@ -3,6 +3,10 @@
 module mxu_scoreboard
   import mxu_pkg::*;
 (
+  input  logic                               clk,
+  input  logic                               reset_n,
+  input  logic [5:0]                         set_freeze,
+  input  logic                               squash,
   input  logic [1:0]                         k_quads_m1,
   input  logic [2:0]                         c_pairs_m1,
   input  logic [STAGES-1:0]                  stage_step,
@@ -55,50 +59,129 @@ module mxu_scoreboard
   localparam int OPERAND_BLOCK = STAGES - 2 - OPERAND_STAGE;
   localparam int LOAD_READ_BLOCK = OPERAND_STAGE - 5;
 
-  // Collect the issued accesses by stage
-  // The exact sets leave out speculative steps, which the future sets cover.
-  logic [15:0] late_write;
-  logic [15:0] operand_late_write;
-  logic [15:0] exact_late_write;
-  logic [15:0] exact_late_operand;
-  logic [15:0] exact_pair_touch;
-  logic [31:0] exact_read_out_touch;
+  // Predict the stages of the next cycle
+  // Stage j takes stage j-1, and a squash empties stages 1 to 4. Only stages
+  // 1 onward are predicted; stage 0 is read as it stands. A freeze holds the
+  // stages, so the sets below simply hold as well.
+  logic [STAGES-1:1]             next_step;
+  logic [STAGES-1:1]             next_exact;
+  logic [CHECK_STAGE:1]          next_store;
+  logic [STAGES-1:1][3:0]        next_c_pair;
+  logic [OPERAND_STAGE:1][3:0]   next_a_pair;
+  logic [CHECK_STAGE:1][4:0]     next_read_out_address;
 
   always_comb begin
-    late_write = '0;
-    operand_late_write = '0;
-    exact_late_write = '0;
-    exact_late_operand = '0;
-    exact_pair_touch = '0;
-    exact_read_out_touch = '0;
-    for (int j = 0; j < STAGES; j++) begin
-      logic exact;
-      exact = stage_step[j];
+    for (int j = 1; j < STAGES; j++) begin
+      next_step[j] = stage_step[j-1];
+      if (j <= CHECK_STAGE + 1) begin
+        next_step[j] = stage_step[j-1] & ~squash;
+      end
+      next_exact[j] = next_step[j];
       if (j <= CHECK_STAGE) begin
-        exact = stage_step[j] & ~stage_speculative[j];
+        next_exact[j] = next_step[j] & ~stage_speculative[j-1];
       end
-      if (j <= READ_OUT_BLOCK && stage_step[j]) begin
-        late_write[stage_c_pair[j]] = 1'b1;
+      next_c_pair[j] = stage_c_pair[j-1];
+    end
+    for (int j = 1; j <= OPERAND_STAGE; j++) begin
+      next_a_pair[j] = stage_a_pair[j-1];
+    end
+    for (int j = 1; j <= CHECK_STAGE; j++) begin
+      next_store[j] = stage_store[j-1];
+      next_read_out_address[j] = stage_read_out_address[j-1];
+    end
+  end
+
+  // Collect the accesses of stages 1 onward for the next cycle
+  // The exact sets leave out speculative steps, which the future sets cover.
+  logic [15:0] late_write_next;
+  logic [15:0] operand_late_write_next;
+  logic [15:0] exact_late_next;
+  logic [15:0] exact_pair_touch_next;
+  logic [31:0] exact_read_out_touch_next;
+
+  always_comb begin
+    late_write_next = '0;
+    operand_late_write_next = '0;
+    exact_late_next = '0;
+    exact_pair_touch_next = '0;
+    exact_read_out_touch_next = '0;
+    for (int j = 1; j < STAGES; j++) begin
+      if (j <= READ_OUT_BLOCK && next_step[j]) begin
+        late_write_next[next_c_pair[j]] = 1'b1;
       end
-      if (j <= OPERAND_BLOCK && stage_step[j]) begin
-        operand_late_write[stage_c_pair[j]] = 1'b1;
+      if (j <= OPERAND_BLOCK && next_step[j]) begin
+        operand_late_write_next[next_c_pair[j]] = 1'b1;
       end
-      if (j <= READ_OUT_BLOCK && exact) begin
-        exact_late_write[stage_c_pair[j]] = 1'b1;
+      if (j <= READ_OUT_BLOCK && next_exact[j]) begin
+        exact_late_next[next_c_pair[j]] = 1'b1;
       end
-      if (j <= LOAD_READ_BLOCK && exact) begin
-        exact_late_operand[stage_c_pair[j]] = 1'b1;
-        exact_late_operand[stage_a_pair[j]] = 1'b1;
+      if (j <= LOAD_READ_BLOCK && next_exact[j]) begin
+        exact_late_next[next_c_pair[j]] = 1'b1;
+        exact_late_next[next_a_pair[j]] = 1'b1;
       end
-      if (exact) begin
-        exact_pair_touch[stage_c_pair[j]] = 1'b1;
+      if (next_exact[j]) begin
+        exact_pair_touch_next[next_c_pair[j]] = 1'b1;
       end
-      if (j <= OPERAND_STAGE && exact) begin
-        exact_pair_touch[stage_a_pair[j]] = 1'b1;
+      if (j <= OPERAND_STAGE && next_exact[j]) begin
+        exact_pair_touch_next[next_a_pair[j]] = 1'b1;
       end
-      if (j <= CHECK_STAGE && (exact || stage_store[j])) begin
-        exact_read_out_touch[stage_read_out_address[j]] = 1'b1;
+      if (j <= CHECK_STAGE && (next_exact[j] || next_store[j])) begin
+        exact_read_out_touch_next[next_read_out_address[j]] = 1'b1;
       end
+    end
+  end
+
+  logic [15:0] late_write_q;
+  logic [15:0] operand_late_write_q;
+  logic [15:0] exact_late_q;
+  logic [15:0] exact_pair_touch_q;
+  logic [31:0] exact_read_out_touch_q;
+
+  // Hold the sets while frozen, with one freeze copy a set
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      late_write_q <= '0;
+      operand_late_write_q <= '0;
+      exact_late_q <= '0;
+      exact_pair_touch_q <= '0;
+      exact_read_out_touch_q <= '0;
+    end else begin
+      if (!set_freeze[0]) begin
+        late_write_q <= late_write_next;
+      end
+      if (!set_freeze[1]) begin
+        operand_late_write_q <= operand_late_write_next;
+      end
+      if (!set_freeze[2]) begin
+        exact_late_q <= exact_late_next;
+      end
+      if (!set_freeze[3]) begin
+        exact_pair_touch_q <= exact_pair_touch_next;
+      end
+      if (!set_freeze[4]) begin
+        exact_read_out_touch_q[15:0] <= exact_read_out_touch_next[15:0];
+      end
+      if (!set_freeze[5]) begin
+        exact_read_out_touch_q[31:16] <= exact_read_out_touch_next[31:16];
+      end
+    end
+  end
+
+  // Add stage 0 as it stands
+  logic        first_exact;
+  logic        first_read_out;
+  logic [15:0] late_write;
+  logic [15:0] operand_late_write;
+
+  assign first_exact = stage_step[0] & ~stage_speculative[0];
+  assign first_read_out = first_exact | stage_store[0];
+
+  always_comb begin
+    late_write = late_write_q;
+    operand_late_write = operand_late_write_q;
+    if (stage_step[0]) begin
+      late_write[stage_c_pair[0]] = 1'b1;
+      operand_late_write[stage_c_pair[0]] = 1'b1;
     end
   end
 
@@ -181,11 +264,10 @@ module mxu_scoreboard
   // Collect the future accesses of each product
   logic [1:0]        future_include;
   logic [1:0]        future_pointer;
-  logic [1:0][15:0]  future_pairs;
   logic [1:0][15:0]  future_c_pairs;
-  logic [1:0][31:0]  future_b;
-  logic [1:0][4:0]   future_b_first;
-  logic [1:0]        future_b_first_valid;
+  logic [1:0][1:0]   future_start_quad;
+  logic [1:0][2:0]   future_start_pair;
+  logic [1:0]        future_last_quad;
 
   for (genvar k = 0; k < 2; k++) begin : gen_future
     logic       from_commit;
@@ -204,28 +286,17 @@ module mxu_scoreboard
     assign future_pointer[k] = from_commit & commit_is_pointer;
 
     always_comb begin
-      future_pairs[k] = '0;
       future_c_pairs[k] = '0;
-      future_b[k] = '0;
-      for (int q = 0; q < 4; q++) begin
-        if (2'(q) >= start_quad && 2'(q) <= k_quads_m1) begin
-          future_pairs[k][{slot_a_group[k], 2'(q)}] = 1'b1;
-        end
-      end
       for (int p = 0; p < 8; p++) begin
         if (3'(p) <= c_pairs_m1 && (!last_quad || 3'(p) >= start_pair)) begin
           future_c_pairs[k][{slot_c_group[k], 3'(p)}] = 1'b1;
         end
-        if (3'(p) <= c_pairs_m1 && (!last_quad || 3'(p) > start_pair)) begin
-          future_b[k][{slot_b_group[k], 3'(p)}] = 1'b1;
-        end
       end
-      future_pairs[k] = future_pairs[k] | future_c_pairs[k];
     end
 
-    // Separate the B read at the pointer
-    assign future_b_first[k] = {slot_b_group[k], start_pair};
-    assign future_b_first_valid[k] = last_quad;
+    assign future_start_quad[k] = start_quad;
+    assign future_start_pair[k] = start_pair;
+    assign future_last_quad[k] = last_quad;
   end
 
   // Check the store
@@ -244,24 +315,39 @@ module mxu_scoreboard
 
   // Check the two oldest loads
   // Any freeze before the beat is written moves every issued access, the B
-  // read of a step issued this cycle too.
+  // read of a step issued this cycle too. The register is compared with each
+  // product's ranges, not looked up in decoded sets, to keep the check short.
   for (genvar e = 0; e < 2; e++) begin : gen_load
     logic [4:0] address;
+    logic [1:0] quad;
+    logic [2:0] c_pair;
+    logic [2:0] b_pair;
     logic       future_hit;
     logic       pointer_hit;
     logic       exact_hit;
 
     assign address = oldest_address[e];
+    assign quad = address[2:1];
+    assign c_pair = address[3:1];
+    assign b_pair = address[2:0];
 
     always_comb begin
       future_hit = 1'b0;
       pointer_hit = 1'b0;
       for (int k = 0; k < 2; k++) begin
         if (slot_valid[k] && !oldest_older[e][k] && future_include[k]) begin
-          if (future_pairs[k][address[4:1]] || future_b[k][address]) begin
+          if (address[4:3] == slot_a_group[k] && quad >= future_start_quad[k] && quad <= k_quads_m1) begin
             future_hit = 1'b1;
           end
-          if (future_b_first_valid[k] && future_b_first[k] == address) begin
+          if (address[4] == slot_c_group[k] && c_pair <= c_pairs_m1
+              && (!future_last_quad[k] || c_pair >= future_start_pair[k])) begin
+            future_hit = 1'b1;
+          end
+          if (address[4:3] == slot_b_group[k] && b_pair <= c_pairs_m1
+              && (!future_last_quad[k] || b_pair > future_start_pair[k])) begin
+            future_hit = 1'b1;
+          end
+          if (future_last_quad[k] && address[4:3] == slot_b_group[k] && b_pair == future_start_pair[k]) begin
             if (future_pointer[k] && !freeze_window) begin
               pointer_hit = 1'b1;
             end else begin
@@ -272,8 +358,13 @@ module mxu_scoreboard
       end
     end
 
-    assign exact_hit = exact_late_write[address[4:1]] | exact_late_operand[address[4:1]]
-                     | (freeze_window & (exact_pair_touch[address[4:1]] | exact_read_out_touch[address]));
+    logic first_pair_hit;
+    logic first_read_out_hit;
+
+    assign first_pair_hit = first_exact & ((stage_c_pair[0] == address[4:1]) | (stage_a_pair[0] == address[4:1]));
+    assign first_read_out_hit = first_read_out & (stage_read_out_address[0] == address);
+    assign exact_hit = exact_late_q[address[4:1]] | first_pair_hit
+                     | (freeze_window & (exact_pair_touch_q[address[4:1]] | exact_read_out_touch_q[address] | first_read_out_hit));
     assign load_clear[e] = ~future_hit & ~exact_hit;
     assign load_pointer_read[e] = pointer_hit;
   end

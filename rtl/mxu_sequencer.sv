@@ -38,6 +38,7 @@ module mxu_sequencer
   output logic                               quad_capture,
   output logic [1:0]                         quad,
   output logic                               stage_capture,
+  output logic                               store_capture,
   output logic                               store_write,
   output logic [TAG_BITS-1:0]                store_tag,
   output logic                               product_done,
@@ -47,19 +48,23 @@ module mxu_sequencer
 );
 
   // Decide the stall
-  // The count holds every store beat issued and not yet taken. A stall
-  // decided now freezes the lockstep registers three cycles later, and every
-  // beat that can reach the store queue before that is already counted, so a
-  // count within the queue's room needs no freeze. While frozen nothing
-  // issues and the count falls as beats leave, down to the five stages of the
-  // read-out path at most, so every freeze lifts.
+  // The count holds every store beat from the cycle after its issue until it
+  // is taken. A stall decided now freezes the lockstep registers three cycles
+  // later, and every beat that can reach the store queue before that is
+  // already counted, so a count within the queue's room needs no freeze. The
+  // count lags the issue by one cycle because the store capture register
+  // adds one to the read-out path. While frozen nothing issues and the count
+  // falls as beats leave, down to the six stages of the read-out path at
+  // most, so every freeze lifts.
   logic [3:0] occupancy_q;
+  logic       store_issued_q;
   logic       stall_next;
   logic       stall_q;
   logic       stall_delay1_q;
   logic       stall_delay2_q;
   logic       freeze_issue_q;
   logic       freeze_capture_q;
+  logic [5:0] freeze_set_q;
   logic       advance_issue;
   logic       advance_capture;
   logic       store_go;
@@ -69,18 +74,22 @@ module mxu_sequencer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       occupancy_q <= '0;
+      store_issued_q <= 1'b0;
       stall_q <= 1'b0;
       stall_delay1_q <= 1'b0;
       stall_delay2_q <= 1'b0;
       freeze_issue_q <= 1'b0;
       freeze_capture_q <= 1'b0;
+      freeze_set_q <= '0;
     end else begin
-      occupancy_q <= store_pop ? occupancy_q + 4'(store_go) - 4'd1 : occupancy_q + 4'(store_go);
+      store_issued_q <= store_go;
+      occupancy_q <= store_pop ? occupancy_q + 4'(store_issued_q) - 4'd1 : occupancy_q + 4'(store_issued_q);
       stall_q <= stall_next;
       stall_delay1_q <= stall_q;
       stall_delay2_q <= stall_delay1_q;
       freeze_issue_q <= stall_delay2_q;
       freeze_capture_q <= stall_delay2_q;
+      freeze_set_q <= {6{stall_delay2_q}};
     end
   end
 
@@ -107,7 +116,7 @@ module mxu_sequencer
 
   // Declare the lockstep stages
   logic [STAGES-1:0]               stage_step_q;
-  logic [CHECK_STAGE+1:0]          stage_store_q;
+  logic [CHECK_STAGE+2:0]          stage_store_q;
   logic [CHECK_STAGE:0]            stage_speculative_q;
   logic                            stage_check_clear_q;
   logic [3:0][4:0]                 stage_read_out_address_q;
@@ -161,6 +170,15 @@ module mxu_sequencer
   assign candidate_a_pair = {candidate_a_group, candidate_quad};
   assign candidate_c_pair = {candidate_c_group, candidate_pair};
 
+  // Drop a failed speculative step
+  // A step may issue while an older load of its A or C pair still waits for
+  // one of the next few beats, because those registers are read four cycles
+  // after the B read. If the beat has not come by stage 2, the step and every
+  // younger step are dropped and issue starts again from it.
+  logic squash;
+
+  assign squash = advance_issue & stage_step_q[CHECK_STAGE] & stage_speculative_q[CHECK_STAGE] & ~stage_check_clear_q;
+
   // Check the hazards
   logic freeze_window;
   logic step_b_hazard;
@@ -172,6 +190,10 @@ module mxu_sequencer
   assign freeze_window = stall_next | stall_q | stall_delay1_q | stall_delay2_q | freeze_issue_q;
 
   mxu_scoreboard u_scoreboard (
+    .clk                   (clk),
+    .reset_n               (reset_n),
+    .set_freeze            (freeze_set_q),
+    .squash                (squash),
     .k_quads_m1            (k_quads_m1),
     .c_pairs_m1            (c_pairs_m1),
     .stage_step            (stage_step_q),
@@ -214,15 +236,6 @@ module mxu_sequencer
     .load_clear            (load_clear),
     .load_pointer_read     (load_pointer_read)
   );
-
-  // Drop a failed speculative step
-  // A step may issue while an older load of its A or C pair still waits for
-  // one of the next few beats, because those registers are read four cycles
-  // after the B read. If the beat has not come by stage 2, the step and every
-  // younger step are dropped and issue starts again from it.
-  logic squash;
-
-  assign squash = advance_issue & stage_step_q[CHECK_STAGE] & stage_speculative_q[CHECK_STAGE] & ~stage_check_clear_q;
 
   // Issue one read-out a cycle, steps first
   logic step_go;
@@ -337,13 +350,14 @@ module mxu_sequencer
   end
 
   // Build the lockstep stages
-  // Each stage has its own freeze copy to bound its load. Stages 0, 4 and 5
+  // Each stage has its own freeze copies to bound their load, two of them
+  // for the write-back pair and the tag alone. Stages 0, 4 and 5
   // also hold the issue registers that drive the spines, apart from the
   // scoreboard's copies for the same reason.
   logic [STAGES-1:0] stage_advance;
 
   for (genvar j = 0; j < STAGES; j++) begin : gen_stage
-    logic                freeze_q;
+    logic [2:0]          freeze_q;
     logic                step_q;
     logic                step_next;
     logic [3:0]          c_pair_q;
@@ -355,13 +369,13 @@ module mxu_sequencer
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        freeze_q <= 1'b0;
+        freeze_q <= '0;
       end else begin
-        freeze_q <= stall_delay2_q;
+        freeze_q <= {3{stall_delay2_q}};
       end
     end
 
-    assign stage_advance[j] = ~freeze_q;
+    assign stage_advance[j] = ~freeze_q[0];
 
     // Select the stage inputs
     if (j == 0) begin : gen_first
@@ -383,7 +397,7 @@ module mxu_sequencer
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         step_q <= 1'b0;
-      end else if (!freeze_q) begin
+      end else if (!freeze_q[0]) begin
         step_q <= step_next;
       end
     end
@@ -392,9 +406,11 @@ module mxu_sequencer
 
     // Hold the tag and write-back pair
     always_ff @(posedge clk) begin
-      if (!freeze_q) begin
+      if (!freeze_q[1]) begin
         c_pair_q <= c_pair_next;
         last_q <= last_next;
+      end
+      if (!freeze_q[2]) begin
         tag_q <= tag_next;
       end
     end
@@ -404,7 +420,7 @@ module mxu_sequencer
     assign stage_tag_q[j] = tag_q;
 
     // Hold the store and speculation bits
-    if (j <= CHECK_STAGE + 1) begin : gen_store
+    if (j <= CHECK_STAGE + 2) begin : gen_store
       logic store_q;
       logic store_next;
 
@@ -417,7 +433,7 @@ module mxu_sequencer
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           store_q <= 1'b0;
-        end else if (!freeze_q) begin
+        end else if (!freeze_q[0]) begin
           store_q <= store_next;
         end
       end
@@ -438,7 +454,7 @@ module mxu_sequencer
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           speculative_q <= 1'b0;
-        end else if (!freeze_q) begin
+        end else if (!freeze_q[0]) begin
           speculative_q <= speculative_next;
         end
       end
@@ -452,7 +468,7 @@ module mxu_sequencer
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           check_clear_q <= 1'b0;
-        end else if (!freeze_q) begin
+        end else if (!freeze_q[0]) begin
           check_clear_q <= check_clear;
         end
       end
@@ -480,7 +496,7 @@ module mxu_sequencer
 
       mxu_clock_gate gate (
         .clk        (clk),
-        .enable     ((select_enable & ~freeze_q) | ~reset_n),
+        .enable     ((select_enable & ~freeze_q[0]) | ~reset_n),
         .test_enable(scan_en),
         .gated_clk  (select_clk)
       );
@@ -534,7 +550,7 @@ module mxu_sequencer
         always_ff @(posedge clk) begin
           if (!reset_n) begin
             issue_valid_q <= 1'b0;
-          end else if (!freeze_q) begin
+          end else if (!freeze_q[0]) begin
             issue_valid_q <= step_go | store_go;
           end
         end
@@ -556,7 +572,7 @@ module mxu_sequencer
         always_ff @(posedge clk) begin
           if (!reset_n) begin
             issue_valid_q <= 1'b0;
-          end else if (!freeze_q) begin
+          end else if (!freeze_q[0]) begin
             issue_valid_q <= step_next;
           end
         end
@@ -578,7 +594,7 @@ module mxu_sequencer
         always_ff @(posedge clk) begin
           if (!reset_n) begin
             issue_valid_q <= 1'b0;
-          end else if (!freeze_q) begin
+          end else if (!freeze_q[0]) begin
             issue_valid_q <= step_next;
           end
         end
@@ -592,8 +608,9 @@ module mxu_sequencer
   assign quad_capture = advance_capture & stage_step_q[CHECK_STAGE];
   assign quad = stage_quad_q[CHECK_STAGE];
   assign stage_capture = advance_capture & stage_step_q[CHECK_STAGE+1];
-  assign store_write = advance_capture & stage_store_q[CHECK_STAGE+1];
-  assign store_tag = stage_tag_q[CHECK_STAGE+1];
+  assign store_capture = advance_capture & stage_store_q[CHECK_STAGE+1];
+  assign store_write = advance_capture & stage_store_q[CHECK_STAGE+2];
+  assign store_tag = stage_tag_q[CHECK_STAGE+2];
 
   // Complete a product at its last write-back
   assign product_done = stage_advance[STAGES-1] & stage_step_q[STAGES-1] & stage_last_q[STAGES-1];

@@ -9,6 +9,7 @@ module mxu_store_queue
   input  logic                  reset_n,
   input  logic                  rst_n,
   input  logic                  scan_en,
+  input  logic                  capture,
   input  logic                  write,
   input  logic [TAG_BITS-1:0]   write_tag,
   input  logic [32*LANES-1:0]   read_out_data,
@@ -19,6 +20,23 @@ module mxu_store_queue
   output logic                  done_valid,
   output logic [TAG_BITS-1:0]   done_tag
 );
+
+  // Capture the read-out at the west edge
+  // The read-out crosses the tile array, so it ends in a plain register and
+  // the queue and bypass select work from this copy a cycle later.
+  logic                capture_clk;
+  logic [32*LANES-1:0] capture_q;
+
+  mxu_clock_gate gate_capture (
+    .clk        (clk),
+    .enable     (capture | ~reset_n),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_q <= read_out_data;
+  end
 
   // Track the entries
   logic [2:0] head_q;
@@ -90,7 +108,7 @@ module mxu_store_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      data_q <= read_out_data;
+      data_q <= capture_q;
     end
 
     always_ff @(posedge clk) begin
@@ -118,7 +136,7 @@ module mxu_store_queue
     if (count_q != 3'd0) begin
       out_data_q <= data[head_q];
     end else begin
-      out_data_q <= read_out_data;
+      out_data_q <= capture_q;
     end
   end
 
