@@ -5,7 +5,13 @@ foreach lib $::env(STAGE_LIBS) {
 }
 read_db $::env(STAGE_ODB)
 read_sdc $::env(STAGE_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Take the level's own wire figures where it has them, else the platform's
+if {[info exists ::env(STAGE_RC)]} {
+    source $::env(STAGE_RC)
+} else {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+}
 estimate_parasitics -placement
 
 # Write the placed layout for pictures and early checks

@@ -4,9 +4,19 @@ foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
-read_sdc $::env(VIEW_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+
+# Time a routed block by its built tree and extracted parasitics, a placed
+# one by ideal clocks and placement estimates
+if {[info exists ::env(VIEW_SPEF)]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(VIEW_SPEF)
+} else {
+    read_sdc $::env(VIEW_SDC)
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # Write the timing view of this corner, and the abstract once
 set design [[ord::get_db_block] getName]

@@ -14,6 +14,7 @@ export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
 export VERILOG_FILES = $(PROJECT_ROOT)/build/synth/mxu_tile/mxu_tile.v
 export SYNTH_NETLIST_FILES = $(VERILOG_FILES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/mxu_tile.func.sdc
+export TILE_SDC_FILE = $(SDC_FILE)
 
 # Libraries: low and regular threshold, slow and fast corners
 export ASAP7_USE_VT = LVT RVT
@@ -40,6 +41,23 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export TNS_END_PERCENT = 100
+
+# Clock tree on the tile's own clk pin, then repair with the constraints read again
+export PRE_CTS_TCL = $(TILE_FLOW)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW)/clock_tree_repair.tcl
+
+# Repair setup to 80 ps of slack. This lifts the stages that synthesis left
+# slowest toward the others, and without it the routed stage slacks came out
+# 56 ps apart against the limit of 60. Repair hold to 15 ps at the fast
+# corner. Routing takes about 2 ps of that, and flat timing of the top reads
+# hold inside a tile some 5 ps worse than the tile alone.
+export SETUP_SLACK_MARGIN = 80
+export HOLD_SLACK_MARGIN = 15
+
+# Routing, with antenna repair after global and detailed routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Run settings
 export NUM_CORES = 4

@@ -5,6 +5,7 @@ TILE_BUILD := $(PROJECT_ROOT)/build/mxu_tile
 TILE_SYNTH := $(PROJECT_ROOT)/build/synth/mxu_tile
 TILE_RESULTS := $(TILE_BUILD)/orfs/results/asap7/mxu_tile/base
 TILE_STAMPS := $(TILE_BUILD)/stamps
+TILE_FINAL := $(TILE_BUILD)/final
 TILE_SDC := constraints/mxu_tile.func.sdc
 TILE_SHIFT_SDC := constraints/mxu_tile.shift.sdc
 TILE_RTL = $(wildcard rtl/mxu_pkg.sv) rtl/mxu_clock_gate.sv $(wildcard rtl/mxu_booth*.sv) \
@@ -16,20 +17,31 @@ TILE_FLOW_SETTINGS = $(TILE_CONFIG) tools/tools.mk "$(PNR_DONT_USE)"
 TILE_STAGES := RD u_dpu*.d1_* D1 u_dpu*.d2_* D2 u_dpu*.d3_* D3 u_dpu*.d4_* D4 u_dpu*.d5_* \
 	D5 u_dpu*.wb_* WB u_regfile.gen_register*
 
-.PHONY: synth-tile floorplan-tile global-place-tile place-tile views-tile ci-tile
+.PHONY: synth-tile floorplan-tile global-place-tile place-tile cts-tile route-tile final-tile views-tile ci-tile
 
 synth-tile: $(TILE_SYNTH)/mxu_tile.v
 floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
 global-place-tile: $(TILE_BUILD)/reports/global_place.txt
 place-tile: $(TILE_BUILD)/reports/place.txt $(TILE_BUILD)/place.png
 ci-tile: $(TILE_BUILD)/ci/checks.txt $(TILE_BUILD)/ci/equivalence.txt
+cts-tile: $(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/reports/cts.txt
+route-tile: $(TILE_RESULTS)/5_2_route.odb $(TILE_BUILD)/reports/global_route.txt
+final-tile: $(TILE_FINAL)/mxu_tile.def $(TILE_FINAL)/mxu_tile.gds $(TILE_BUILD)/reports/final.txt $(TILE_BUILD)/final.png
+
+# Synthesis period. Synthesis stops sizing a stage once it meets its clock, so
+# at the constraints' 1000 ps the dot-product stages came out 127 ps apart
+# after placement and 56 ps apart after routing. At 650 ps every stage is
+# built toward the same short delay. Only synthesis takes this period: layout
+# and sign-off time the tile at 1000 ps.
+TILE_SYNTH_PERIOD := 650
 
 # Synthesis
 $(TILE_STAMPS)/synth.in: FORCE
-	@flow/common/stamp.sh $@ $(TILE_RTL) $(TILE_SDC) tools/synth.tcl "$(SYNTH_LIBS)" "$(SYNTH_DONT_USE)"
+	@flow/common/stamp.sh $@ $(TILE_RTL) $(TILE_SDC) tools/synth.tcl "$(SYNTH_LIBS)" "$(SYNTH_DONT_USE)" \
+		"$(TILE_SYNTH_PERIOD)"
 
 $(TILE_SYNTH)/mxu_tile.v: $(TILE_STAMPS)/synth.in
-	$(call synthesize,$(TILE_SYNTH),mxu_tile,$(TILE_RTL),,$(TILE_SDC))
+	$(call synthesize,$(TILE_SYNTH),mxu_tile,$(TILE_RTL),,$(TILE_SDC),,$(TILE_SYNTH_PERIOD))
 	python3 flow/common/cell_summary.py $(TILE_SYNTH)/cells.txt | tee $(TILE_SYNTH)/counts.txt
 	mkdir -p $(TILE_BUILD)/synth
 	cp $@ $(TILE_BUILD)/synth/mxu_tile.v
@@ -128,25 +140,129 @@ $(TILE_BUILD)/ci/equivalence.txt: $(TILE_STAMPS)/equivalence.in
 	$(call equivalence,$(TILE_BUILD)/equivalence,mxu_tile,$(TILE_RTL),$(TILE_BUILD)/ci/global_place.v,$(TILE_SYNTH)/stages)
 	cp $(TILE_BUILD)/equivalence/run.log $@
 
-# Views of the placed tile for the top: one session for each corner, so that
-# no corner's delays leak into another's view, and constraints without the
-# port drivers, which the top's own cells replace.
+# Clock tree, then setup and hold repair with the constraints read again
+$(TILE_STAMPS)/cts.in: $(TILE_RESULTS)/3_place.odb FORCE
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/mxu_tile/clock_tree.tcl \
+		flow/mxu_tile/clock_tree_repair.tcl $(TILE_FLOW_SETTINGS)
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.in
+	$(call orfs,$(TILE_CONFIG),do-4_1_cts do-4_cts)
+
+# Global route with repair on its parasitics, and antenna repair
+$(TILE_STAMPS)/global-route.in: $(TILE_RESULTS)/4_cts.odb FORCE
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/4_cts.odb $(TILE_FLOW_SETTINGS)
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/global-route.in
+	$(call orfs,$(TILE_CONFIG),do-5_1_grt)
+
+# Detailed route and antenna repair
+$(TILE_STAMPS)/detail-route.in: $(TILE_RESULTS)/5_1_grt.odb FORCE
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/5_1_grt.odb $(TILE_FLOW_SETTINGS)
+
+$(TILE_RESULTS)/5_2_route.odb: $(TILE_STAMPS)/detail-route.in
+	$(call orfs,$(TILE_CONFIG),do-5_2_route)
+
+# Fill cells, final database, netlist, DEF and extracted parasitics
+$(TILE_STAMPS)/finish.in: $(TILE_RESULTS)/5_2_route.odb FORCE
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/5_2_route.odb $(TILE_FLOW_SETTINGS)
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_STAMPS)/finish.in
+	$(call orfs,$(TILE_CONFIG),do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+# Merge the cells' layout into the GDS
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+	$(call orfs,$(TILE_CONFIG),do-gds)
+
+# Routed files for sign-off and the top
+$(TILE_FINAL)/mxu_tile.def: $(TILE_RESULTS)/6_final.odb
+	mkdir -p $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.def $@
+	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/mxu_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_FINAL)/mxu_tile.spef
+
+# Clear the GDS dates, so that a rebuild of the same layout gives the same file,
+# which the top's sign-off holds to the tile's own sign-off run
+$(TILE_FINAL)/mxu_tile.gds: $(TILE_RESULTS)/6_final.gds flow/common/gds_dates.py
+	mkdir -p $(TILE_FINAL)
+	python3 flow/common/gds_dates.py $< $@
+
+# Timing after each back-end stage: both corners, setup, hold and clock skew
+TILE_FAST_LIBS := $(subst _SS_,_FF_,$(SYNTH_LIBS))
+
+$(TILE_BUILD)/reports/cts.txt: $(TILE_RESULTS)/4_cts.odb flow/common/route_timing.tcl
+	mkdir -p $(TILE_BUILD)/reports
+	TIMING_ODB=$< TIMING_SDC=$(TILE_SDC) TIMING_SLOW_LIBS="$(SYNTH_LIBS)" TIMING_FAST_LIBS="$(TILE_FAST_LIBS)" \
+	TIMING_PARASITICS=placement TIMING_REPORT=$@ \
+		$(call pnr_script,flow/common/route_timing.tcl,$(TILE_BUILD)/reports/cts.log)
+	cat $@
+
+$(TILE_BUILD)/reports/global_route.txt: $(TILE_RESULTS)/5_1_grt.odb flow/common/route_timing.tcl
+	mkdir -p $(TILE_BUILD)/reports
+	TIMING_ODB=$< TIMING_SDC=$(TILE_SDC) TIMING_SLOW_LIBS="$(SYNTH_LIBS)" TIMING_FAST_LIBS="$(TILE_FAST_LIBS)" \
+	TIMING_PARASITICS=global_routing TIMING_REPORT=$@ \
+		$(call pnr_script,flow/common/route_timing.tcl,$(TILE_BUILD)/reports/global_route.log)
+	cat $@
+
+$(TILE_BUILD)/reports/final.txt: $(TILE_FINAL)/mxu_tile.def flow/common/route_timing.tcl
+	mkdir -p $(TILE_BUILD)/reports
+	TIMING_ODB=$(TILE_RESULTS)/6_final.odb TIMING_SDC=$(TILE_SDC) TIMING_SLOW_LIBS="$(SYNTH_LIBS)" \
+	TIMING_FAST_LIBS="$(TILE_FAST_LIBS)" TIMING_PARASITICS=$(TILE_FINAL)/mxu_tile.spef TIMING_REPORT=$@ \
+		$(call pnr_script,flow/common/route_timing.tcl,$(TILE_BUILD)/reports/final.log)
+	cat $@
+
+# Picture of the routed tile
+$(TILE_BUILD)/final.png: $(TILE_FINAL)/mxu_tile.def flow/common/picture.tcl
+	PICTURE_DEF=$(TILE_FINAL)/mxu_tile.def PICTURE_PNG=$@ PICTURE_LEFS="$(ASAP7_LEFS)" \
+		$(call picture,flow/common/picture.tcl,$(TILE_BUILD)/final_picture.log)
+
+# Views of the routed tile for the top: GDS, abstract, netlist, parasitics,
+# constraints and a timing view for each corner. Each timing view is written
+# in a session of its own, so that no corner's delays leak into another's,
+# and from constraints without the port drivers, which the top's own cells
+# replace.
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_VIEW_CORNERS := slow typical fast
 TILE_VIEW_LIBS_slow := $(SYNTH_LIBS)
 TILE_VIEW_LIBS_typical := $(subst _SS_,_TT_,$(SYNTH_LIBS))
 TILE_VIEW_LIBS_fast := $(subst _SS_,_FF_,$(SYNTH_LIBS))
+TILE_VIEW_FILES := $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/mxu_tile_$(corner).lib) \
+	$(TILE_VIEWS)/mxu_tile.lef $(TILE_VIEWS)/mxu_tile.gds $(TILE_VIEWS)/mxu_tile.v \
+	$(TILE_VIEWS)/mxu_tile.spef $(TILE_VIEWS)/mxu_tile.sdc
 
-views-tile: $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/mxu_tile_$(corner).lib)
+views-tile: $(TILE_VIEW_FILES)
 
-$(TILE_STAMPS)/views.in: $(TILE_RESULTS)/3_place.odb FORCE
-	@flow/common/stamp.sh $@ $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/common/write_views.tcl
+$(TILE_STAMPS)/views.in: $(TILE_FINAL)/mxu_tile.def FORCE
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/6_final.odb $(TILE_FINAL)/mxu_tile.spef $(TILE_SDC) flow/common/write_views.tcl
 
 $(TILE_VIEWS)/mxu_tile.sdc: $(TILE_STAMPS)/views.in
 	mkdir -p $(TILE_VIEWS)
 	grep -v set_driving_cell $(TILE_SDC) > $@
 
 $(TILE_VIEWS)/mxu_tile_%.lib: $(TILE_VIEWS)/mxu_tile.sdc
-	VIEW_ODB=$(TILE_RESULTS)/3_place.odb VIEW_SDC=$< VIEW_LIBS="$(TILE_VIEW_LIBS_$*)" VIEW_CORNER=$* VIEW_LIB=$@ \
+	VIEW_ODB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_FINAL)/mxu_tile.spef VIEW_SDC=$< \
+	VIEW_LIBS="$(TILE_VIEW_LIBS_$*)" VIEW_CORNER=$* VIEW_LIB=$@ \
 		$(if $(filter slow,$*),VIEW_LEF=$(TILE_VIEWS)/mxu_tile.lef,) \
 		$(call pnr_script,flow/common/write_views.tcl,$(TILE_VIEWS)/$*.log)
+
+$(TILE_VIEWS)/mxu_tile.lef: $(TILE_VIEWS)/mxu_tile_slow.lib
+
+$(TILE_VIEWS)/mxu_tile.gds: $(TILE_FINAL)/mxu_tile.gds
+	mkdir -p $(TILE_VIEWS)
+	cp $< $@
+
+$(TILE_VIEWS)/mxu_tile.v $(TILE_VIEWS)/mxu_tile.spef: $(TILE_VIEWS)/mxu_tile.%: $(TILE_FINAL)/mxu_tile.def
+	mkdir -p $(TILE_VIEWS)
+	cp $(TILE_FINAL)/mxu_tile.$* $@
+
+# Stage slack balance of the routed tile at the slow corner: the worst setup
+# slacks of the dot-product stages must lie within 60 ps of one another
+.PHONY: stage-slack-tile
+stage-slack-tile: $(TILE_BUILD)/reports/stage_slack.txt
+
+$(TILE_BUILD)/reports/stage_slack.txt: $(TILE_FINAL)/mxu_tile.def scripts/checks/stage_slack.tcl
+	mkdir -p $(TILE_BUILD)/reports
+	SLACK_LIBS="$(SYNTH_LIBS)" SLACK_ODB=$(TILE_RESULTS)/6_final.odb SLACK_SPEF=$(TILE_FINAL)/mxu_tile.spef \
+	SLACK_SDC=$(TILE_SDC) SLACK_STAGES="$(TILE_STAGES)" SLACK_LIMIT=60 SLACK_REPORT=$@.new \
+		$(call pnr_script,scripts/checks/stage_slack.tcl,$(TILE_BUILD)/reports/stage_slack.log)
+	mv $@.new $@
+	cat $@
