@@ -16,6 +16,7 @@ module mxu_tb;
   localparam int RESET_CYCLES = 10;
   localparam int RESET_SETTLE_CYCLES = 6;
   localparam int MID_RESET_CYCLES = 6;
+  localparam int SHORT_RESET_ROUNDS = 8;
   localparam int READY_TIMEOUT = 64;
   localparam int PROGRESS_TIMEOUT = 3000;
   localparam int CYCLE_LIMIT = 60000;
@@ -655,7 +656,7 @@ module mxu_tb;
   endtask
 
   // Reset in mid-traffic
-  task automatic reset_now(input string next_case);
+  task automatic reset_now(input string next_case, input int low_cycles);
     int in_flight [4];
     in_flight = '{0, 0, 0, 0};
     for (int tag = 0; tag < TAGS; tag++)
@@ -665,7 +666,7 @@ module mxu_tb;
              cycle + 1, in_flight[OPCODE_MMA], in_flight[OPCODE_LOAD], in_flight[OPCODE_STORE], in_flight[OPCODE_CONFIG]);
     if (outstanding == 0)
       report_error("the reset found no operation in flight");
-    reset_left = MID_RESET_CYCLES;
+    reset_left = low_cycles;
     @(negedge clk);
     cycle_step();
     forget_outstanding();
@@ -715,18 +716,31 @@ module mxu_tb;
     load_case("reset_mid_busy");
     start_program();
     run_program();
-    reset_now("reset_mid_frozen");
+    reset_now("reset_mid_frozen", MID_RESET_CYCLES);
 
     // Reset while a full store queue freezes the unit
     store_blocked = 1;
     reset_delay = 60;
     run_program();
-    reset_now("reset_mid_fresh");
+    reset_now("reset_mid_fresh", MID_RESET_CYCLES);
     store_blocked = 0;
 
     // Fresh program, offered from the first cycle after reset
     run_program();
     drain();
+
+    // One-cycle resets while frozen, each followed by loads of the C pairs
+    // that the discarded steps held, which those steps must never overwrite
+    for (int round_number = 0; round_number < SHORT_RESET_ROUNDS; round_number++) begin
+      load_case($sformatf("reset_short_%0d", round_number));
+      start_program();
+      store_blocked = 1;
+      run_program();
+      reset_now($sformatf("reset_reload_%0d", round_number), 1);
+      store_blocked = 0;
+      run_program();
+      drain();
+    end
   endtask
 
   task automatic finish_run();

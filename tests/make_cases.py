@@ -418,6 +418,55 @@ def arith_case(name, lanes):
         for reg in range(16, 32):
             program.store(reg)
 
+    # Addends one bit short of the special exponent, and infinite addends,
+    # against small products in every lane and both units
+    program.config(1, 8, 0xFFFF)
+    near_infinite = [0x77800000, 0xF7800000, 0x77800001, 0x77000000, 0x7F000000]
+    for round_number in range(2):
+        program.load(0, [moderate_word(rng) for _ in range(lanes)])
+        program.load(1, [moderate_word(rng) for _ in range(lanes)])
+        for reg in range(8, 16):
+            program.load(reg, [moderate_word(rng) for _ in range(lanes)])
+        for reg in range(16, 32):
+            if round_number == 0:
+                words = [near_infinite[(lane + reg) % 2] for lane in range(lanes)]
+            else:
+                words = [rng.choice(near_infinite + [FP32_INFINITY, FP32_NEGATIVE_INFINITY])
+                         for _ in range(lanes)]
+            program.load(reg, words)
+        program.mma(0, 1, 1)
+        for reg in range(16, 32):
+            program.store(reg)
+
+    # Infinite B in each position against tiny and zero A, where a finite
+    # reading of the infinity would give a finite product
+    program.config(1, 8, 0xFFFF)
+    tiny = bf16_power(-100)
+    for round_number in range(2):
+        rows = []
+        for lane in range(lanes):
+            row = [tiny | rng.getrandbits(1) << 15 for _ in range(4)]
+            if lane % 2 == 1:
+                row[(lane // 2 + round_number) % 4] = rng.choice([BF16_ZERO, BF16_NEGATIVE_ZERO])
+            rows.append(row)
+        columns = []
+        for column in range(16):
+            values = [BF16_ZERO] * 4
+            values[(column + round_number) % 4] = BF16_NEGATIVE_INFINITY if column // 4 % 2 else BF16_INFINITY
+            columns.append(values)
+        program.load(0, [pair_word(row[0], row[1]) for row in rows])
+        program.load(1, [pair_word(row[2], row[3]) for row in rows])
+        for pair in range(8):
+            even = columns[2 * pair]
+            odd = columns[2 * pair + 1]
+            program.load(8 + pair, [pair_word(even[lane], odd[lane]) if lane < 4 else moderate_word(rng)
+                                    for lane in range(lanes)])
+        for reg in range(16, 32):
+            program.load(reg, [rng.choice([FP32_ZERO, FP32_ONE, fp32_power(30, 1)]) for _ in range(lanes)])
+        program.mma(0, 1, 1)
+        for reg in range(16, 32):
+            program.store(reg)
+
     for mask in (0xFFFF, 0x5A5A, 0x8001):
         program.config(4, 8, mask)
         program.load_all(rng, edgy_word)
@@ -537,6 +586,36 @@ def review_r2_case(name, lanes):
         program.load(15, [moderate_fp32(rng) for _ in range(lanes)])
         program.store(0)
         program.store(15)
+
+    # Load one A pair, one B row and one C pair that the running product has
+    # still to read or write, for every group and every pair position
+    program.config(4, 8, 0xFFFF)
+    for a_group in range(4):
+        c_group = 1 - a_group // 2
+        b_group = a_group ^ 1
+        for round_number in range(8):
+            quad = 3 - round_number % 3
+            targets = [8 * a_group + 2 * quad + round_number % 2,
+                       8 * b_group + (round_number + 4) % 8,
+                       16 * c_group + 2 * round_number + a_group % 2]
+            program.mma(a_group, b_group, c_group)
+            for reg in targets:
+                program.load(reg, [moderate_word(rng) for _ in range(lanes)])
+            for reg in targets:
+                program.store(reg)
+        for reg in range(16 * c_group, 16 * c_group + 16):
+            program.store(reg)
+
+    # Store each C pair right after a one-quad product whose last step writes
+    # it, so that the store meets that step's only write in the cycle after
+    # its issue
+    for c_group in range(2):
+        a_group = 2 - 2 * c_group
+        for pair in range(8):
+            program.config(1, pair + 1, 0xFFFF)
+            program.mma(a_group, a_group + 1, c_group)
+            program.store(16 * c_group + 2 * pair + pair % 2)
+            program.store(16 * c_group + 2 * pair + 1 - pair % 2)
     program.store_all()
     return program
 
@@ -594,6 +673,32 @@ def reset_frozen_case(name, lanes, tag_base):
         program.store(reg)
     program.mma(0, 1, 1)
     for reg in range(16, 32):
+        program.store(reg)
+    return program
+
+
+def reset_short_case(name, lanes, tag_base, cpairs):
+    rng = random.Random(0x5EED0024 + cpairs)
+    program = Program(name, lanes, tag_base)
+
+    # Stores of A and B fill the queue behind a low st_ready while the product runs
+    program.config(4, cpairs, 0xFFFF)
+    program.load_all(rng)
+    program.mma(0, 1, 1, hints=HINT_RESET)
+    for reg in range(0, 16):
+        program.store(reg)
+    return program
+
+
+def reset_reload_case(name, lanes, tag_base, first):
+    rng = random.Random(0x5EED0025 + first)
+    program = Program(name, lanes, tag_base)
+
+    # Load the C group from the given register on, then read it back
+    order = [16 + (first - 16 + offset) % 16 for offset in range(16)]
+    for reg in order:
+        program.load(reg, [moderate_fp32(rng) for _ in range(lanes)])
+    for reg in order:
         program.store(reg)
     return program
 
@@ -701,6 +806,21 @@ def edge_vectors():
         ([power(-64)] * 4, [power(-64)] * 4, FP32_ZERO),
         ([power(-64)] * 3 + [zero], [power(-64)] * 3 + [zero], FP32_ZERO),
         ([power(-64)] * 3 + [zero], [power(-64, 1)] * 3 + [zero], FP32_ZERO),
+        # Products whose window starts just below the smallest normal
+        single(power(-66), power(-67), FP32_ZERO),
+        single(power(-66), power(-66), FP32_ZERO),
+        single(power(-66), power(-65, 1), FP32_ZERO),
+        single(power(-65), power(-65), FP32_ZERO),
+        ([power(-66) | 0x7F] * 4, [power(-66) | 0x7F] * 4, FP32_ZERO),
+        # Addends one bit short of the special exponent
+        single(power(3), power(-2), 0x77800000),
+        single(power(3), power(-2, 1), 0xF7800000),
+        single(power(3), power(-2), 0x77800001),
+    ] + [
+        # Infinite B in each position against a tiny or a zero A
+        ([power(-100)] * 4 if not zero_a else [power(-100) if m != position else zero for m in range(4)],
+         [BF16_INFINITY if m == position else zero for m in range(4)], FP32_ZERO)
+        for zero_a in (False, True) for position in range(4)
     ] + [
         # Powers of two at every exponent
         ([exponent << 7, zero, zero, zero], [(255 - exponent) << 7, zero, zero, zero],
@@ -819,6 +939,14 @@ def main():
         reset_fresh_case("reset_mid_fresh", lanes, 192),
         stall_case("stall", lanes),
     ]
+
+    # One-cycle resets while frozen. A full store queue freezes the product
+    # near the end of a k-quad round, with one of its last two C pairs at the
+    # tile edge, so each reload starts with one register of those pairs.
+    rounds = ((4, 22), (5, 25), (4, 21), (5, 22), (4, 23), (5, 24), (4, 20), (5, 23))
+    for index, (cpairs, first) in enumerate(rounds):
+        cases.append(reset_short_case(f"reset_short_{index}", lanes, 82 * index, cpairs))
+        cases.append(reset_reload_case(f"reset_reload_{index}", lanes, 82 * index + 50, first))
     for program in cases:
         program.write(directory)
     dpu_case(directory, 96)
