@@ -205,7 +205,9 @@ the table says that the order is free.
    * - Load into an A or B register of a running product
      - In acceptance order. A younger load's beat is not taken until the
        product's last read of that register has happened. An older load is read
-       by the product, which issues idle steps until the beat has landed.
+       by the product. Its steps wait for the beat, and a step that went out
+       ahead of a late A or C beat is dropped before its reads and issued
+       again, so the product always reads the loaded value.
    * - Store and product on a C register
      - In acceptance order. An older store reads C before the product writes
        it, and a younger store waits for the product's last write-back to that
