@@ -18,7 +18,7 @@ GROUPS = {
     "mxu_tile": {
         "broadcast": ["u_regfile.read_out_q", "u_dpu*.b_q"],
         "stall": ["u_ctrl.stall_q", "u_ctrl.stall_*_q"],
-        "select": ["u_ctrl.a_pair_*_q", "u_ctrl.c_pair_*_q", "u_ctrl.read_out_address_*_q",
+        "select": ["u_ctrl.a_pair_q", "u_ctrl.c_pair_q", "u_ctrl.read_out_address_q",
                    "u_ctrl.a_select_*_q", "u_ctrl.c_select_*_q", "u_ctrl.read_out_select_q",
                    "u_ctrl.wb_tag_q"],
     },
