@@ -1,4 +1,4 @@
-include = "signoff/mxu.limits.toml"
+include = ["signoff/mxu.limits.toml", "signoff/mxu_power.toml"]
 design = "design.json"
 patience = 4
 

@@ -4,6 +4,7 @@ export MXU_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 MXU_ROOT := $(abspath $(MXU_FLOW)/../..)
 MXU_BUILD ?= $(MXU_ROOT)/build/mxu
 MXU_TILE_VIEWS ?= $(MXU_ROOT)/build/mxu_tile/views
+MXU_TILE_GDS ?= $(MXU_ROOT)/build/mxu_tile/final/mxu_tile.gds
 
 export DESIGN_NAME = mxu
 export DESIGN_NICKNAME = mxu
@@ -41,6 +42,10 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(MXU_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(MXU_FLOW)/global_route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(MXU_FLOW)/route_eco.tcl
 
 # Wire estimates
 export LAYER_PARASITICS_FILE = $(MXU_FLOW)/parasitics.tcl
@@ -54,6 +59,21 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MXU_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100
+
+# Clock tree: a trunk from the west clock pin to a tap at each spine column,
+# the control region, the middle channel and the fabric stage, with trees
+# below the taps and clock gates. Each tap clocks its tiles' pins earlier than
+# its registers by the tiles' insertion delay. Hold is repaired to 10 ps at
+# the fast corner, since flat timing reads hold at a tile's inputs some 5 ps
+# worse than its timing view.
+export MXU_SDC_FILE = $(SDC_FILE)
+export MXU_CLOCK_SKEW = 40
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Final report and GDS. The tile's routed GDS fills each of its instances.
+export PRE_FINAL_REPORT_TCL = $(MXU_FLOW)/final_report.tcl
+export ADDITIONAL_GDS = $(MXU_TILE_GDS)
 
 # Run settings
 export NUM_CORES = 4

@@ -11,6 +11,9 @@ TOP_FLOW_SETTINGS = $(TOP_CONFIG) tools/tools.mk "$(PNR_DONT_USE)"
 # with the same files can stand in for them
 TOP_TILE_VIEWS ?= $(PROJECT_ROOT)/build/mxu_tile/views
 export MXU_TILE_VIEWS := $(abspath $(TOP_TILE_VIEWS))
+# The tile's routed GDS, placed in the top's GDS at each of its instances
+TOP_TILE_GDS ?= $(PROJECT_ROOT)/build/mxu_tile/final/mxu_tile.gds
+export MXU_TILE_GDS := $(abspath $(TOP_TILE_GDS))
 TILE_VIEW_FILES = $(MXU_TILE_VIEWS)/mxu_tile.lef $(MXU_TILE_VIEWS)/mxu_tile_slow.lib $(MXU_TILE_VIEWS)/mxu_tile_fast.lib
 TOP_TIMING_LIBS = $(SYNTH_LIBS) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib
 TOP_LEFS = $(ASAP7_LEFS) $(MXU_TILE_VIEWS)/mxu_tile.lef
@@ -135,3 +138,131 @@ $(TOP_BUILD)/reports/density.txt: $(TOP_BUILD)/reports/place.txt flow/mxu/densit
 $(TOP_BUILD)/place.png: $(TOP_BUILD)/reports/place.txt flow/mxu/picture.tcl
 	MXU_PICTURE_DEF=$(TOP_BUILD)/place.def MXU_PICTURE=$@ MXU_PICTURE_LEFS="$(TOP_LEFS)" \
 		$(call picture,flow/mxu/picture.tcl,$(TOP_BUILD)/picture.log)
+
+# Clock tree: own trunk and taps, trees below them, then repair with the
+# constraints read again
+.PHONY: cts-top
+cts-top: $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/reports/cts.txt
+
+$(TOP_STAMPS)/cts.in: $(TOP_RESULTS)/3_6_place_repair_timing.odb FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_SDC) flow/mxu/cts.tcl \
+		flow/mxu/clock_trunk.tcl flow/mxu/clock_report.tcl $(TOP_FLOW_SETTINGS)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.in
+	$(call orfs,$(TOP_CONFIG),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mxu/cts.tcl RUN_LOG_NAME_STEM=4_1_cts)
+	$(call orfs,$(TOP_CONFIG),do-4_cts)
+
+# Global route, with setup and hold repaired on its wires, and detailed route
+.PHONY: route-top
+route-top: $(TOP_RESULTS)/5_2_route.odb $(TOP_BUILD)/reports/global_route.txt
+
+$(TOP_STAMPS)/global-route.in: $(TOP_RESULTS)/4_cts.odb FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/4_cts.odb flow/mxu/fastroute.tcl flow/mxu/global_route_repair.tcl \
+		$(TOP_FLOW_SETTINGS)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/global-route.in
+	$(call orfs,$(TOP_CONFIG),do-5_1_grt)
+
+$(TOP_STAMPS)/detail-route.in: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/5_1_grt.odb flow/mxu/route_eco.tcl $(TOP_FLOW_SETTINGS)
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/detail-route.in
+	$(call orfs,$(TOP_CONFIG),do-5_2_route)
+
+# Fill cells, final database, netlist, DEF and extracted parasitics, then the
+# GDS with the tile's own GDS in each of its sixteen places
+.PHONY: final-top
+TOP_FINAL := $(TOP_BUILD)/final
+final-top: $(TOP_FINAL)/mxu.def $(TOP_FINAL)/mxu.gds $(TOP_BUILD)/reports/final.txt $(TOP_BUILD)/final.png
+
+$(TOP_STAMPS)/finish.in: $(TOP_RESULTS)/5_2_route.odb FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/5_2_route.odb flow/mxu/final_report.tcl $(TOP_FLOW_SETTINGS)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/finish.in
+	$(call orfs,$(TOP_CONFIG),do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(MXU_TILE_GDS)
+	$(call orfs,$(TOP_CONFIG),do-gds)
+
+$(TOP_FINAL)/mxu.def: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $@
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/mxu.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/mxu.spef
+
+$(TOP_FINAL)/mxu.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_FINAL)
+	cp $< $@
+
+# Timing after each back-end stage: both corners, setup, hold and clock arrival
+TOP_FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(MXU_TILE_VIEWS)/mxu_tile_fast.lib
+
+$(TOP_BUILD)/reports/cts.txt: $(TOP_RESULTS)/4_cts.odb flow/common/route_timing.tcl
+	mkdir -p $(TOP_BUILD)/reports
+	TIMING_ODB=$< TIMING_SDC=$(TOP_SDC) TIMING_SLOW_LIBS="$(TOP_TIMING_LIBS)" TIMING_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	TIMING_PARASITICS=placement TIMING_REPORT=$@ \
+		$(call pnr_script,flow/common/route_timing.tcl,$(TOP_BUILD)/reports/cts.log)
+	cat $@
+
+$(TOP_BUILD)/reports/global_route.txt: $(TOP_RESULTS)/5_1_grt.odb flow/common/route_timing.tcl
+	mkdir -p $(TOP_BUILD)/reports
+	TIMING_ODB=$< TIMING_SDC=$(TOP_SDC) TIMING_SLOW_LIBS="$(TOP_TIMING_LIBS)" TIMING_FAST_LIBS="$(TOP_FAST_LIBS)" \
+	TIMING_PARASITICS=global_routing TIMING_REPORT=$@ \
+		$(call pnr_script,flow/common/route_timing.tcl,$(TOP_BUILD)/reports/global_route.log)
+	cat $@
+
+$(TOP_BUILD)/reports/final.txt: $(TOP_FINAL)/mxu.def flow/common/route_timing.tcl
+	mkdir -p $(TOP_BUILD)/reports
+	TIMING_ODB=$(TOP_RESULTS)/6_final.odb TIMING_SDC=$(TOP_SDC) TIMING_SLOW_LIBS="$(TOP_TIMING_LIBS)" \
+	TIMING_FAST_LIBS="$(TOP_FAST_LIBS)" TIMING_PARASITICS=$(TOP_FINAL)/mxu.spef TIMING_REPORT=$@ \
+		$(call pnr_script,flow/common/route_timing.tcl,$(TOP_BUILD)/reports/final.log)
+	cat $@
+
+# Hand-off views of the routed top: GDS, abstract, netlist, parasitics,
+# constraints and a timing view for each corner, each written in a session of
+# its own from constraints without the port drivers
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_CORNERS := slow typical fast
+TOP_VIEW_LIBS_slow = $(SYNTH_LIBS) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib
+TOP_VIEW_LIBS_typical = $(subst _SS_,_TT_,$(SYNTH_LIBS)) $(MXU_TILE_VIEWS)/mxu_tile_typical.lib
+TOP_VIEW_LIBS_fast = $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(MXU_TILE_VIEWS)/mxu_tile_fast.lib
+TOP_VIEW_FILES := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/mxu_$(corner).lib) \
+	$(TOP_VIEWS)/mxu.lef $(TOP_VIEWS)/mxu.gds $(TOP_VIEWS)/mxu.v $(TOP_VIEWS)/mxu.spef $(TOP_VIEWS)/mxu.sdc
+
+.PHONY: views-top
+views-top: $(TOP_VIEW_FILES)
+
+$(TOP_STAMPS)/views.in: $(TOP_FINAL)/mxu.def FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/mxu.spef $(TOP_SDC) flow/common/write_views.tcl
+
+$(TOP_VIEWS)/mxu.sdc: $(TOP_STAMPS)/views.in
+	mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell $(TOP_SDC) > $@
+
+$(TOP_VIEWS)/mxu_%.lib: $(TOP_VIEWS)/mxu.sdc
+	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/mxu.spef VIEW_SDC=$< \
+	VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" VIEW_CORNER=$* VIEW_LIB=$@ \
+		$(if $(filter slow,$*),VIEW_LEF=$(TOP_VIEWS)/mxu.lef,) \
+		$(call pnr_script,flow/common/write_views.tcl,$(TOP_VIEWS)/$*.log)
+
+$(TOP_VIEWS)/mxu.lef: $(TOP_VIEWS)/mxu_slow.lib
+
+$(TOP_VIEWS)/mxu.gds: $(TOP_FINAL)/mxu.gds
+	mkdir -p $(TOP_VIEWS)
+	cp $< $@
+
+$(TOP_VIEWS)/mxu.v $(TOP_VIEWS)/mxu.spef: $(TOP_VIEWS)/mxu.%: $(TOP_FINAL)/mxu.def
+	mkdir -p $(TOP_VIEWS)
+	cp $(TOP_FINAL)/mxu.$* $@
+
+# Bump feed points for sign-off's drop analysis: the committed copy must equal
+# the one made from the current floorplan
+.PHONY: check-power-sources
+check-power-sources: $(TOP_BUILD)/floorplan/power_sources.toml
+	diff $< signoff/mxu_power.toml
+	@echo "signoff/mxu_power.toml equals the feed points of the current floorplan"
+
+# Picture of the routed top
+$(TOP_BUILD)/final.png: $(TOP_FINAL)/mxu.def flow/mxu/picture.tcl
+	MXU_PICTURE_DEF=$(TOP_FINAL)/mxu.def MXU_PICTURE=$@ MXU_PICTURE_LEFS="$(TOP_LEFS)" \
+		$(call picture,flow/mxu/picture.tcl,$(TOP_BUILD)/final_picture.log)

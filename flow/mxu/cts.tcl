@@ -1,0 +1,49 @@
+# Top clock tree stage
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_6_place_repair_timing.odb 3_place.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Straighten the fabric bus before the tree, in its band as the floorplan
+# script lays it now
+source $::env(MXU_FLOW)/bus_band.tcl
+source $::env(MXU_FLOW)/bus_buffers.tcl
+detailed_placement
+
+# Estimate clock wires as M5, where the trees are routed
+set_wire_rc -clock -layer M5
+
+# Build the trunk and taps, then the trees behind the clock gates, then
+# those below the taps. Built in this order, each tap's tree sees the time
+# behind its gates and its tiles' insertion delay from their timing view, and
+# clocks the tile pins that much earlier than its registers.
+source $::env(MXU_FLOW)/clock_trunk.tcl
+clock_tree_synthesis -clk_nets $::clock_gate_nets -max_skew $::env(MXU_CLOCK_SKEW)
+clock_tree_synthesis -clk_nets $::clock_tap_nets -max_skew $::env(MXU_CLOCK_SKEW)
+estimate_parasitics -placement
+
+# Pad the taps nearer the root to the latest one
+source $::env(MXU_FLOW)/clock_balance.tcl
+detailed_placement
+estimate_parasitics -placement
+clock_report
+
+# Read the constraints again now that the tree is built: the port budgets
+# then count from the mean clock arrival at the registers
+set ::clock_tree_built 1
+read_sdc $::env(MXU_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup at the slow corner and hold at the fast one. The finish of
+# setup repair is left out because it may change the clock tree: on global
+# routes it unbalanced the taps, and the repair was taken back after two
+# minutes.
+set ::env(SKIP_LAST_GASP) 1
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+clock_report
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
