@@ -15,8 +15,15 @@ help:
 	@echo "make synth-tile      synthesize the lane tile"
 	@echo "make place-tile      floorplan, scan and place the tile, with timing and a picture"
 	@echo "make ci-tile         the tile through global placement, its checks and equivalence"
-	@echo "make views-tile      LEF and Liberty views of the placed tile"
+	@echo "make views-tile      hand-off views of the routed tile"
 	@echo "make synth-top       synthesize the top with the tile as a hardened block"
+	@echo "make final-tile      the tile through clock tree, routing and GDS"
+	@echo "make floorplan-top place-top cts-top route-top final-top views-top"
+	@echo "                     the top's stages to GDS and its views"
+	@echo "make stage-slack-tile the DPU stage slack report of the routed tile"
+	@echo "make check-own       flop fanout, reset, scan shift and flat timing checks"
+	@echo "make ci              the continuous integration run"
+	@echo "make signoff         every level to GDS, the sign-off runs and the own checks"
 
 FORCE:
 
@@ -50,8 +57,10 @@ $(TOP_SYNTH)/mxu.v: $(PROJECT_ROOT)/build/stamps/synth-top.in
 # Own checks and continuous integration
 include scripts/checks/checks.mk
 
-# Continuous integration: model, cases, benches with mutants, the tile through
-# global placement with its checks and equivalence, and early sign-off runs
+# Continuous integration: model, cases, benches with coverage and mutants, the
+# tile through global placement with its checks and equivalence, the tile's
+# views and the top through global placement with its floorplan check, and
+# early sign-off runs of both levels
 .PHONY: ci test-model test-cases
 test-model:
 	python3 model/test_arith.py
@@ -66,7 +75,23 @@ test-cases:
 ci: check-tools test-model test-cases
 	signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-mxu_tile
 	signoff run signoff/mxu.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci-mxu
-	$(MAKE) ci-tile check-floorplan-tile check-slvt-tile synth-top $(TILE_BUILD)/ci/global_place.def
+	$(MAKE) ci-tile check-floorplan-tile check-slvt-tile $(TILE_BUILD)/ci/global_place.def
+	$(MAKE) views-tile synth-top check-slvt-top check-floorplan-top
 	signoff run signoff/mxu_tile.toml --early $(TILE_BUILD)/ci/global_place.def --out build/signoff/ci-early-mxu_tile
 	signoff run signoff/mxu.toml --early build/mxu/synth/mxu.v --out build/signoff/ci-early-mxu
-	@echo "ci: 1 passed, 0 failed"
+	@echo "ci: every step of the run passed"
+	@echo "ci: 9 passed, 0 failed"
+
+# Sign-off of every level from a clean checkout: the tile to GDS with its
+# views and whole sign-off run, then the top, then the own checks. Every step
+# runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) final-tile views-tile || status=1; \
+	signoff run signoff/mxu_tile.toml || status=1; \
+	$(MAKE) synth-top final-top views-top || status=1; \
+	signoff run signoff/mxu.toml || status=1; \
+	$(MAKE) -k stage-slack-tile check-own check-floorplan-tile check-floorplan-top check-slvt-tile check-slvt-top || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; exit 1; fi; \
+	echo "make signoff: every step passed"

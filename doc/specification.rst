@@ -575,6 +575,27 @@ the gather and staging register. Of the top's 14,000 estimated cells about
 cells, about 25% of its area. Its width also carries the gather's 512 read-out
 wires, which need about 16 um of vertical tracks on M3, M5 and M7 at half use.
 
+As built
+--------
+
+The same rules applied to the synthesized netlists of the current RTL give
+the outline below. The floorplan scripts print it on every run
+(``build/mxu/floorplan/summary.txt``).
+
+==========================  ======================================
+Item                        Size
+==========================  ======================================
+tile outline                95.04 x 49.14 um (core 93.312 x 46.98)
+tile utilization            60% at the floorplan, 65% routed
+die                         425.088 x 223.56 um (1.90:1)
+control region              39.744 um wide
+spines A and B              10.8 um each
+channel between rows 1, 2   5.4 um
+column gaps                 1.728 um
+fabric bus corridor         x from 355.104 to 399.6 um
+bumps                       77 (VDD and VSS)
+==========================  ======================================
+
 Pins
 ----
 
@@ -723,12 +744,20 @@ are nearer than 12 when 16T + 14,000 - 430,000 < 430,000 - 14,000 - 12T, that
 is when T is below about 29,700 cells. Above that LANES is 12, the array
 becomes four rows of three, and the tiles grow longer to keep the die at 2:1.
 
-=====================  ==========  ======================  ==================
-Level                  Estimate    Synthesized             Placed
-=====================  ==========  ======================  ==================
-mxu_tile               26,000      see the run record      see the run record
-mxu (without tiles)    14,000      see the run record      see the run record
-unit (LANES tiles)     430,000     see the run record      see the run record
-=====================  ==========  ======================  ==================
+=====================  ==========  ===========  ===========  ==========
+Level                  Estimate    First        Current      Placed
+                                   synthesis    synthesis
+=====================  ==========  ===========  ===========  ==========
+mxu_tile               26,000      13,401       15,875       18,118
+mxu (without tiles)    14,000      18,114       18,300       see README
+unit (16 tiles)        430,000     232,530      272,300      see README
+=====================  ==========  ===========  ===========  ==========
 
-LANES: see the run record.
+The first synthesis ran at 1.0 GHz. The current tile synthesizes toward
+650 ps to balance its DPU stages and has a second copy of every select for
+each 16-bit quarter, and the placed count adds clock buffers, hold buffers,
+taps and scan. With 12 lanes the unit would come to about 179,000 cells at
+the first synthesis, further from 430,000 than 16 lanes, so LANES is 16. The
+unit stays well short of the estimate, because the tile came out at about
+half of its estimated size with every unit at full size. No logic is added
+to close the gap.
