@@ -1,0 +1,30 @@
+==============
+Table of runs
+==============
+
+One row for each run that reached a stage worth recording. WNS and TNS are
+setup at SS, hold is the worst hold slack at FF, overflow is global-route
+overflow, DRC is the detailed router's count, and area is the cell area.
+Where a run stopped before a column's stage the cell is empty. The record of
+each run is named in the last column, and ``signoff.csv`` holds the figures
+of the last whole sign-off run.
+
+===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
+Run                          Level     Stage           WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)  Record
+===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
+first synthesis              mxu_tile  synthesis                                                     2,086       trial-synthesis.rst
+first synthesis              mxu       synthesis                                                     2,965       trial-synthesis.rst
+tile placement, 1000 ps      mxu_tile  placement       +40.4     0                                   2,312       tile-route.rst
+top placement                mxu       placement       -22.3     -44.4                                           top-clock-route.rst
+top trial route              mxu       global route    -77.8     -498                 774 (1)                    top-rtl-fix.rst
+top placement, path fixes    mxu       placement       +60.4     0                                               top-rtl-fix.rst
+top trial route, path fixes  mxu       global route    +29.0     0                    98 (1)                     top-rtl-fix.rst
+tile route                   mxu_tile  final           +93.9     0         +13.4      0         0    2,845       tile-route.rst
+tile sign-off                mxu_tile  sign-off        +109.2    0         +13.4      0         0    2,845       tile-route.rst
+top route, previous RTL      mxu       final           +39.3     0         +8.2       0         0                top-clock-route.rst
+top route, current RTL       mxu       detailed route                                 0         20               top-reroute.rst
+===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
+
+(1) Gcell edges over the capacity that the router keeps after its layer
+adjustments, each with free tracks left. A detailed route needs none over the
+full capacity.
