@@ -105,3 +105,95 @@ the tree's repair or on global routes; the last two are on the flow's
 extraction after detailed routing and the marker repair. Mean clock arrival
 at the registers was 512 to 604 ps by tap, and 298 to 332 ps at the tile
 pins, at SS.
+
+Route of the mended RTL
+-----------------------
+
+The RTL with its two worst paths mended was synthesized and placed at 01:38
+on the tile's views of 00:17, whose outline had grown to 95.04 x 49.14 um;
+the die became 425.1 x 223.6 um. From there the flow ran unchanged:
+
+============================  ========  ========  =========  ========  =========
+Stage                         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC count
+============================  ========  ========  =========  ========  =========
+clock tree, placement wires   40.6      0         10.0       -         -
+global route                  18.5      0         9.1        367       -
+detailed route and repair     -         -         -          -         20
+repair on the route, twice    -         -         -          -         11
+sign-off extraction           21.7      0         5.0        -         11
+============================  ========  ========  =========  ========  =========
+
+Hold is at the fast corner. The global route ended with 367 gcell edges one
+track over the 95% of M2 to M5 that it may use, all at the control fence's
+east edge; each has free tracks. Holding back nothing there gave no overflow
+at global route on the same placement, but that was not taken through
+detailed routing in time, so the committed settings are the ones that built
+this layout.
+
+Detailed routing did not close. It stopped after eight rounds with 20
+markers, and two rounds of ``route_eco.tcl`` left 11 shorts: six at the
+southwest corner of the control region (x 23 um, y 0 to 23 um), where the
+lane 0 to 3 links of the load and store links meet the control fence's edge,
+and five between fabric bus bits at the die's north and south edges, where a
+bus bit left its track along the edge. A third round with the bus nets held
+to M7 left 15.
+
+The whole sign-off run of 02:17 on this layout took 47 minutes (drc 33 of
+them) and ended ``SIGNOFF FAIL mxu (not signed off): 23 passed; failed:
+gatesim, structure, routing, lvs, clocks, electrical, record``. drc, ir,
+levels and goals passed::
+
+   PASS  slack        36 of 36 items passed, 290 s
+   FAIL  electrical   7 of 13 items passed, 266 s
+           fail slew/func/SS: 86 pins over; worst gen_spine[0].u_spine.load_data_q[11]$_DFF_P_/SE 0.4166 ns (at most 0.32)
+   FAIL  routing      4 of 9 items passed, 1087 s
+           fail shorts: 11 shorts: net16351 to net36261 on M2 at 23.171 22.725 um, ...
+   FAIL  lvs          6 of 7 items passed, 1152 s
+   FAIL  clocks       9 of 10 items passed, 1401 s
+           fail port_skew/func/SS/clk: 0.056975 ns (at most 0.05), gen_spine[4].u_spine.broadcast_q[17]$_DFF_P_/CLK at 0.547, mean 0.49
+
+The slew misses are two branches of the scan enable, each a BUFx2 with 42
+loads, and one 190 um net along the middle channel. The flow's repair leaves
+nets under case analysis alone, and its repair on global routes is skipped.
+``make eco-top`` now runs ``route_eco.tcl`` with the sign-off's extraction:
+it gave the two branches a BUFx12f driver and the long net a repeater, and
+left 10 shorts.
+
+The structure check failed on the 33 bits of the operation packet that no
+operation reads (53:32 reserved, 15:5 unused); they are now listed under
+``[[allow]]`` with that reason.
+
+=============================  ==============
+Figure (sign-off, 02:17)       Value
+=============================  ==============
+Setup slack, SS                21.7 ps
+Hold slack, FF                 5.0 ps
+Mean clock latency, SS         490 ps
+Clock skew, top registers      101 ps
+Port register skew             57 ps
+Clock slew                     47.6 ps
+Placed cells                   40,661
+Cell area                      6,224.8 um2
+Utilization (tiles included)   85.3%
+Power (workload)               76.4 mW
+Static drop                    0.72%
+Router markers                 13
+=============================  ==============
+
+A run of structure, electrical limits, routing, clocks and slack alone on
+the layout after ``make eco-top`` (03:06)::
+
+   PASS  structure    7 of 7 items passed, 53 s
+           note: unread inputs that are listed: 33
+   PASS  electrical   13 of 13 items passed, 226 s
+   PASS  slack        36 of 36 items passed, 227 s
+   FAIL  routing      4 of 9 items passed, 533 s
+           fail shorts: 10 shorts: _03480_ to _06047_ on M2 at 23.103 0.855 um, ...
+   FAIL  clocks       9 of 10 items passed, 868 s
+           fail port_skew/func/SS/clk: 0.056975 ns (at most 0.05), gen_spine[4].u_spine.broadcast_q[17]$_DFF_P_/CLK at 0.547, mean 0.49
+
+Setup slack stayed at 21.8 ps and hold at 5.0 ps. The final files and the
+hand-off views are those of this layout.
+
+Not checked: flat timing across the levels, and a whole sign-off run of the
+layout after ``make eco-top``.

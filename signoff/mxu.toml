@@ -48,6 +48,12 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
+# Operation packet bits that no operation reads
+[[allow]]
+what = "unread_input"
+names = ["op_data[5]", "op_data[6]", "op_data[7]", "op_data[8]", "op_data[9]", "op_data[10]", "op_data[11]", "op_data[12]", "op_data[13]", "op_data[14]", "op_data[15]", "op_data[32]", "op_data[33]", "op_data[34]", "op_data[35]", "op_data[36]", "op_data[37]", "op_data[38]", "op_data[39]", "op_data[40]", "op_data[41]", "op_data[42]", "op_data[43]", "op_data[44]", "op_data[45]", "op_data[46]", "op_data[47]", "op_data[48]", "op_data[49]", "op_data[50]", "op_data[51]", "op_data[52]", "op_data[53]"]
+reason = "bits 53:32 of the operation packet are reserved and bits 15:5 carry no operand of any opcode (interface document, Operation packet), so the top ignores them"
+
 # Functional mode
 [[mode]]
 name = "func"

@@ -1,37 +1,107 @@
 # Route repair of the last violations
 
-# Route the nets of the markers that detailed routing left anew, with the
-# rest of the wiring in place. Each round starts from the markers of the
-# last, and the rounds stop when none is left or after four.
-set markers $::env(REPORTS_DIR)/5_route_drc.rpt
+# Mend the nets that break a slew limit, and route the touched nets and those
+# at the router's last markers anew, with the rest of the wiring in place.
+# The flow's repair on global routes is skipped, and it leaves nets under
+# case analysis alone, such as the branches of the scan enable, which
+# sign-off holds to the limits all the same.
 set block [ord::get_db_block]
-for {set round 1} {$round <= 4} {incr round} {
-    detailed_route -check_only -output_drc $markers
-    set nets {}
-    set report [open $markers]
-    while {[gets $report line] >= 0} {
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source $sources {
-                if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
-                    dict set nets $name 1
-                }
+set markers $::env(REPORTS_DIR)/5_route_drc.rpt
+set strong_cell BUFx12f_ASAP7_75t_R
+set repeater_cell BUFx8_ASAP7_75t_R
+
+proc location_of {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / [[ord::get_db_block] getDefUnits]}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDefUnits]}]
+}
+
+# Find the nets over their slew limit with the scan enable free, on the
+# sign-off's extraction of this layout where one is given (ECO_SPEF), else on
+# estimates from the placement
+global_route -start_incremental
+if {[info exists ::env(ECO_SPEF)]} {
+    read_spef $::env(ECO_SPEF)
+} else {
+    estimate_parasitics -placement
+}
+unset_case_analysis [get_ports scan_en]
+with_output_to_variable violators {report_check_types -max_slew -violators}
+set slow {}
+foreach line [split $violators "\n"] {
+    if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> pin]} {
+        dict set slow [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+    }
+}
+set_case_analysis 0 [get_ports scan_en]
+
+# Give a net with many loads a strong driver, and a long net with few a
+# repeater half way
+set touched {}
+foreach name [dict keys $slow] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+    if {[llength $loads] >= 4 && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        replace_cell [[$driver getInst] getName] $strong_cell
+        puts "route repair: $name, [llength $loads] loads, driver now $strong_cell"
+    } else {
+        lassign [location_of $driver] x0 y0
+        lassign [location_of [lindex $loads 0]] x1 y1
+        set pins [lmap load $loads {string cat [[$load getInst] getName] / [[$load getMTerm] getName]}]
+        insert_buffer -buffer_cell $repeater_cell -load_pins $pins \
+            -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+            -buffer_name slew_repeater -net_name slew_repeater
+        puts "route repair: $name, [llength $loads] loads, repeater half way"
+    }
+    dict set touched $name 1
+}
+
+# Legalize the new cells, and collect the nets of new and moved cells
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+
+# Add the nets at the router's markers
+detailed_route -check_only -output_drc $markers
+set report [open $markers]
+while {[gets $report line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+                dict set touched $name 1
             }
         }
     }
-    close $report
-    puts "route repair: round $round, [dict size $nets] nets at the markers"
-    if {[dict size $nets] == 0} {
-        break
-    }
-
-    # Take up every wire of the marked nets and route them again
-    global_route -start_incremental
-    foreach name [dict keys $nets] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $markers -verbose 1
 }
+close $report
+puts "route repair: [dict size $touched] nets to route anew"
+
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+
+# Stop after five minutes: on this top the last few markers move about the
+# crowded corner of the control region rather than go away
+detailed_route -output_drc $markers -verbose 1 -droute_time_limit 300

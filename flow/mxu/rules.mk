@@ -266,3 +266,13 @@ check-power-sources: $(TOP_BUILD)/floorplan/power_sources.toml
 $(TOP_BUILD)/final.png: $(TOP_FINAL)/mxu.def flow/mxu/picture.tcl
 	MXU_PICTURE_DEF=$(TOP_FINAL)/mxu.def MXU_PICTURE=$@ MXU_PICTURE_LEFS="$(TOP_LEFS)" \
 		$(call picture,flow/mxu/picture.tcl,$(TOP_BUILD)/final_picture.log)
+
+# Repair of the routed top on the sign-off's extraction of it: nets over a
+# slew limit, the scan enable's among them, and the router's last markers.
+# The stages after routing then run again.
+TOP_ECO_SPEF ?= $(PROJECT_ROOT)/build/signoff/mxu/parasitics/SS.spef
+
+.PHONY: eco-top
+eco-top:
+	$(call orfs,$(TOP_CONFIG),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mxu/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+		ECO_SPEF=$(TOP_ECO_SPEF))
