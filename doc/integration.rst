@@ -1,6 +1,6 @@
-=========================
+==========================
 Qena-MXU integration notes
-=========================
+==========================
 
 The unit is delivered as one hardened block, ``mxu``, which contains sixteen
 placed copies of the hardened lane tile ``mxu_tile``. You place it beside the
@@ -15,16 +15,19 @@ Views
 ``make`` writes every view from the committed sources. None of them is
 committed.
 
-=====================  ==============================================  =====================
-View                   Top (``mxu``)                                   Tile (``mxu_tile``)
-=====================  ==============================================  =====================
-GDS                    ``build/mxu/final/mxu.gds`` (tiles merged)      ``build/mxu_tile/final/mxu_tile.gds``
-LEF                    ``build/mxu/views/mxu.lef``                     ``build/mxu_tile/views/mxu_tile.lef``
-Liberty                ``build/mxu/views/mxu_{slow,typical,fast}.lib``  ``build/mxu_tile/views/mxu_tile_{slow,typical,fast}.lib``
-Netlist                ``build/mxu/final/mxu.v``                       ``build/mxu_tile/final/mxu_tile.v``
-Parasitics (SPEF)      ``build/mxu/final/mxu.spef``                    ``build/mxu_tile/final/mxu_tile.spef``
-Constraints            ``constraints/mxu.func.sdc``, ``mxu.shift.sdc``  ``constraints/mxu_tile.*.sdc``
-=====================  ==============================================  =====================
+=================  ==================================  ============================================
+View               Top (``mxu``)                       Tile (``mxu_tile``)
+=================  ==================================  ============================================
+GDS                ``build/mxu/final/mxu.gds``         ``build/mxu_tile/final/mxu_tile.gds``
+LEF                ``build/mxu/views/mxu.lef``         ``build/mxu_tile/views/mxu_tile.lef``
+Liberty            ``build/mxu/views/mxu_CORNER.lib``  ``build/mxu_tile/views/mxu_tile_CORNER.lib``
+Netlist            ``build/mxu/final/mxu.v``           ``build/mxu_tile/final/mxu_tile.v``
+Parasitics (SPEF)  ``build/mxu/views/mxu.spef``        ``build/mxu_tile/final/mxu_tile.spef``
+Constraints        ``constraints/mxu.*.sdc``           ``constraints/mxu_tile.*.sdc``
+=================  ==================================  ============================================
+
+CORNER is slow, typical or fast. The top's GDS holds the sixteen tiles
+merged in their places.
 
 Each Liberty file is written in a session that loads only its own corner,
 from constraints without the port driving cells, so that the fast view

@@ -749,8 +749,8 @@ Level                  Estimate    First        Current      Placed
                                    synthesis    synthesis
 =====================  ==========  ===========  ===========  ==========
 mxu_tile               26,000      13,401       15,875       18,118
-mxu (without tiles)    14,000      18,114       18,300       see README
-unit (16 tiles)        430,000     232,530      272,300      see README
+mxu (without tiles)    14,000      18,114       18,447       40,661
+unit (16 tiles)        430,000     232,530      272,447      330,549
 =====================  ==========  ===========  ===========  ==========
 
 The first synthesis ran at 1.0 GHz. The current tile synthesizes toward

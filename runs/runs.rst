@@ -22,7 +22,8 @@ top trial route, path fixes  mxu       global route    +29.0     0              
 tile route                   mxu_tile  final           +93.9     0         +13.4      0         0    2,845       tile-route.rst
 tile sign-off                mxu_tile  sign-off        +109.2    0         +13.4      0         0    2,845       tile-route.rst
 top route, previous RTL      mxu       final           +39.3     0         +8.2       0         0                top-clock-route.rst
-top route, current RTL       mxu       detailed route                                 0         20               top-reroute.rst
+top route, current RTL       mxu       final           +21.7     0         +5.0       367 (1)   10   6,225       top-reroute.rst
+top sign-off                 mxu       sign-off        +21.7     0         +5.0                 10   6,225       top-reroute.rst
 ===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
 
 (1) Gcell edges over the capacity that the router keeps after its layer

@@ -32,10 +32,49 @@ store capture register sits inside the fence, so the edge now holds more
 nets than tracks. The first placement's trial route had already shown 493 of
 its 774 crowded edges there.
 
-Next
+Repair and sign-off
+-------------------
+
+A repair stage on the routed database (``make eco-top``, with
+``flow/mxu/route_eco.tcl``) mends slow nets from sign-off's extraction and
+routes the nets at the router's markers anew. Two rounds brought the shorts
+from 20 markers to 10. The final database, netlist, GDS and views come from
+that layout, with the timing views from sign-off's extraction, since the
+flow's own extraction refuses a layout with shorts.
+
+The whole sign-off run of the layout before the repair took 47 minutes, 33 of
+them in drc::
+
+   SIGNOFF FAIL mxu (not signed off): 23 passed; failed: gatesim, structure,
+   routing, lvs, clocks, electrical, record
+
+=====================  ======================  ==============================
+Check                  Before the repair       After (structure, electrical,
+                       (whole run)             routing, clocks, slack only)
+=====================  ======================  ==============================
+slack                  pass                    pass, +21.8 / +5.0 ps
+structure              33 unread packet bits   pass, bits listed with reason
+electrical             86 pins over slew, SS   pass
+routing                11 shorts               10 shorts
+clocks                 port skew 57 ps         port skew 57 ps
+=====================  ======================  ==============================
+
+The 33 unread inputs are the reserved bits 53:32 and the unused bits 15:5 of
+the operation packet, which the specification says the unit ignores. The
+slow nets were two scan-enable branches, each a small buffer driving 42
+loads, and one 190 um net. drc, ir (0.72%), power (76.4 mW), levels, goals
+and mutants passed.
+
+Open
 ----
 
-The marker repair now runs up to four rounds (``flow/mxu/route_eco.tcl``),
-and the router's own checker decides when it stops. If rounds do not clear
-the edge, the fix is in the floorplan: a wider control region or a fence
-that ends short of the wires' crossing, judged at global route.
+Seven shorts remain at the south-west corner of the control region, where
+the links of lanes 0 to 3 meet the fence's east edge, and three between
+fabric bus bits that leave their own M7 tracks along the north and south die
+edges. Using every track at the fence edge gave no overflow at global route
+on the same placement, but was not taken through detailed routing. The fix
+to try next is in the floorplan: spread the placement at that corner, or end
+the fence short of the wires' crossing, and place each bus buffer exactly in
+line with its pin, judged at global route. The gatesim and clocks items and
+the missing recorded run stand in ``signoff/pending``. Flat timing, the scan
+shift and the four-state check were not run on this layout.
