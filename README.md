@@ -6,8 +6,8 @@ top (`mxu`) takes decoded operations from the core's vector issue over a
 scoreboard, and broadcasts blocks of B to sixteen identical lane tiles
 (`mxu_tile`). Each tile holds a 32 x 32-bit register-file slice and two
 four-term BF16 dot-product units with FP32 accumulation, so the unit does 128
-multiply-accumulates a cycle at 1.0 GHz. It is built in ASAP7 with no macros,
-and the tile is hardened once and placed sixteen times.
+multiply-accumulates a cycle at 1.0 GHz. It is built in ASAP7 from standard
+cells alone, and the tile is hardened once and placed sixteen times.
 
 ![Routed lane tile](doc/images/mxu_tile_routed.png)
 
@@ -17,8 +17,8 @@ The routed lane tile (95.04 x 49.14 um), drawn from the layout that signed off.
 
 Figures come from the runs named in the last column, made on the RTL of
 commit `a9250e0` (unchanged since) with the flow of commit `0d3a115`, and the
-records in `runs/` give their details. `signoff` is the installed sign-off command, and a level is signed
-off only when it reports SIGNOFF PASS.
+records in `runs/` give their details. `signoff` is the installed sign-off
+command, and a level is signed off only when it reports SIGNOFF PASS.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
