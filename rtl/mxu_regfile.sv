@@ -116,8 +116,18 @@ module mxu_regfile (
 
   // Check the write ports
   // The sequencer never issues a C write and a load to one register in the same cycle.
-  // The check waits for a known reset, because four-state runs start unknown.
-  assert property (@(posedge clk) disable iff (reset_n[0] !== 1'b1) (c_write & load_write) == 32'h0)
+  // The check starts after the first reset, because a run from a random or
+  // unknown start drives both ports with power-up data until the reset
+  // arrives. The flag drives no logic and is left out of synthesis.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n[0]) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n[0] !== 1'b1) (c_write & load_write) == 32'h0)
     else $error("C write and load write to one register in the same cycle");
 
 endmodule
