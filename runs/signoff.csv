@@ -6,7 +6,7 @@ mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
 mxu_tile,hold_slack_ns,0.013366
 mxu_tile,period_ns,1
-mxu_tile,power_mw,3.03028
+mxu_tile,power_mw,3.03038
 mxu_tile,setup_slack_ns,0.10924
 mxu_tile,synth_cells,15875
 mxu_tile,timed_endpoints,13136
