@@ -8,8 +8,11 @@ step by step: area and pin counts against the floorplan, timing budgets across
 the level boundary and the corners, the clock and power plans, and the
 design's own hazards. They recomputed its budgets and reported only faults that
 they could show with a failing case. The plan was then fixed, and the
-specification carries every fix. The table lists each finding with the test or
-run that covers it. Bench runs are named as the testbench names them.
+specification carries every fix. Findings S1 to S3 come from a second reading
+of the plan, in which cases were worked on paper and nothing was run. Each was
+then run against the design as built with a directed test, and the design
+needed no change for any of them. The table lists each finding with the test
+or run that covers it. Bench runs are named as the testbench names them.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +46,8 @@ run that covers it. Bench runs are named as the testbench names them.
        read.
      - high
      - The scoreboard tracks every issued access until it happens, including
-       each C write-back from its read to its write and each store read, and
-       holds a conflicting younger access at issue.
+       each C write-back from its step's issue to its write and each store
+       read, and holds a conflicting younger access at issue.
      - review_r2 (store of C right after a product, load into a C group right
        after a product, store then load of one register)
    * - R3
@@ -109,6 +112,46 @@ run that covers it. Bench runs are named as the testbench names them.
      - The load unit keeps eight load operations, so all eight A loads leave
        the queue and the MMA reaches the sequencer in time.
      - workload
+
+   * - S1
+     - A store of C+14 right behind a full product. The third k-quad's
+       write-back of C pair 7 lands two cycles before the fourth k-quad reads
+       the pair again, and in between the plan counted no write-back to it as
+       pending, because it counted one only from its C read. The store could
+       issue there and return the sum without k = 12 to 15. A store of C+0
+       first hides the case, since it waits until every pair's last write is
+       in flight.
+     - high
+     - The specification counts every access of a product from the time its
+       MMA leaves the queue, and a step's C write-back from the step's issue.
+       The scoreboard already did so. Here the fourth k-quad's step of pair 7
+       has issued, so its write-back holds the store; the C pairs of steps not
+       yet issued hold it where a product waits in idle slots. No RTL change.
+     - review_r2 (a store of C+14 and of each other C register right behind
+       a full product, a load and store of C+14 there, and stores behind a
+       product that waits in idle slots for the one before it)
+   * - S2
+     - A reset while the load-store unit holds ld_valid with a beat that the
+       unit has not taken. The plan did not say what becomes of the beat. A
+       load-store unit that keeps it valid after the reset has it written
+       into the first new LOAD's register, and every later load lands one
+       beat late.
+     - medium
+     - The interface document now requires the core and the load-store unit
+       to withdraw the beats of discarded LOADs by the cycle in which the
+       first LOAD after the reset is accepted, and states that ld_ready stays
+       low until then. The reference model's reset discards register
+       contents and configuration. No RTL change.
+     - reset_mid (a stale beat held through a reset until the first new LOAD
+       is accepted, with an error if the unit takes it)
+   * - S3
+     - With a load unit of four and B before A, the next product's MMA waits
+       in the queue until A+3's beat is taken and starts about four cycles
+       late, so each product takes at least 36 cycles, 89% of the peak.
+     - high
+     - The same fault as R8, fixed there by the load unit of eight. The
+       required order stays B before A.
+     - workload (0.9429 with B before A)
 
 The reviewers also worked through the register mapping and gather, the equal
 3-cycle B path, the 8-step chaining distance with idle steps for fewer C pairs,

@@ -165,7 +165,9 @@ What the core must obey
 * Never issue a tile product whose C group overlaps its A group or its B
   group.
 * Give every accepted LOAD its beat. A LOAD without its beat holds back every
-  later LOAD, and every later access to its register.
+  later LOAD, and every later access to its register. A reset is the one
+  exception: the beats of the LOADs that it discards are withdrawn (see
+  "Reset").
 * Keep the store link moving without waiting for the load link. st_ready must
   not depend on load beats being taken. The unit may freeze its pipeline while
   the store queue is full, and a load can wait on a read that only a moving
@@ -245,9 +247,19 @@ everything else. If rst_n is high again from cycle y on, the four stay low
 until every tile is out of reset. The reset reaches the tiles through three
 registers, so op_ready rises in cycle y+4 at the earliest, and an operation
 offered in the first cycle in which op_ready is high is accepted. ld_ready
-rises when an accepted LOAD is waiting for its beat, and st_valid and
-cpl_valid rise when a beat or a tag is ready. A core or testbench must wait for
-op_ready rather than count cycles.
+rises only when a LOAD accepted after the reset is waiting for its beat, so
+no beat is taken from x+1 until then. st_valid and cpl_valid rise when a beat
+or a tag is ready. A core or testbench must wait for op_ready rather than
+count cycles.
+
+The unit cannot tell which LOAD a beat belongs to, because beats carry no tag.
+The core and the load-store unit must therefore drop the tags of the
+discarded operations and withdraw every beat of a LOAD accepted before the
+reset. Such a beat may still be offered up to the cycle in which the first
+LOAD after the reset is accepted, and is not taken. From the next cycle on,
+only beats of LOADs accepted after the reset may be offered. A load-store unit
+that keeps an old beat valid longer has it written into the new LOAD's
+register, and every later load then lands one beat late.
 
 The fabric stage keeps running through reset.
 

@@ -235,11 +235,21 @@ Operations leave the head in order.
 Scoreboard
 ----------
 
-The scoreboard tracks every issued access to each register until it has
-happened: a product's reads of A, B and C, its C write-back (pending from the C
-read until the write lands), a store's read and a load's write. A younger
-access is held while an older one to the same register conflicts with it (read
-after write, write after read, write after write).
+The scoreboard tracks every access to each register until it has happened: a
+store's read and a load's write from their issue, and every access of a
+product from the time its MMA leaves the operation queue. For a product this
+covers the A, B and C reads and the C write-backs of the steps not yet issued,
+and those of each issued step until they have happened. A step's C write-back
+counts from the step's issue, not from its C read. A younger access is held
+while an older one to the same register conflicts with it (read after write,
+write after read, write after write).
+
+A younger store or load of a C register therefore comes after the product's
+last write-back to it. For example, a store of C+14 right behind a full
+product is issued only once its read falls after the fourth k-quad's
+write-back of C pair 7. The third k-quad's write of that pair lands before the
+fourth k-quad's step reads it, so a write-back counted only from the C read
+would leave the store free in between.
 
 The sequencer makes one issue decision a cycle, in the read-out issue cycle
 s = t-7, and steps issue in order. A load beat accepted in cycle a is written
@@ -401,6 +411,12 @@ cycles of the reset pipeline and every tile is out of reset, so that no port
 accepts a transfer while logic behind it is in reset. op_ready rises first,
 and ld_ready, st_valid and cpl_valid follow once there is a LOAD, a beat or a
 tag. The interface document gives the exact cycles.
+
+Load beats carry no tag, so the unit cannot tell a beat of a discarded LOAD
+from a new one. ld_ready stays low until a LOAD accepted after the reset waits
+for its beat, and the core and its load-store unit must withdraw the old beats
+by then, as the interface document requires. The reference model's reset
+discards the register contents and the configuration in the same way.
 
 Every clock gate is open while its local reset is asserted, and valid bits,
 write-back tags and stall copies are outside the stage clock gates, so the

@@ -111,6 +111,15 @@ class MxuModel:
         self.cpairs = MAXIMUM_C_PAIRS
         self.mask = (1 << lanes) - 1
 
+    def reset(self):
+        """Discard every operation in flight: the registers become undefined,
+        the configuration returns to its reset values, and the beats of
+        discarded loads are never used."""
+        self.registers = [[None] * REGISTERS for _ in range(self.lanes)]
+        self.kquads = self.lanes // 4
+        self.cpairs = MAXIMUM_C_PAIRS
+        self.mask = (1 << self.lanes) - 1
+
     def lane_enabled(self, lane):
         return self.mask >> lane & 1 == 1
 

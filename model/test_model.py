@@ -156,6 +156,21 @@ def test_unwritten_register_raises():
         raise AssertionError(f"{label} of unwritten register did not raise")
 
 
+def test_reset_discards_state():
+    model = MxuModel()
+    model.run([encode_config(0, 1, 1, 0x1), encode_load(1, 3)], [[7] * 16])
+    model.reset()
+    assert (model.kquads, model.cpairs, model.mask) == (4, 8, 0xFFFF)
+    try:
+        model.run([encode_store(2, 3)], [])
+    except ModelError:
+        pass
+    else:
+        raise AssertionError("store after reset read a register written before it")
+    stores, _ = model.run([encode_load(3, 5), encode_store(4, 5)], [[9] * 16])
+    assert stores == [[9] * 16]
+
+
 TESTS = [
     test_product_matches_dot4_loop,
     test_disabled_lane_keeps_c,
@@ -164,6 +179,7 @@ TESTS = [
     test_encoding_round_trip,
     test_beat_format,
     test_unwritten_register_raises,
+    test_reset_discards_state,
 ]
 
 

@@ -161,6 +161,13 @@ module mxu_tb;
   logic [WIDTH-1:0] held_store_data;
   logic [FABRIC_BITS-1:0] fabric_sent;
 
+  // Beat of a LOAD discarded by a reset, kept on the load link
+  bit stale_wanted;
+  bit stale_offered;
+  int stale_from;
+  int stale_holds;
+  logic [WIDTH-1:0] stale_beat;
+
   // Configuration as issued, and throughput
   int k_quads;
   int c_pairs;
@@ -383,6 +390,10 @@ module mxu_tb;
         first_op_pending = 1;
         first_beat_pending = 1;
         $display("cycle %0d: reset released", cycle);
+        if (stale_offered) begin
+          stale_holds++;
+          $display("cycle %0d: stale load beat held across the reset", cycle);
+        end
       end
       rst_n = 1'b1;
       reset_low_run = 0;
@@ -552,6 +563,25 @@ module mxu_tb;
     bit gap;
     if (checks_enabled && ld_ready === 1'b1 && loads_before <= load_index)
       report_error("ld_ready high while no accepted LOAD waits for its beat");
+
+    // Offer the stale beat up to the cycle in which the first LOAD after the reset is accepted
+    if (stale_offered) begin
+      ld_valid = 1'b1;
+      ld_data = stale_beat;
+      if (checks_enabled && ld_ready === 1'b1) begin
+        if (cycle == stale_from)
+          report_error("held load beat taken in the first cycle of the reset, so none was held across it");
+        else
+          report_error("ld_ready high while the beat of a LOAD discarded by the reset is offered");
+        stale_offered = 0;
+      end else if (cycle > stale_from && loads_accepted > 0) begin
+        $display("cycle %0d: first LOAD after the reset accepted, stale load beat withdrawn after %0d cycles",
+                 cycle, cycle - stale_from + 1);
+        stale_offered = 0;
+      end
+      return;
+    end
+
     gap = chance(load_gap_percent) && !first_beat_pending;
     // Release held beats when no further op can be accepted
     if (beats_held && outstanding >= MAX_OUTSTANDING) begin
@@ -667,6 +697,20 @@ module mxu_tb;
     if (outstanding == 0)
       report_error("the reset found no operation in flight");
     reset_left = low_cycles;
+
+    // Keep a beat that the unit holds back valid through the reset
+    if (stale_wanted) begin
+      if (load_offered && load_index < loads_accepted) begin
+        stale_offered = 1;
+        stale_beat = load_beats[load_index];
+        stale_from = cycle + 1;
+        $display("cycle %0d: reset while the beat of load %0d (tag %0d) waits on ld_ready, kept valid",
+                 cycle + 1, load_index, load_tags[load_index]);
+      end else begin
+        report_error("the reset found no load beat held back by the unit");
+      end
+      stale_wanted = 0;
+    end
     @(negedge clk);
     cycle_step();
     forget_outstanding();
@@ -718,8 +762,9 @@ module mxu_tb;
     run_program();
     reset_now("reset_mid_frozen", MID_RESET_CYCLES);
 
-    // Reset while a full store queue freezes the unit
+    // Reset while a full store queue freezes the unit and a load beat waits
     store_blocked = 1;
+    stale_wanted = 1;
     reset_delay = 60;
     run_program();
     reset_now("reset_mid_fresh", MID_RESET_CYCLES);
@@ -741,6 +786,10 @@ module mxu_tb;
       run_program();
       drain();
     end
+
+    $display("stale load beats held across a reset: %0d", stale_holds);
+    if (stale_holds == 0)
+      report_error("no load beat was held across a reset");
   endtask
 
   task automatic finish_run();
@@ -785,6 +834,10 @@ module mxu_tb;
     group_wants_store = 0;
     group_wants_load = 0;
     late_groups = 0;
+    stale_wanted = 0;
+    stale_offered = 0;
+    stale_from = -1;
+    stale_holds = 0;
     forget_outstanding();
   endtask
 

@@ -616,6 +616,38 @@ def review_r2_case(name, lanes):
             program.mma(a_group, a_group + 1, c_group)
             program.store(16 * c_group + 2 * pair + pair % 2)
             program.store(16 * c_group + 2 * pair + 1 - pair % 2)
+
+    # Store behind a product whose first steps wait for the previous
+    # product's write-back into its A and B registers, so the store meets
+    # idle slots before any step of that product has issued. The first
+    # product has zero A rows and writes its C registers back unchanged.
+    program.config(4, 8, 0xFFFF)
+    for c_group in range(2):
+        base = 16 * c_group
+        program.load_all(rng)
+        for reg in range(base, base + 8):
+            program.load(reg, [0] * lanes)
+        program.mma(2 * c_group, 2 * c_group + 1, 1 - c_group, hints=HINT_BARRIER)
+        program.mma(2 - 2 * c_group, 3 - 2 * c_group, c_group)
+        for reg in (base, base + 14, base + 15):
+            program.store(reg)
+
+    # Store right behind a full product. The third k-quad writes C pair 7 a
+    # few cycles before the fourth reads it again, and the store must still
+    # wait for the last write. Each product waits for every earlier op, so
+    # that its registers have landed and it runs without idle steps.
+    for c_group in range(2):
+        a_group = 2 - 2 * c_group
+        base = 16 * c_group
+        program.load_all(rng)
+        program.mma(a_group, a_group + 1, c_group, hints=HINT_BARRIER)
+        program.store(base + 14)
+        for reg in [base + offset for offset in range(16) if offset != 14]:
+            program.mma(a_group, a_group + 1, c_group, hints=HINT_BARRIER)
+            program.store(reg)
+        program.mma(a_group, a_group + 1, c_group, hints=HINT_BARRIER)
+        program.load(base + 14, [moderate_fp32(rng) for _ in range(lanes)])
+        program.store(base + 14)
     program.store_all()
     return program
 
@@ -665,10 +697,13 @@ def reset_frozen_case(name, lanes, tag_base):
     program = Program(name, lanes, tag_base)
 
     # Four C pairs leave read-out slots free, so stores of A and B issue
-    # while the product runs and fill the store queue behind a low st_ready
+    # while the product runs and fill the store queue behind a low st_ready.
+    # The load of its last C register waits for the frozen product, so its
+    # beat is still held back on the load link when the reset comes.
     program.config(4, 4, 0xFFFF)
     program.load_all(rng)
     program.mma(0, 1, 1, hints=HINT_RESET)
+    program.load(23, [moderate_fp32(rng) for _ in range(lanes)])
     for reg in range(0, 16):
         program.store(reg)
     program.mma(0, 1, 1)
