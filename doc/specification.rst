@@ -609,8 +609,17 @@ spines A and B              10.8 um each
 channel between rows 1, 2   5.4 um
 column gaps                 1.728 um
 fabric bus corridor         x from 355.104 to 399.6 um
+west register strip         10.8 um wide, full height
 bumps                       77 (VDD and VSS)
 ==========================  ======================================
+
+The registers at the west ports and those of the operation queue, load unit
+and completion queue are fenced to a strip along the west edge, sized for
+them at a third of its area. Their paths to op_ready, ld_ready and the queue
+counts are the top's tightest, so they are kept short. The store queue is not
+fenced. In a fence that also held its 3,600 registers, the nets between those
+registers and their own logic crossed the fence's east edge and left shorts
+there after detailed routing (``runs/top-floorplan.rst``).
 
 Pins
 ----
@@ -647,6 +656,13 @@ spine it crosses. With 550 ps of input or output delay at the pins, each half
 keeps 420 ps of the cycle after uncertainty. The stage has no reset, no clock
 gate and no stall. Broadcast and control wires stay on M4 and M6 and never use
 M7 in the corridor.
+
+Each port has one buffer in the spine next to its edge, in line with its pin
+and placed in that spine's register fence. Over the tile rows every M7 track
+of the corridor that is not a bit's own is blocked. The spines, the middle
+channel and the last 5 um before the north and south edges stay open, so that
+a bit that leaves its buffer or register on a neighbour's track can step back
+to its own track before its pin.
 
 Layers and power
 ----------------

@@ -58,9 +58,20 @@ if {[llength $chain_buffers] > 0} {
 }
 puts "bus buffers: [llength $chain_buffers] repair buffers taken off the fabric bus"
 
+proc fence_at {x y} {
+    foreach key [array names ::floorplan fence,*] {
+        lassign $::floorplan($key) x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return [lindex [split $key ,] 1]
+        }
+    }
+    return ""
+}
+
 # Put one buffer on each port in the spine beside its edge, in line with its
 # pin, and keep the net along the track as it is
 set count 0
+set fenced 0
 foreach port [$block getBTerms] {
     set name [$port getName]
     if {![string match fab_* $name]} {
@@ -80,6 +91,16 @@ foreach port [$block getBTerms] {
             -buffer_name fabric_out_buffer -net_name fabric_out]
     }
     set_dont_touch [[$port getNet] getName]
+
+    # Let the buffer stand in the spine's register fence, or legalization
+    # moves it out of the corridor and the bit leaves its track
+    set inst [$block findInst [get_full_name $buffer]]
+    set fence [fence_at $x $y]
+    if {$fence ne ""} {
+        [$block findGroup $fence] addInst $inst
+        incr fenced
+    }
     incr count
 }
+puts "bus buffers: $fenced of them in the spine fences"
 puts "bus buffers: $count port buffers in the spines"

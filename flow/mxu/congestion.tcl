@@ -10,7 +10,15 @@ source $::env(MXU_FLOORPLAN_TCL)
 
 # Same layers and margins as the flow's global route
 source $::env(MXU_FLOW)/fastroute.tcl
+# The router writes its markers only when some edge stays over capacity, so
+# a file left by an earlier run must not be read as this run's
+file delete -force $::env(CONGESTION_REPORT).markers
 global_route -allow_congestion -congestion_report_file $::env(CONGESTION_REPORT).markers
+if {![file exists $::env(CONGESTION_REPORT).markers]} {
+    set empty [open $::env(CONGESTION_REPORT).markers w]
+    close $empty
+    puts "congestion: the router left no gcell edge over capacity"
+}
 
 # Name the floorplan region that holds a point
 proc region_of {x y} {

@@ -35,6 +35,15 @@ read_sdc $::env(MXU_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Repair the scan enable's branches for slew and load. The functional
+# constraints hold it constant, so no repair sees them, but sign-off holds
+# every net to the limits; the margins cover the step from estimates to
+# extracted wires.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
 # Repair setup at the slow corner and hold at the fast one. The finish of
 # setup repair is left out because it may change the clock tree: on global
 # routes it unbalanced the taps, and the repair was taken back after two

@@ -73,6 +73,18 @@ def read_instances(netlist, top):
     return instances
 
 
+def read_ports(netlist, top):
+    text = open(netlist).read()
+    module = re.search(r"^\s*module\s+" + re.escape(top) + r"\b(.*?)^\s*endmodule", text, re.S | re.M)
+    ports = {}
+    for match in re.finditer(r"^\s*(?:input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", module.group(1), re.M):
+        high, low, name = match.groups()
+        ports[name] = abs(int(high) - int(low)) + 1 if high is not None else 1
+    if not ports:
+        sys.exit(f"floorplan: no ports of {top} found in {netlist}")
+    return ports
+
+
 def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
 
@@ -124,8 +136,10 @@ def main():
     parser.add_argument("--top", default="mxu")
     parser.add_argument("--spine-pattern", default=r"u_spine", help="instance name part of the spine groups")
     parser.add_argument("--fabric-pattern", default=r"u_fabric", help="instance name part of the fabric stage")
-    parser.add_argument("--west-pattern", default=r"^(u_store_queue|u_load_unit|u_queue|u_completion)\.",
-                        help="instance names of the units whose registers stay by the west pins")
+    parser.add_argument("--west-pattern", default=r"^(u_load_unit|u_queue|u_completion)\.",
+                        help="instance names of the small units whose registers stay by the west pins")
+    parser.add_argument("--flop-area", type=float, default=0.3645,
+                        help="area in um2 of the scan flop that each fenced register becomes")
     parser.add_argument("--fabric-bits", type=int, default=288)
     parser.add_argument("--out", required=True, help="folder for floorplan.tcl, floorplan.mk and floorplan.json")
     parser.add_argument("--aspect", type=float, default=1.9, help="least ratio of die width to height")
@@ -136,6 +150,7 @@ def main():
     areas, (site_width, row_height) = read_cells(args.cell_lef)
     block = read_block(args.block_lef)
     instances = read_instances(args.netlist, args.top)
+    ports = read_ports(args.netlist, args.top)
 
     # Group the top's cells
     spine_re = re.compile(args.spine_pattern)
@@ -234,10 +249,21 @@ def main():
                                                 snap_down(x1, site_width), y1 - 2 * row_height]
     fences["fabric"] = [corridor[0], middle[0] + row_height, corridor[1], middle[1] - row_height]
 
-    # Registers at the west ports and those of the units that feed them keep to the
-    # western 60% of the control region, which leaves the rest to the logic, since
-    # a fence takes its rows whole
-    fences["control"] = [0.0, 0.0, snap_down(0.6 * control_width, site_width), die_height]
+    # The registers at the west ports and those of the small units behind
+    # them, whose paths to the ready and count registers are the unit's
+    # tightest, keep to a strip along the west edge at about a third of its
+    # area. The store queue stays free: in the fence its 3,600 registers were
+    # split from their own logic, and the nets between the two crowded the
+    # fence's east edge beyond its tracks.
+    port_bits = sum(width for name, width in ports.items()
+                    if name not in ("clk", "rst_n") and not name.startswith(("scan_", "fab_")))
+    west_re = re.compile(args.west_pattern)
+    west_flops = sum(1 for master, name in instances if west_re.search(name) and re.match(r"(S?DFF|SDF)", master))
+    fenced_area = (port_bits + west_flops) * args.flop_area
+    port_strip = snap_up(max(fenced_area / (die_height * 0.35), 4 * placement_x), placement_x)
+    print(f"floorplan: {port_bits} port bits and {west_flops} registers of the west units fenced, "
+          f"strip {port_strip:.3f} um wide")
+    fences["control"] = [0.0, 0.0, port_strip, die_height]
 
     # Blockages in the gaps between tile columns
     blockages = []

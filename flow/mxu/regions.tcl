@@ -106,7 +106,7 @@ foreach key [array names ::floorplan fence,*] {
     dict set groups $name $group
 }
 
-# Put the fabric stage, the west units and the port registers in their fences.
+# Put the fabric stage, the small west units and the port registers in their fences.
 # A spine group goes to the column that most of its registers serve by their
 # own nets, so that its stall and reset copies, which reach no tile, stay
 # beside the rest.
