@@ -267,12 +267,16 @@ $(TOP_BUILD)/final.png: $(TOP_FINAL)/mxu.def flow/mxu/picture.tcl
 	MXU_PICTURE_DEF=$(TOP_FINAL)/mxu.def MXU_PICTURE=$@ MXU_PICTURE_LEFS="$(TOP_LEFS)" \
 		$(call picture,flow/mxu/picture.tcl,$(TOP_BUILD)/final_picture.log)
 
-# Repair of the routed top on the sign-off's extraction of it: nets over a
-# slew limit, the scan enable's among them, and the router's last markers.
-# The stages after routing then run again.
-TOP_ECO_SPEF ?= $(PROJECT_ROOT)/build/signoff/mxu/parasitics/SS.spef
+# Repair of the routed top on the sign-off's own extraction of it: nets over
+# a slew limit, the scan enable's among them, and the router's last markers.
+# On the same wires sign-off read slews up to 40% above the flow's own
+# extraction at the slow corner, so the flow's repairs leave some behind. The
+# stages after routing then run again on the repaired database.
+TOP_ECO_EXTRACTION := $(PROJECT_ROOT)/build/signoff/mxu-eco
 
 .PHONY: eco-top
-eco-top:
+eco-top: $(TOP_FINAL)/mxu.def
+	signoff run signoff/mxu.toml --only parasitics --out $(TOP_ECO_EXTRACTION)
 	$(call orfs,$(TOP_CONFIG),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mxu/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
-		ECO_SPEF=$(TOP_ECO_SPEF))
+		ECO_SPEF=$(TOP_ECO_EXTRACTION)/parasitics/SS.spef)
+	$(MAKE) final-top views-top
