@@ -24,6 +24,7 @@ help:
 	@echo "make check-own       flop fanout, reset, scan shift and flat timing checks"
 	@echo "make ci              the continuous integration run"
 	@echo "make signoff         every level to GDS, the sign-off runs and the own checks"
+	@echo "make pictures        the README's layout pictures from the routed levels"
 
 FORCE:
 
@@ -81,6 +82,12 @@ ci: check-tools test-model test-cases
 	signoff run signoff/mxu.toml --early build/mxu/synth/mxu.v --out build/signoff/ci-early-mxu
 	@echo "ci: every step of the run passed"
 	@echo "ci: 9 passed, 0 failed"
+
+# README pictures, reduced from the flow's pictures of the routed levels
+.PHONY: pictures
+pictures: $(TILE_BUILD)/final.png $(PROJECT_ROOT)/build/mxu/final.png
+	convert $(TILE_BUILD)/final.png -resize 900x -colors 32 -strip PNG8:doc/images/mxu_tile_routed.png
+	convert $(PROJECT_ROOT)/build/mxu/final.png -resize 900x -colors 32 -strip PNG8:doc/images/mxu_routed.png
 
 # Sign-off of every level from a clean checkout: the tile to GDS with its
 # views and whole sign-off run, then the top, then the own checks. Every step

@@ -18,7 +18,7 @@ The functional constraints with the clock period set to 500 ps::
    FIGURE flat_setup_slack_func_slow_ps -495.8
    flat timing: FAIL func slow
 
-Current results
+Earlier results
 ---------------
 
 The tile came from its routed layout and the flow's extraction, and the top
@@ -36,3 +36,26 @@ shift  fast    4759.3       1.7
 
 The worst setup path runs from a tile's read-out register through the top's
 repeaters to the gather's staging register.
+
+Signed-off layouts
+------------------
+
+Both levels from their whole sign-off runs, netlists and extractions, with
+propagated clocks (``make check-flat-timing
+FLAT_RUN_mxu_tile=build/signoff/tile-full6``, the tile's run having its own
+folder)::
+
+   flat timing: func slow worst setup slack 2.9 ps, worst hold slack -39.6 ps
+   flat timing: func fast worst setup slack 192.3 ps, worst hold slack -19.0 ps
+   flat timing: shift slow worst setup slack 4549.7 ps, worst hold slack -39.6 ps
+   flat timing: shift fast worst setup slack 4742.3 ps, worst hold slack -19.0 ps
+   flat timing: FAIL (tile signoff, top signoff, propagated clocks)
+
+Every failing hold path starts at an input port (st_ready at SS, fab_in at
+FF). The constraints place port delays at the mean clock arrival of the
+registers. Read flat, that mean takes in the tiles' 16 x 13,000 registers,
+which the top's tree clocks about 57 ps at SS before the top's own (the tap
+balance pads every tap to its slowest, see ``runs/top-floorplan.rst``), so
+the inputs' minimum delays start that much earlier than in sign-off, which
+times the tiles by their views and reads hold at +5.8 ps. The miss is listed
+in ``signoff/pending``.

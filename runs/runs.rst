@@ -24,6 +24,11 @@ tile sign-off                mxu_tile  sign-off        +109.2    0         +13.4
 top route, previous RTL      mxu       final           +39.3     0         +8.2       0         0                top-clock-route.rst
 top route, current RTL       mxu       final           +21.7     0         +5.0       367 (1)   10   6,225       top-reroute.rst
 top sign-off                 mxu       sign-off        +21.7     0         +5.0                 10   6,225       top-reroute.rst
+tile sign-off, current RTL   mxu_tile  sign-off        +109.2    0         +13.4      0         0    2,845       tile-route.rst
+top placement, west strip    mxu       placement       +0.4      0                    15 (1)                     top-floorplan.rst
+top route, west strip        mxu       final           +13.8     0         +5.6       38 (1)    0    6,664       top-floorplan.rst
+top repair, sign-off RC      mxu       final           +12.2     0         +5.6                 0    6,666       top-floorplan.rst
+top sign-off, west strip     mxu       sign-off        +23.4     0         +5.8                 0    6,666       top-floorplan.rst
 ===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
 
 (1) Gcell edges over the capacity that the router keeps after its layer

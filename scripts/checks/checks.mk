@@ -144,14 +144,19 @@ flat_libs = $(foreach family,AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_2111
 FLAT_LIBS_slow := $(call flat_libs,SS)
 FLAT_LIBS_fast := $(call flat_libs,FF)
 
+# Whole sign-off runs whose netlists and extraction stand first, one a level;
+# sign-off names its extractions by corner (SS, FF)
+FLAT_RUN_mxu_tile ?= $(PROJECT_ROOT)/build/signoff/mxu_tile
+FLAT_RUN_mxu ?= $(PROJECT_ROOT)/build/signoff/mxu
+
 # Source of one level: $(1) level, $(2) its build folder
-flat_source = $(if $(wildcard $(PROJECT_ROOT)/build/signoff/$(1)/parasitics/slow.spef),signoff,$(if $(wildcard $(2)/final/$(1).spef),final,placed))
+flat_source = $(if $(wildcard $(FLAT_RUN_$(1))/parasitics/SS.spef),signoff,$(if $(wildcard $(2)/final/$(1).spef),final,placed))
 FLAT_TILE_SOURCE ?= $(call flat_source,mxu_tile,$(TILE_BUILD))
 FLAT_TOP_SOURCE ?= $(call flat_source,mxu,$(PROJECT_ROOT)/build/mxu)
 
 # Netlist and parasitics of a level for a corner: $(1) level, $(2) build folder, $(3) source, $(4) corner
-flat_netlist = $(if $(filter signoff,$(3)),$(PROJECT_ROOT)/build/signoff/$(1)/layout/final.v,$(if $(filter final,$(3)),$(2)/final/$(1).v,$(CHECKS_FLAT)/$(1).v))
-flat_spef = $(if $(filter signoff,$(3)),$(PROJECT_ROOT)/build/signoff/$(1)/parasitics/$(4).spef,$(if $(filter final,$(3)),$(2)/final/$(1).spef,$(CHECKS_FLAT)/$(1).spef))
+flat_netlist = $(if $(filter signoff,$(3)),$(FLAT_RUN_$(1))/layout/final.v,$(if $(filter final,$(3)),$(2)/final/$(1).v,$(CHECKS_FLAT)/$(1).v))
+flat_spef = $(if $(filter signoff,$(3)),$(FLAT_RUN_$(1))/parasitics/$(if $(filter slow,$(4)),SS,FF).spef,$(if $(filter final,$(3)),$(2)/final/$(1).spef,$(CHECKS_FLAT)/$(1).spef))
 FLAT_TILE_NETLIST = $(call flat_netlist,mxu_tile,$(TILE_BUILD),$(FLAT_TILE_SOURCE))
 FLAT_TOP_NETLIST = $(call flat_netlist,mxu,$(PROJECT_ROOT)/build/mxu,$(FLAT_TOP_SOURCE))
 FLAT_CLOCKS = $(if $(filter placed,$(FLAT_TILE_SOURCE) $(FLAT_TOP_SOURCE)),ideal,propagated)

@@ -9,84 +9,94 @@ four-term BF16 dot-product units with FP32 accumulation, so the unit does 128
 multiply-accumulates a cycle at 1.0 GHz. It is built in ASAP7 from standard
 cells alone, and the tile is hardened once and placed sixteen times.
 
+![Routed top](doc/images/mxu_routed.png)
+
+The routed top (425.088 x 223.56 um): the sixteen tiles, the port register
+strip and control logic along the west edge, spines A and B, and the fabric
+bus over the east column. Signal wiring is shown, the supply mesh is not.
+
 ![Routed lane tile](doc/images/mxu_tile_routed.png)
 
-The routed lane tile (95.04 x 49.14 um), drawn from the layout that signed off.
+The routed lane tile (95.04 x 49.14 um). Both pictures come from the layouts
+that signed off (`make pictures`).
 
 ## Targets and results
 
-Figures come from the runs named in the last column, made on the RTL of
-commit `a9250e0` (unchanged since) with the flow of commit `0d3a115`, and the
-records in `runs/` give their details. `signoff` is the installed sign-off
-command, and a level is signed off only when it reports SIGNOFF PASS.
+The figures come from the runs named in the last column, and the records in
+`runs/` give their details. They were made on the RTL of commit `f141b88`,
+which is frozen (see Status), with the flow of commit `45e90d7`. `signoff` is
+the installed sign-off command, and a level is signed off only when it reports
+SIGNOFF PASS.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/mxu_tile.toml` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, 5 items open in `signoff/pending` | `signoff run signoff/mxu.toml` |
-| Port registers near the mean clock arrival | 50 ps at SS | tile 9.4 ps, top 57 ps at one of 1,625 | sign-off `clocks` |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | tile +109 ps, top +21.7 ps | sign-off `slack` |
-| Hold at FF, 8 ps | >= 0 | tile +13 ps, top +5.0 ps | sign-off `slack` |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run signoff/mxu_tile.toml --record` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/mxu.toml --record` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | tile +109.2 ps, top +23.4 ps | sign-off `slack` |
+| Hold at FF, 8 ps | >= 0 | tile +13.4 ps, top +5.8 ps | sign-off `slack` |
+| Port registers near the mean clock arrival | 50 ps | tile 9.4 ps, top 24.2 ps | sign-off `clocks` |
 | Port budgets (op 450, ld 500, st 500, cpl 400, fab 550 ps) | as written | met in the constraints | sign-off `sdc` |
+| Flat timing of both levels, every mode, SS and FF | >= 0 | setup +2.9 ps SS; hold -39.6 ps SS, -19.0 ps FF at input ports | `make check-flat-timing` |
 | Throughput, sustained workload | >= 0.90 | 0.943 | bench `+test=workload` |
 | C read to C write-back | <= 8 cycles | 7 | pipeline, `doc/specification.rst` |
 | Staging register to multiplier inputs | 3 cycles, every lane | 3 | pipeline, `doc/specification.rst` |
 | DPU stage slack spread after routing | <= 60 ps | 41.6 ps | `make stage-slack-tile` |
 | Flop fanout, broadcast, stall, select | <= 32 sinks | tile 25, top 25, both routed | `make check-fanout` |
+| Scan chains, shifted through the routed netlists | every chain | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top | `make check-scan` |
+| Control outputs known after reset, four-state | no unknown | pass: top and tile RTL, synthesized tile | `make check-reset-sim` |
 | SLVT share | <= 35% | tile 0%, top 0% | `make check-slvt-tile check-slvt-top` |
 | Tile utilization | 60% at start | 60% floorplan, 65.3% routed | `make check-floorplan-tile`, sign-off |
 | Plain channels | <= 12 um | 5.4 um | `make check-floorplan-top` |
-| Static IR drop | 1% tile, 2% top | tile 0.12%, top 0.72% | sign-off `ir` |
-| Placed cells | about 430,000 | 330,549 (16 x 18,118 in the tiles, 40,661 in the top) | sign-off `placement` |
+| Static IR drop | 1% tile, 2% top | tile 0.12%, top 0.66% | sign-off `ir` |
+| Placed cells | about 430,000 | 336,400 (16 x 18,118 in the tiles, 46,516 in the top); 272,394 logic cells | sign-off `placement` |
+| Power, workload at TT | recorded | top 72.4 mW, of it 48.5 mW in the tiles; tile 3.0 mW | sign-off `power` |
 | Line and branch coverage | >= 90% | tile 100/100%, top 100/99.6% | sign-off `coverage` |
 | Mutants caught | 85% and 70% | tile 30/30, 20/20; top 29/30, 18/20 | sign-off `mutants` |
 
 ## Status
 
-The lane tile is signed off. The top is not: its whole sign-off run fails on
-the open items below, which stand in `signoff/pending` with their figures.
+Both levels are routed to GDS by `make` from a clean checkout and signed off
+by the whole sign-off command. The RTL is frozen at commit `f141b88`: after
+it, an RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.
 
 Closed:
 
-- The specification, interface, integration notes and design review table are
-  in `doc/`, and the reference model in `model/`.
-- The full-size RTL of both levels passes both benches, with 100% of lines and
-  branches covered in the tile and 100% and 99.6% in the top. The sustained
-  workload reaches 0.943 of the peak rate.
-- The lane tile is routed to GDS by `make` and signs off with SIGNOFF PASS,
-  with its DPU stage slacks within 41.6 ps of one another.
-- The top is placed, clocked, routed and merged to GDS by `make`, and meets
-  setup and hold at every corner, drc, the static drop and its floorplan
-  targets.
-- CI runs the benches with coverage and mutants, the tile through global
-  placement with equivalence, the top through global placement with its
-  floorplan check, and early sign-off runs of both levels.
+- The specification, interface, integration notes and design review table
+  are in `doc/`, and the reference model in `model/`. The design review lists
+  the cases of both readings of the plan (R1 to R8, S1 to S3) with the tests
+  that cover them.
+- The full-size RTL of both levels passes both benches, with 100% of lines
+  and branches covered in the tile and 100% and 99.6% in the top. The
+  sustained workload reaches 0.943 of the peak rate.
+- Both levels are scan-swapped and stitched by location, clocked, routed,
+  merged to GDS and written as hand-off views (GDS, LEF, Liberty for each
+  corner in a session of its own, netlist, SPEF and SDC) by `make`. The top's
+  last slew repair runs on sign-off's own extraction (`make eco-top`).
+- Both whole sign-off runs pass and are recorded in `runs/signoff.csv`.
+- The own checks pass on the routed layouts: scan shift through every chain,
+  flop fanout, four-state reset, DPU stage slack, SLVT share and the
+  floorplan targets.
 
 Open:
 
-- Ten shorts are left in the top after detailed routing and two repair
-  rounds: seven at the south-west corner of the control region, where the
-  links of lanes 0 to 3 meet the east edge of its register fence, and three
-  between fabric bus bits at the north and south die edges. LVS sees the same
-  shorts.
-- One of the top's 1,625 port registers is clocked 57 ps after the mean, over
-  the 50 ps that ASAP7 allows.
-- From one random start, the register file's write check in the tile RTL
-  fires during reset when the top runs as its synthesized netlist. The final
-  netlist's runs pass.
-- No whole run of the top is recorded in `runs/signoff.csv`, since the top does
-  not pass yet.
-- Flat timing across both levels, the scan shift through the routed top and
-  the four-state reset check have run on earlier layouts only
-  (`runs/checks-*.rst`).
+- Flat timing across both levels (`make check-flat-timing`, on both sign-off
+  extractions) misses hold at input ports by 39.6 ps at SS and 19.0 ps at FF.
+  The top's registers are clocked about 57 ps after the tiles' own at SS,
+  because two stray configuration registers in spine B made their taps'
+  trees slow and the tap balance pads every tap to the slowest. Flat timing
+  takes the port budgets from the mean arrival over all registers, the
+  tiles' included, and sign-off from the top's registers alone, where hold
+  passes. The same skew costs about 11,700 hold buffers in the top
+  (`runs/top-floorplan.rst`).
 - The tile's equivalence check proves the netlist equal with registers free,
   not paired one to one, so it does not show that each duplicate register
   maps. The fanout check counts the duplicates in the netlist instead.
 - Three top-level mutants survive because no port can show them (one shows
   only in the tile bench, one only in what the register file holds after a
-  reset, one only delays `ld_ready`). `runs/mutants-first.rst` lists the
-  first survivors and the tests that answered them.
-- The unit is about 330,000 placed cells against the 430,000 estimate, with
+  reset, one only delays `ld_ready`). `runs/mutants-first.rst` lists the first
+  survivors and the tests that answered them.
+- The unit is about 336,000 placed cells against the 430,000 estimate, with
   every unit at full size.
 
 ## Building
