@@ -10,6 +10,9 @@ PICTURE_TOOL := openroad
 
 THREADS := 4
 
+# Scripts of the router's own commands, which the layout scripts source
+export ROUTER_HOOKS := $(PROJECT_ROOT)/tools
+
 # Slow corner libraries for synthesis, low threshold first
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_VTS := LVT RVT
