@@ -154,11 +154,18 @@ set spine_a_y [expr {($spine_a_low + $spine_a_high) / 2}]
 set spine_b_y [expr {($spine_b_low + $spine_b_high) / 2}]
 spine spine_a $spine_a_y
 spine spine_b $spine_b_y
-lassign [dict get $taps middle] middle_pins middle_x middle_y
+# The middle channel has a tap only where registers other than the fabric
+# stage's stand in it
 lassign [dict get $taps fabric] fabric_pins fabric_x fabric_y
-clock_buffer clock_trunk_middle $trunk_cell [concat $middle_pins $fabric_pins] [expr {$array_x + 2.0}] $root_y
-chain clock_trunk_middle [expr {$array_x + 2.0}] $root_y $middle_x $middle_y [concat $middle_pins $fabric_pins]
-chain clock_trunk_fabric $middle_x $middle_y $fabric_x $fabric_y $fabric_pins
+if {[dict exists $taps middle]} {
+    lassign [dict get $taps middle] middle_pins middle_x middle_y
+    clock_buffer clock_trunk_middle $trunk_cell [concat $middle_pins $fabric_pins] [expr {$array_x + 2.0}] $root_y
+    chain clock_trunk_middle [expr {$array_x + 2.0}] $root_y $middle_x $middle_y [concat $middle_pins $fabric_pins]
+    chain clock_trunk_fabric $middle_x $middle_y $fabric_x $fabric_y $fabric_pins
+} else {
+    clock_buffer clock_trunk_middle $trunk_cell $fabric_pins [expr {$array_x + 2.0}] $root_y
+    chain clock_trunk_fabric [expr {$array_x + 2.0}] $root_y $fabric_x $fabric_y $fabric_pins
+}
 
 # Keep the trunk as built, on the two top signal layers, where its long
 # wires are fastest and where the estimates of the balance step put them;
@@ -170,7 +177,7 @@ foreach inst $clock_buffers {
         lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
     }
 }
-set_net_routing -layers M6-M7 $trunk_nets
+source $::env(ROUTER_HOOKS)/trunk_layers.tcl
 set ::clock_tap_nets {}
 foreach tap [dict values $taps] {
     lappend ::clock_tap_nets [[lindex $tap 3] getName]

@@ -136,7 +136,7 @@ def main():
     parser.add_argument("--top", default="mxu")
     parser.add_argument("--spine-pattern", default=r"u_spine", help="instance name part of the spine groups")
     parser.add_argument("--fabric-pattern", default=r"u_fabric", help="instance name part of the fabric stage")
-    parser.add_argument("--west-pattern", default=r"^(u_load_unit|u_queue|u_completion)\.",
+    parser.add_argument("--west-pattern", default=r"^(u_load_unit|u_queue|u_completion|u_config)\.",
                         help="instance names of the small units whose registers stay by the west pins")
     parser.add_argument("--flop-area", type=float, default=0.3645,
                         help="area in um2 of the scan flop that each fenced register becomes")
@@ -252,7 +252,9 @@ def main():
     # The registers at the west ports and those of the small units behind
     # them, whose paths to the ready and count registers are the unit's
     # tightest, keep to a strip along the west edge at about a third of its
-    # area. The store queue stays free: in the fence its 3,600 registers were
+    # area. So do the configuration registers: left free, two of them were
+    # placed in spine B, and the clock taps there, which take every register
+    # in their spine column, built slow trees to reach them. The store queue stays free: in the fence its 3,600 registers were
     # split from their own logic, and the nets between the two crowded the
     # fence's east edge beyond its tracks.
     port_bits = sum(width for name, width in ports.items()

@@ -35,6 +35,16 @@ foreach line [split $violators "\n"] {
 }
 set_case_analysis 0 [get_ports scan_en]
 
+# Note every cell's place and master before the repairs
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $states
+}
+set before [cell_states]
+
 # Give a net with many loads a strong driver, and a long net with few a
 # repeater half way
 set touched {}
@@ -60,18 +70,19 @@ foreach name [dict keys $slow] {
     dict set touched $name 1
 }
 
-# Legalize the new cells, and collect the nets of new and moved cells
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
-}
+# Repair hold on the same parasitics to the flow's margin, since stronger
+# drivers also speed up short paths. The routing step clears the flow's
+# HOLD_SLACK_MARGIN, which the top's settings give as 10 ps.
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize the new cells, and collect the nets of new, resized and moved cells
 detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+dict for {name state} [cell_states] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
         continue
     }
-    foreach iterm [$inst getITerms] {
+    foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set touched [$net getName] 1

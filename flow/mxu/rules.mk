@@ -146,7 +146,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/reports/cts.txt
 
 $(TOP_STAMPS)/cts.in: $(TOP_RESULTS)/3_6_place_repair_timing.odb FORCE
 	@flow/common/stamp.sh $@ $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_SDC) flow/mxu/cts.tcl \
-		flow/mxu/clock_trunk.tcl flow/mxu/clock_report.tcl $(TOP_FLOW_SETTINGS)
+		flow/mxu/clock_trunk.tcl flow/mxu/clock_report.tcl tools/trunk_layers.tcl $(TOP_FLOW_SETTINGS)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.in
 	$(call orfs,$(TOP_CONFIG),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mxu/cts.tcl RUN_LOG_NAME_STEM=4_1_cts)
