@@ -613,10 +613,13 @@ west register strip         10.8 um wide, full height
 bumps                       77 (VDD and VSS)
 ==========================  ======================================
 
-The registers at the west ports and those of the operation queue, load unit
-and completion queue are fenced to a strip along the west edge, sized for
-them at a third of its area. Their paths to op_ready, ld_ready and the queue
-counts are the top's tightest, so they are kept short. The store queue is not
+The registers at the west ports and those of the operation queue, load unit,
+completion queue and configuration unit are fenced to a strip along the west
+edge, sized for them at a third of its area. The paths to op_ready, ld_ready
+and the queue counts are the top's tightest, so they are kept short. The
+configuration registers are fenced because each spine column's clock tap
+clocks every register that stands in that column: two of them, placed in
+spine B, once made their taps' trees 160 ps slower than the rest. The store queue is not
 fenced. In a fence that also held its 3,600 registers, the nets between those
 registers and their own logic crossed the fence's east edge and left shorts
 there after detailed routing (``runs/top-floorplan.rst``).

@@ -43,7 +43,7 @@ Signed-off layouts
 Both levels from their whole sign-off runs, netlists and extractions, with
 propagated clocks (``make check-flat-timing
 FLAT_RUN_mxu_tile=build/signoff/tile-full6``, the tile's run having its own
-folder)::
+folder). On the top's first signed-off layout::
 
    flat timing: func slow worst setup slack 2.9 ps, worst hold slack -39.6 ps
    flat timing: func fast worst setup slack 192.3 ps, worst hold slack -19.0 ps
@@ -57,5 +57,14 @@ registers. Read flat, that mean takes in the tiles' 16 x 13,000 registers,
 which the top's tree clocks about 57 ps at SS before the top's own (the tap
 balance pads every tap to its slowest, see ``runs/top-floorplan.rst``), so
 the inputs' minimum delays start that much earlier than in sign-off, which
-times the tiles by their views and reads hold at +5.8 ps. The miss is listed
-in ``signoff/pending``.
+times the tiles by their views and reads hold at +5.8 ps.
+
+The top's second layout fences the two configuration registers that had
+slowed those taps (``runs/top-floorplan.rst``), so the top's registers and
+the tiles' are clocked alike, and the check passes::
+
+   flat timing: func slow worst setup slack 14.1 ps, worst hold slack 26.1 ps
+   flat timing: func fast worst setup slack 211.7 ps, worst hold slack 10.7 ps
+   flat timing: shift slow worst setup slack 4513.3 ps, worst hold slack 26.1 ps
+   flat timing: shift fast worst setup slack 4711.7 ps, worst hold slack 10.7 ps
+   flat timing: PASS (tile signoff, top signoff, propagated clocks)

@@ -29,6 +29,10 @@ top placement, west strip    mxu       placement       +0.4      0              
 top route, west strip        mxu       final           +13.8     0         +5.6       38 (1)    0    6,664       top-floorplan.rst
 top repair, sign-off RC      mxu       final           +12.2     0         +5.6                 0    6,666       top-floorplan.rst
 top sign-off, west strip     mxu       sign-off        +23.4     0         +5.8                 0    6,666       top-floorplan.rst
+top placement, config west   mxu       placement       +58.5     0                    10 (1)                     top-floorplan.rst
+top route, config west       mxu       final           +21.2     0         -2.7       32 (1)    0                top-floorplan.rst
+top repair, hold             mxu       final           +12.4     0         +11.1                0    6,655       top-floorplan.rst
+top sign-off, config west    mxu       sign-off        +20.8     0         +10.7                0    6,655       top-floorplan.rst
 ===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
 
 (1) Gcell edges over the capacity that the router keeps after its layer

@@ -79,27 +79,77 @@ Other changes
 Results
 -------
 
+Two layouts of this floorplan went through sign-off. The first kept the
+configuration unit's registers free (see "Clock taps" below); the second
+fences them west and repairs hold in the routed-top repair.
+
 ======================================  ==========  ==========  =========  ===========  ======
-Stage                                   WNS (ps)    TNS (ps)    Hold (ps)  Overflow     DRC
+Stage, first layout                     WNS (ps)    TNS (ps)    Hold (ps)  Overflow     DRC
 ======================================  ==========  ==========  =========  ===========  ======
 placement, ideal clock                  +0.4        0           -          15 (1)       -
 clock tree, placement parasitics        +6.3        0           +8.2       -            -
 global route, after repair              -1.0        -2.1        +9.9       38 (1)       -
 detailed route, flow's extraction       +13.8       0           +5.6       -            0
 repair on sign-off's extraction         +12.2       0           +5.6       -            0
+sign-off                                +23.4       0           +5.8       -            0
 ======================================  ==========  ==========  =========  ===========  ======
 
-WNS and TNS are setup at SS, hold is at FF. The placement of the final run
-came out with +0.4 ps on one path from the store queue's count into a st_data
-register, which the later repairs mend; the trial placements above had +76.0
-ps on the same floorplan before the bus band changed. Detailed routing ended
-with no violation in 85 seconds, where the earlier layouts took 17 minutes
-and a repair stage and still kept shorts. The top has 46,510 cells with
-6,664 um2 of cell area. 11,730 of them are hold buffers (6,235 after the
-tree, 5,495 on global routes): the taps' registers are padded to the latest
-tap's mean arrival, 568 ps at SS under spine B's first column, about 57 ps
-after the tiles' own registers (tile pins at 302 ps plus 210 ps of insertion),
-so the paths from the spines into the tiles need hold delay.
+======================================  ==========  ==========  =========  ===========  ======
+Stage, second layout                    WNS (ps)    TNS (ps)    Hold (ps)  Overflow     DRC
+======================================  ==========  ==========  =========  ===========  ======
+placement, ideal clock                  +58.5       0           -          10 (1)       -
+clock tree, placement parasitics        +28.3       0           +8.0       -            -
+global route, after repair              +6.0        0           +10.0      32 (1)       -
+detailed route, flow's extraction       +21.2       0           -2.7       -            0
+repair on sign-off's extraction         +12.4       0           +11.1      -            0
+sign-off                                +20.8       0           +10.7      -            0
+======================================  ==========  ==========  =========  ===========  ======
+
+WNS and TNS are setup at SS, hold is at FF. Detailed routing ended with no
+violation in under three minutes, where the earlier layouts took 17 minutes
+and a repair stage and still kept shorts. The first layout's placement came
+out with +0.4 ps on one path from the store queue's count into a st_data
+register, which the later repairs mend. The second layout has 46,019 cells
+with 6,655 um2 of cell area, about 11,600 of them hold buffers (5,273 after
+the tree, 5,559 on global routes, 738 in the repair on sign-off's
+extraction). They sit on the paths from the spines into the tiles and on the
+fabric bus, and aligning the taps (below) did not reduce their number.
+
+Clock taps
+----------
+
+The trunk gives each spine column a tap, which clocks every register that
+stands in that column of the spine. In the first layout two lane-enable
+registers of the configuration unit, which were not fenced, stood in spine B
+columns 0 and 1. Those two taps were the only ones with a fourteenth sink,
+and the tree builder, reaching about 45 um to it, made them 120 and 160 ps
+slower than the others::
+
+   clock balance: tile pins by 301.7 ps, insertion 209.9 ps
+   clock balance: tap spine_b0    568.4 ps, target  568.4 ps
+   clock balance: tap spine_b1    530.7 ps, target  568.4 ps
+   clock balance: tap spine_a0    410.9 ps, target  568.4 ps
+   ...
+
+The balance pads every tap to the slowest, so the top's registers were
+clocked 57 ps after the tiles' own at SS. Sign-off, which times the tiles by
+their views, passed, but flat timing missed hold at the input ports by
+39.6 ps (``runs/checks-flat-timing.rst``). The second layout fences the
+configuration registers in the west strip, every tap comes out at 413 to
+452 ps, and the target is the tiles' own 512 ps::
+
+   clock balance: tile pins by 302.1 ps, insertion 209.9 ps
+   clock balance: tap spine_a0    432.7 ps, target  512.0 ps, now  513.0 ps
+   clock balance: tap spine_b3    452.0 ps, target  512.0 ps, now  505.8 ps
+
+Hold in the repair
+------------------
+
+The repair on sign-off's extraction gives slow nets stronger drivers, which
+also speeds up short paths: on the second layout the flow's extraction then
+read -2.8 ps of hold at FF, on a fab_in path. The repair now runs hold repair
+to the flow's 10 ps margin on the same parasitics before it legalizes and
+routes anew the nets of every new, resized or moved cell.
 
 Slew repair on sign-off's extraction
 ------------------------------------
@@ -129,24 +179,26 @@ violation. ``make signoff`` runs it after ``final-top``.
 Sign-off
 --------
 
-The whole run of the repaired layout, ``signoff run signoff/mxu.toml
---record``, took 43 minutes, and drc ended last::
+The whole run of the second layout, ``signoff run signoff/mxu.toml
+--record``, took 38 minutes, and drc ended last::
 
-   PASS  gatesim      20 of 20 items passed, 354 s
-   PASS  electrical   13 of 13 items passed, 278 s
-   PASS  slack        36 of 36 items passed, 283 s
-   PASS  routing      6 of 6 items passed, 653 s
-   PASS  ir           2 of 2 items passed, 824 s
-   PASS  lvs          7 of 7 items passed, 1053 s
-   PASS  clocks       10 of 10 items passed, 1124 s
-   PASS  drc          3 of 3 items passed, 2545 s
+   PASS  electrical   13 of 13 items passed, 242 s
+   PASS  slack        36 of 36 items passed, 246 s
+   PASS  gatesim      20 of 20 items passed, 317 s
+   PASS  routing      6 of 6 items passed, 634 s
+   PASS  ir           2 of 2 items passed, 722 s
+   PASS  lvs          7 of 7 items passed, 906 s
+   PASS  clocks       10 of 10 items passed, 948 s
+   PASS  drc          3 of 3 items passed, 2269 s
    SIGNOFF PASS mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Setup slack is +23.4 ps at SS and hold slack +5.8 ps at FF, the static drop
-0.66% (4.6 mV), the power on the workload 72.4 mW (48.5 mW in the tiles),
-and the port registers lie within 24.2 ps of their mean arrival. The run's
-figures are in ``runs/signoff.csv``. The tile's whole run on the current RTL
-(``--record``, 10 minutes) also passed, with 26 checks.
+Setup slack is +20.8 ps at SS and hold slack +10.7 ps at FF, the static drop
+0.63% (4.4 mV), the power on the workload 71.5 mW (48.5 mW in the tiles),
+and the port registers lie within 37.9 ps of their mean arrival. The run's
+figures are in ``runs/signoff.csv``. The first layout's whole run had also
+passed (+23.4 ps, +5.8 ps, 0.66%, 72.4 mW, 24.2 ps). The tile's whole run on
+the current RTL (``--record``, 10 minutes) passed with 26 checks; the tile
+rebuilt after the change to the tool settings came out byte-identical.
 
 (1) Gcell edges over the capacity that the router keeps after its layer
 adjustments, each with free tracks left. None is over the full capacity.
@@ -154,7 +206,6 @@ adjustments, each with free tracks left. None is over the full capacity.
 Not done
 --------
 
-- The tree under one spine tap came out about 160 ps slower than the others
-  (568 ps against 408 to 444 ps; in the run before it was another tap, at
-  545 ps), and the balance pads every tap to it. A faster tree there would
-  save most of the hold buffers. It was not tried.
+- The top carries about 11,600 hold buffers. Where they are needed was read
+  from the paths only in part (spine to tile inputs, fabric bus); a tree or
+  placement that needs fewer was not tried.

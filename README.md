@@ -24,7 +24,7 @@ that signed off (`make pictures`).
 
 The figures come from the runs named in the last column, and the records in
 `runs/` give their details. They were made on the RTL of commit `f141b88`,
-which is frozen (see Status), with the flow of commit `45e90d7`. `signoff` is
+which is frozen (see Status), with the flow of commit `6597e81`. `signoff` is
 the installed sign-off command, and a level is signed off only when it reports
 SIGNOFF PASS.
 
@@ -32,11 +32,11 @@ SIGNOFF PASS.
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run signoff/mxu_tile.toml --record` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/mxu.toml --record` |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | tile +109.2 ps, top +23.4 ps | sign-off `slack` |
-| Hold at FF, 8 ps | >= 0 | tile +13.4 ps, top +5.8 ps | sign-off `slack` |
-| Port registers near the mean clock arrival | 50 ps | tile 9.4 ps, top 24.2 ps | sign-off `clocks` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | tile +109.2 ps, top +20.8 ps | sign-off `slack` |
+| Hold at FF, 8 ps | >= 0 | tile +13.4 ps, top +10.7 ps | sign-off `slack` |
+| Port registers near the mean clock arrival | 50 ps | tile 9.4 ps, top 37.9 ps | sign-off `clocks` |
 | Port budgets (op 450, ld 500, st 500, cpl 400, fab 550 ps) | as written | met in the constraints | sign-off `sdc` |
-| Flat timing of both levels, every mode, SS and FF | >= 0 | setup +2.9 ps SS; hold -39.6 ps SS, -19.0 ps FF at input ports | `make check-flat-timing` |
+| Flat timing of both levels, every mode, SS and FF | >= 0 | setup +14.1 ps SS, hold +10.7 ps FF, on both sign-off extractions | `make check-flat-timing` |
 | Throughput, sustained workload | >= 0.90 | 0.943 | bench `+test=workload` |
 | C read to C write-back | <= 8 cycles | 7 | pipeline, `doc/specification.rst` |
 | Staging register to multiplier inputs | 3 cycles, every lane | 3 | pipeline, `doc/specification.rst` |
@@ -47,18 +47,21 @@ SIGNOFF PASS.
 | SLVT share | <= 35% | tile 0%, top 0% | `make check-slvt-tile check-slvt-top` |
 | Tile utilization | 60% at start | 60% floorplan, 65.3% routed | `make check-floorplan-tile`, sign-off |
 | Plain channels | <= 12 um | 5.4 um | `make check-floorplan-top` |
-| Static IR drop | 1% tile, 2% top | tile 0.12%, top 0.66% | sign-off `ir` |
-| Placed cells | about 430,000 | 336,400 (16 x 18,118 in the tiles, 46,516 in the top); 272,394 logic cells | sign-off `placement` |
-| Power, workload at TT | recorded | top 72.4 mW, of it 48.5 mW in the tiles; tile 3.0 mW | sign-off `power` |
+| Static IR drop | 1% tile, 2% top | tile 0.12%, top 0.63% | sign-off `ir` |
+| Placed cells | about 430,000 | 335,900 (16 x 18,118 in the tiles, 46,023 in the top); 272,394 logic cells | sign-off `placement` |
+| Power, workload at TT | recorded | top 71.5 mW, of it 48.5 mW in the tiles; tile 3.0 mW | sign-off `power` |
 | Line and branch coverage | >= 90% | tile 100/100%, top 100/99.6% | sign-off `coverage` |
 | Mutants caught | 85% and 70% | tile 30/30, 20/20; top 29/30, 18/20 | sign-off `mutants` |
 
 ## Status
 
-Both levels are routed to GDS by `make` from a clean checkout and signed off
-by the whole sign-off command. The RTL is frozen at commit `f141b88`: after
-it, an RTL change needs a reason from a report, a review or a failing test,
-named in its commit message.
+Both levels are routed to GDS by the `make` targets and signed off by the
+whole sign-off command. `make signoff` runs every stage from a clean
+checkout; the layouts above were made by the same targets on a kept build
+folder, whose stages rerun when their inputs' content changes.
+
+The RTL is frozen at commit `f141b88`. After it, an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
 
 Closed:
 
@@ -74,28 +77,27 @@ Closed:
   corner in a session of its own, netlist, SPEF and SDC) by `make`. The top's
   last slew repair runs on sign-off's own extraction (`make eco-top`).
 - Both whole sign-off runs pass and are recorded in `runs/signoff.csv`.
-- The own checks pass on the routed layouts: scan shift through every chain,
-  flop fanout, four-state reset, DPU stage slack, SLVT share and the
-  floorplan targets.
+- The own checks pass on the routed layouts: flat timing across both levels
+  on the sign-off extractions, scan shift through every chain, flop fanout,
+  four-state reset, DPU stage slack, SLVT share and the floorplan targets.
 
 Open:
 
-- Flat timing across both levels (`make check-flat-timing`, on both sign-off
-  extractions) misses hold at input ports by 39.6 ps at SS and 19.0 ps at FF.
-  The top's registers are clocked about 57 ps after the tiles' own at SS,
-  because two stray configuration registers in spine B made their taps'
-  trees slow and the tap balance pads every tap to the slowest. Flat timing
-  takes the port budgets from the mean arrival over all registers, the
-  tiles' included, and sign-off from the top's registers alone, where hold
-  passes. The same skew costs about 11,700 hold buffers in the top
-  (`runs/top-floorplan.rst`).
+- The top carries about 11,600 hold buffers, on the paths from the spines
+  into the tiles and on the fabric bus. A clock tree or placement that needs
+  fewer was not tried (`runs/top-floorplan.rst`).
+- The flow's own extraction reads one net of the top at 0.35 ns of slew
+  against the library's 0.32 ns, which sign-off passes. On the same wires
+  sign-off reads slews up to 40% above the flow's, which is why the last slew
+  repair runs on sign-off's extraction. The cause of the difference was not
+  found.
 - The tile's equivalence check proves the netlist equal with registers free,
   not paired one to one, so it does not show that each duplicate register
   maps. The fanout check counts the duplicates in the netlist instead.
 - Three top-level mutants survive because no port can show them (one shows
   only in the tile bench, one only in what the register file holds after a
-  reset, one only delays `ld_ready`). `runs/mutants-first.rst` lists the first
-  survivors and the tests that answered them.
+  reset, one only delays `ld_ready`). `runs/mutants-first.rst` lists the
+  first survivors and the tests that answered them.
 - The unit is about 336,000 placed cells against the 430,000 estimate, with
   every unit at full size.
 
