@@ -112,8 +112,10 @@ ASAP7 platform, and Python 3.
 |---|---|
 | `make ci` | the test command: model tests, generated cases, both benches with coverage and mutants, the tile through global placement with its checks and equivalence, early sign-off runs of both levels |
 | `make synth-tile place-tile final-tile views-tile` | the tile to GDS and its hand-off views |
-| `make synth-top place-top` and the top's later stages | the top (see `flow/mxu/rules.mk`) |
-| `make stage-slack-tile check-own` | the stage-slack report and the own checks |
+| `make synth-top place-top cts-top route-top final-top` | the top to GDS (see `flow/mxu/rules.mk`) |
+| `make eco-top views-top` | the top's repair on sign-off's extraction of it, then its hand-off views |
+| `make stage-slack-tile check-own` | the stage-slack report and the own checks (for flat timing on a tile run kept in its own folder, add `FLAT_RUN_mxu_tile=FOLDER`) |
+| `make pictures` | the README's layout pictures from the routed levels |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
 
 `.ci/run` installs what CI needs and runs `make ci`. Build outputs go to
