@@ -200,6 +200,15 @@ passed (+23.4 ps, +5.8 ps, 0.66%, 72.4 mW, 24.2 ps). The tile's whole run on
 the current RTL (``--record``, 10 minutes) passed with 26 checks; the tile
 rebuilt after the change to the tool settings came out byte-identical.
 
+Clean checkout
+--------------
+
+``make final-tile views-tile synth-top final-top eco-top views-top`` on a
+fresh clone of commit 6832650, with an empty build folder, took 14 minutes
+and gave the same tile DEF and GDS, and the same top DEF, netlist and SPEF,
+byte for byte, as the layout signed off above. The top's GDS differed only in
+1,308 bytes of its library and structure time stamps, at equal size.
+
 (1) Gcell edges over the capacity that the router keeps after its layer
 adjustments, each with free tracks left. None is over the full capacity.
 

@@ -57,8 +57,10 @@ SIGNOFF PASS.
 
 Both levels are routed to GDS by the `make` targets and signed off by the
 whole sign-off command. `make signoff` runs every stage from a clean
-checkout; the layouts above were made by the same targets on a kept build
-folder, whose stages rerun when their inputs' content changes.
+checkout. The layouts above were made by the same targets on a kept build
+folder, whose stages rerun when their inputs' content changes, and a build
+of both levels from a fresh clone gave the same layouts byte for byte, GDS
+time stamps aside (`runs/top-floorplan.rst`).
 
 The RTL is frozen at commit `f141b88`. After it, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
