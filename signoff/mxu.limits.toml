@@ -70,3 +70,8 @@ top_supply_layer = "M9"
 figure = "mac_efficiency"
 value = "bench_workload_macs / (8 * bench_lanes * bench_workload_cycles)"
 min = 0.90
+
+# Outline at RTL freeze: sixteen tiles at 60% utilization, their channels and the west control strip (425.088 x 223.56 um)
+[[goal]]
+figure = "die_area_um2"
+max = 95100

@@ -24,3 +24,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline at RTL freeze: the tile at 60% utilization (95.04 x 49.14 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4675
