@@ -7,6 +7,7 @@ SYNTH_TOOL := gatesyn
 PNR_TOOL := /usr/local/bin/laypnr
 EQUIVALENCE_TOOL := eqcheck
 PICTURE_TOOL := openroad
+EXTRACTION_TOOL := openroad
 
 THREADS := 4
 
@@ -59,16 +60,33 @@ define picture
 	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
 endef
 
-# Prove a netlist equal to the RTL, with scan held off and the scan outputs,
-# which the RTL ties low, taken off both sides.
-# $(1) work folder, $(2) top, $(3) sources, $(4) netlist, $(5) synthesis stages
+# Extract a routed level's parasitics: $(1) script, $(2) log. laypnr's own
+# extraction gave 8% more capacitance per net than OpenROAD's from the same
+# rules, which sign-off uses, so the flow's timing and repairs read slews up
+# to 20% high and setup up to 16 ps short.
+define extraction
+	$(EXTRACTION_TOOL) -exit -no_splash -threads 1 $(1) > $(2) 2>&1 || (tail -30 $(2); exit 1)
+endef
+
+# Prove a netlist equal to the RTL with every register paired one to one, then
+# list the pairs. Scan is held off, and the scan outputs, which the RTL ties
+# low, are taken off both sides. The copy of the netlist has the flops' scan
+# inputs tied low: they select nothing while scan_en is 0, and eqcheck's
+# control rule otherwise reports the data pin of every linked flop as a pulse
+# that the RTL cannot make. The kit's flops hold the complement of their data
+# input, so a register may pair with its complement (polarity: either). The
+# stage files get the black boxes' ports, without which eqcheck reads none of
+# them.
+# $(1) work folder, $(2) top, $(3) sources, $(4) netlist, $(5) synthesis stages,
+# $(6) black boxes (optional)
 define equivalence
 	rm -rf $(1)
 	mkdir -p $(1)/in
-	$(SYNTH_TOOL) ref --top $(2) --lib "$(SYNTH_LIBS)" --remove-port scan_out \
+	$(SYNTH_TOOL) ref --top $(2) --lib "$(SYNTH_LIBS)" $(foreach box,$(6),--blackbox $(box)) --remove-port scan_out \
 		--findings $(1)/in/ref.found -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 || (cat $(1)/ref.log; exit 1)
-	python3 flow/common/strip_ports.py --top $(2) --port scan_out $(4) $(1)/in/netlist.v
+	python3 flow/common/strip_ports.py --top $(2) --port scan_out --tie-low SI $(4) $(1)/in/netlist.v
 	cp -r $(5) $(1)/in/stages
+	for stage in $(1)/in/stages/*.v; do cat $(1)/in/ref.v.boxes >> $$stage; done
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
@@ -76,17 +94,24 @@ define equivalence
 	  echo "verilog_design2_top: '$(2)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]"; \
 	  echo "mode: replace"; \
+	  echo "registers: paired"; \
+	  echo "polarity: either"; \
+	  echo "controls: plain"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
+	  echo "max_reported_differences: 1000"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'check.log'"; } > $(1)/job.yaml
-	cd $$(realpath $(1)) && $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1; \
-		status=$$?; tail -5 run.log; exit $$status
+	(cd $$(realpath $(1)) && timeout 2400 $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1); \
+		status=$$?; tail -1 $(1)/run.log | cut -c1-400; \
+		python3 tools/equivalence_pairs.py --level $(2) --report $(1)/report.json --reference $(1)/in/ref.v \
+			--netlist $(1)/in/netlist.v --status $$status > $(1)/pairs.txt; \
+		pairs=$$?; cat $(1)/pairs.txt; test $$status -eq 0 -a $$pairs -eq 0
 endef
 
 empty :=
