@@ -7,9 +7,12 @@ from pathlib import Path
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Turn output ports of a netlist's top module into plain wires.")
+    parser = argparse.ArgumentParser(description="Turn output ports of a netlist's top module into plain wires, "
+                                                 "and tie named cell pins low.")
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--tie-low", action="append", default=[], metavar="PIN",
+                        help="input pin of the cells to tie low, wherever a cell has it")
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -34,6 +37,11 @@ def main():
         if count != 1:
             raise SystemExit(f"strip_ports: no output declaration of {port}")
         print(f"strip_ports: {port} is a wire now")
+
+    # Tie the named cell pins low
+    for pin in args.tie_low:
+        body, count = re.subn(rf"\.{re.escape(pin)}\s*\([^()]*\)", f".{pin}(1'b0)", body)
+        print(f"strip_ports: {count} {pin} pins tied low")
 
     Path(args.output).write_text(text[:start.end()] + header + body + text[body_end:])
 

@@ -70,6 +70,24 @@ check-fanout-top:
 	done; \
 	exit $$status
 
+# Equivalence of each level's routed netlist with its RTL, every register
+# paired one to one, the tiles black boxes in the top
+.PHONY: check-equivalence check-equivalence-tile check-equivalence-top
+CHECK_TILE_NETLIST ?= $(TILE_BUILD)/final/mxu_tile.v
+CHECK_TOP_NETLIST ?= $(PROJECT_ROOT)/build/mxu/final/mxu.v
+
+check-equivalence: check-equivalence-tile check-equivalence-top
+
+check-equivalence-tile:
+	@test -f $(CHECK_TILE_NETLIST) || { echo "equivalence mxu_tile: FAIL no netlist $(CHECK_TILE_NETLIST)"; exit 1; }
+	@test -d $(TILE_SYNTH)/stages || { echo "equivalence mxu_tile: FAIL no synthesis stages in $(TILE_SYNTH)"; exit 1; }
+	$(call equivalence,$(CHECKS_BUILD)/equivalence/mxu_tile,mxu_tile,$(TILE_RTL),$(CHECK_TILE_NETLIST),$(TILE_SYNTH)/stages)
+
+check-equivalence-top:
+	@test -f $(CHECK_TOP_NETLIST) || { echo "equivalence mxu: FAIL no netlist $(CHECK_TOP_NETLIST)"; exit 1; }
+	@test -d $(TOP_SYNTH)/stages || { echo "equivalence mxu: FAIL no synthesis stages in $(TOP_SYNTH)"; exit 1; }
+	$(call equivalence,$(CHECKS_BUILD)/equivalence/mxu,mxu,$(TOP_RTL),$(CHECK_TOP_NETLIST),$(TOP_SYNTH)/stages,mxu_tile)
+
 # Four-state reset runs: the top and the tile as RTL, and the synthesized tile
 .PHONY: check-reset-sim check-reset-sim-top check-reset-sim-tile check-reset-sim-tile-gates
 CHECKS_CELL_MODELS := $(ASAP7_DIR)/verilog/stdcell
