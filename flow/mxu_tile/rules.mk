@@ -134,11 +134,12 @@ $(TILE_BUILD)/ci/checks.txt: $(TILE_STAMPS)/checks.in
 	cat $@
 
 $(TILE_STAMPS)/equivalence.in: $(TILE_BUILD)/ci/checks.txt FORCE
-	@flow/common/stamp.sh $@ $(TILE_BUILD)/ci/global_place.v $(TILE_RTL) tools/tools.mk flow/common/strip_ports.py
+	@flow/common/stamp.sh $@ $(TILE_BUILD)/ci/global_place.v $(TILE_RTL) tools/tools.mk flow/common/strip_ports.py \
+		tools/equivalence_pairs.py scripts/checks/flop_fanout.py
 
 $(TILE_BUILD)/ci/equivalence.txt: $(TILE_STAMPS)/equivalence.in
 	$(call equivalence,$(TILE_BUILD)/equivalence,mxu_tile,$(TILE_RTL),$(TILE_BUILD)/ci/global_place.v,$(TILE_SYNTH)/stages)
-	cp $(TILE_BUILD)/equivalence/run.log $@
+	cp $(TILE_BUILD)/equivalence/pairs.txt $@
 
 # Clock tree, then setup and hold repair with the constraints read again
 $(TILE_STAMPS)/cts.in: $(TILE_RESULTS)/3_place.odb FORCE
@@ -162,7 +163,7 @@ $(TILE_STAMPS)/detail-route.in: $(TILE_RESULTS)/5_1_grt.odb FORCE
 $(TILE_RESULTS)/5_2_route.odb: $(TILE_STAMPS)/detail-route.in
 	$(call orfs,$(TILE_CONFIG),do-5_2_route)
 
-# Fill cells, final database, netlist, DEF and extracted parasitics
+# Fill cells, final database, netlist and DEF
 $(TILE_STAMPS)/finish.in: $(TILE_RESULTS)/5_2_route.odb FORCE
 	@flow/common/stamp.sh $@ $(TILE_RESULTS)/5_2_route.odb $(TILE_FLOW_SETTINGS)
 
@@ -173,12 +174,13 @@ $(TILE_RESULTS)/6_final.odb: $(TILE_STAMPS)/finish.in
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
 	$(call orfs,$(TILE_CONFIG),do-gds)
 
-# Routed files for sign-off and the top
-$(TILE_FINAL)/mxu_tile.def: $(TILE_RESULTS)/6_final.odb
+# Routed files for sign-off and the top, with parasitics extracted from the DEF
+$(TILE_FINAL)/mxu_tile.def: $(TILE_RESULTS)/6_final.odb flow/common/extract.tcl
 	mkdir -p $(TILE_FINAL)
 	cp $(TILE_RESULTS)/6_final.def $@
 	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/mxu_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_FINAL)/mxu_tile.spef
+	EXTRACT_DEF=$@ EXTRACT_LEFS="$(ASAP7_LEFS)" EXTRACT_LIBS="$(SYNTH_LIBS)" EXTRACT_SPEF=$(TILE_FINAL)/mxu_tile.spef \
+		$(call extraction,flow/common/extract.tcl,$(TILE_FINAL)/extract.log)
 
 # Clear the GDS dates, so that a rebuild of the same layout gives the same file,
 # which the top's sign-off holds to the tile's own sign-off run
