@@ -28,21 +28,81 @@ proc clock_buffer {name cell pins x y} {
     return $inst
 }
 
-# Group the sinks of clk by the place they stand in: a tile pin and the
-# spine registers beside it go to the tap of their spine and column, where
-# the tile pins get a buffer of their own
 set columns [expr {$::floorplan(lanes) / 4}]
 lassign $::floorplan(tile,0) array_x
 lassign $::floorplan(spine,a) spine_a_low spine_a_high
 lassign $::floorplan(spine,b) spine_b_low spine_b_high
-lassign $::floorplan(middle) middle_low middle_high
-lassign $::floorplan(corridor) corridor_low corridor_high
-set column_x {}
-for {set column 0} {$column < $columns} {incr column} {
-    lassign $::floorplan(tile,$column) tile_x
-    lappend column_x $tile_x
-}
+source $::env(MXU_FLOW)/clock_regions.tcl
 
+# Give each region its own copy of a clock gate whose registers stand in
+# several regions, and move a gate whose registers stand in one region to
+# them. A gate in the control region whose tree reached registers across
+# half the die (the store queue's entries and capture register) made that
+# tree the deepest of the top, and its long wires drifted from the buffered
+# branches between the slow and the fast corner. Each copy now hangs on the
+# tap of its own region with a short tree.
+set gate_copies 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set by_region {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            if {[$iterm getInst] eq $inst} {
+                continue
+            }
+            lassign [pin_center $iterm] x y
+            dict lappend by_region [clock_region $x $y] $iterm
+        }
+    }
+    if {[dict size $by_region] == 0} {
+        continue
+    }
+    set regions [lsort -command [list apply {{by_region a b} {
+        expr {[llength [dict get $by_region $b]] - [llength [dict get $by_region $a]]}
+    }} $by_region] [dict keys $by_region]]
+    foreach region $regions {
+        set members [dict get $by_region $region]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $members {
+            lassign [pin_center $iterm] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {round($sum_x / [llength $members] * $units)}]
+        set y [expr {round($sum_y / [llength $members] * $units)}]
+        if {$region eq [lindex $regions 0]} {
+            $inst setLocation $x $y
+            continue
+        }
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$region"]
+        foreach pin {CLK ENA SE} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL"} {
+                [$copy findITerm $pin] connect $net
+            }
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_$region"]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+    }
+}
+global_connect
+puts "clock trunk: $gate_copies copies of clock gates"
+
+# Group the sinks of clk by the region they stand in: a tile pin and the
+# spine registers beside it go to the tap of their spine and column, where
+# the tile pins get a buffer of their own
 set clock_net [$block findNet clk]
 set sinks {}
 set tile_sinks {}
@@ -50,24 +110,11 @@ set tile_pins {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     lassign [pin_center $iterm] x y
-    if {$x < $array_x} {
-        set group control
-    } elseif {$y >= $middle_low && $y <= $middle_high} {
-        set group [expr {$x >= $corridor_low ? "fabric" : "middle"}]
-    } else {
-        set spine [expr {$y < $middle_low ? "a" : "b"}]
-        set column 0
-        foreach left $column_x {
-            if {$x >= $left} {
-                set column [lsearch $column_x $left]
-            }
-        }
-        set group spine_$spine$column
-        if {[$inst isBlock]} {
-            dict lappend tile_pins $group [list $x $y]
-            dict lappend tile_sinks $group [pin_name $iterm]
-            continue
-        }
+    set group [clock_region $x $y]
+    if {[string match spine_* $group] && [$inst isBlock]} {
+        dict lappend tile_pins $group [list $x $y]
+        dict lappend tile_sinks $group [pin_name $iterm]
+        continue
     }
     dict lappend sinks $group [pin_name $iterm]
     dict lappend places $group [list $x $y]

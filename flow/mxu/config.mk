@@ -56,6 +56,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export SCAN_CLOCK_REGIONS = $(MXU_FLOW)/clock_regions.tcl
 export SCAN_CHAINS = 4
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MXU_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100

@@ -48,6 +48,7 @@ estimate_parasitics -placement
 # setup repair is left out because it may change the clock tree: on global
 # routes it unbalanced the taps, and the repair was taken back after two
 # minutes.
+source $::env(MXU_FLOW)/hold_cells.tcl
 set ::env(SKIP_LAST_GASP) 1
 repair_timing_helper
 detailed_placement

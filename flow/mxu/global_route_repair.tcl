@@ -7,6 +7,7 @@
 # setup repair, which may change the clock tree.
 global_route -start_incremental
 estimate_parasitics -global_routing
+source $::env(MXU_FLOW)/hold_cells.tcl
 set ::env(SKIP_LAST_GASP) 1
 repair_timing_helper
 detailed_placement

@@ -74,6 +74,7 @@ foreach name [dict keys $slow] {
 # drivers also speed up short paths. The routing step clears the flow's
 # HOLD_SLACK_MARGIN, which the top's settings give as 10 ps.
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
+source $::env(MXU_FLOW)/hold_cells.tcl
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize the new cells, and collect the nets of new, resized and moved cells

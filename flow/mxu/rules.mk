@@ -93,7 +93,7 @@ $(TOP_BUILD)/floorplan.png: $(TOP_RESULTS)/2_floorplan.odb flow/mxu/picture.tcl
 # Global placement and scan chains
 $(TOP_STAMPS)/global-place.in: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	@flow/common/stamp.sh $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
-		flow/common/scan_stitch.tcl $(TOP_FLOW_SETTINGS)
+		flow/common/scan_stitch.tcl flow/mxu/clock_regions.tcl $(TOP_FLOW_SETTINGS)
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_STAMPS)/global-place.in
 	$(call orfs,$(TOP_CONFIG),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
@@ -146,7 +146,8 @@ cts-top: $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/reports/cts.txt
 
 $(TOP_STAMPS)/cts.in: $(TOP_RESULTS)/3_6_place_repair_timing.odb FORCE
 	@flow/common/stamp.sh $@ $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_SDC) flow/mxu/cts.tcl \
-		flow/mxu/clock_trunk.tcl flow/mxu/clock_report.tcl tools/trunk_layers.tcl $(TOP_FLOW_SETTINGS)
+		flow/mxu/clock_trunk.tcl flow/mxu/clock_regions.tcl flow/mxu/clock_balance.tcl flow/mxu/clock_report.tcl \
+		flow/mxu/bus_band.tcl flow/mxu/bus_buffers.tcl tools/trunk_layers.tcl $(TOP_FLOW_SETTINGS)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.in
 	$(call orfs,$(TOP_CONFIG),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mxu/cts.tcl RUN_LOG_NAME_STEM=4_1_cts)
@@ -169,8 +170,8 @@ $(TOP_STAMPS)/detail-route.in: $(TOP_RESULTS)/5_1_grt.odb FORCE
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/detail-route.in
 	$(call orfs,$(TOP_CONFIG),do-5_2_route)
 
-# Fill cells, final database, netlist, DEF and extracted parasitics, then the
-# GDS with the tile's own GDS in each of its sixteen places
+# Fill cells, final database, netlist and DEF, parasitics extracted from the
+# DEF, then the GDS with the tile's own GDS in each of its sixteen places
 .PHONY: final-top
 TOP_FINAL := $(TOP_BUILD)/final
 final-top: $(TOP_FINAL)/mxu.def $(TOP_FINAL)/mxu.gds $(TOP_BUILD)/reports/final.txt $(TOP_BUILD)/final.png
@@ -184,11 +185,12 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/finish.in
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(MXU_TILE_GDS)
 	$(call orfs,$(TOP_CONFIG),do-gds)
 
-$(TOP_FINAL)/mxu.def: $(TOP_RESULTS)/6_final.odb
+$(TOP_FINAL)/mxu.def: $(TOP_RESULTS)/6_final.odb flow/common/extract.tcl
 	mkdir -p $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def $@
 	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/mxu.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/mxu.spef
+	EXTRACT_DEF=$@ EXTRACT_LEFS="$(TOP_LEFS)" EXTRACT_LIBS="$(TOP_TIMING_LIBS)" EXTRACT_SPEF=$(TOP_FINAL)/mxu.spef \
+		$(call extraction,flow/common/extract.tcl,$(TOP_FINAL)/extract.log)
 
 $(TOP_FINAL)/mxu.gds: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(TOP_FINAL)
@@ -267,16 +269,12 @@ $(TOP_BUILD)/final.png: $(TOP_FINAL)/mxu.def flow/mxu/picture.tcl
 	MXU_PICTURE_DEF=$(TOP_FINAL)/mxu.def MXU_PICTURE=$@ MXU_PICTURE_LEFS="$(TOP_LEFS)" \
 		$(call picture,flow/mxu/picture.tcl,$(TOP_BUILD)/final_picture.log)
 
-# Repair of the routed top on the sign-off's own extraction of it: nets over
-# a slew limit, the scan enable's among them, and the router's last markers.
-# On the same wires sign-off read slews up to 40% above the flow's own
-# extraction at the slow corner, so the flow's repairs leave some behind. The
-# stages after routing then run again on the repaired database.
-TOP_ECO_EXTRACTION := $(PROJECT_ROOT)/build/signoff/mxu-eco
-
+# Repair of the routed top on its extracted parasitics: nets over a slew
+# limit, the scan enable's among them, and the router's last markers. The
+# flow's repairs before routing work on estimated wires and leave some
+# behind. The stages after routing then run again on the repaired database.
 .PHONY: eco-top
 eco-top: $(TOP_FINAL)/mxu.def
-	signoff run signoff/mxu.toml --only parasitics --out $(TOP_ECO_EXTRACTION)
 	$(call orfs,$(TOP_CONFIG),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mxu/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
-		ECO_SPEF=$(TOP_ECO_EXTRACTION)/parasitics/SS.spef)
+		ECO_SPEF=$(TOP_FINAL)/mxu.spef)
 	$(MAKE) final-top views-top
