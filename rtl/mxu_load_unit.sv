@@ -152,11 +152,27 @@ module mxu_load_unit
   assign near[1] = ring_next(near[0]);
   assign near[2] = ring_next(near[1]);
 
-  always_ff @(posedge clk) begin
+  // Select entries over the ring's own slots, so that an index past the
+  // last slot, which the ring never holds, selects zeros
+  logic [2:0][4:0] near_address;
+  logic [2:0][1:0] near_older;
+
+  always_comb begin
+    near_address = '0;
+    near_older = '0;
     for (int n = 0; n < 3; n++) begin
-      near_address_q[n] <= address_next[near[n]];
-      near_older_q[n] <= older_next[near[n]];
+      for (int i = 0; i < LOAD_SLOTS; i++) begin
+        if (near[n] == 4'(i)) begin
+          near_address[n] = address_next[i];
+          near_older[n] = older_next[i];
+        end
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    near_address_q <= near_address;
+    near_older_q <= near_older;
   end
 
   always_ff @(posedge clk) begin
@@ -201,9 +217,23 @@ module mxu_load_unit
     end
   end
 
+  logic [4:0]          head_address;
+  logic [TAG_BITS-1:0] head_tag;
+
+  always_comb begin
+    head_address = '0;
+    head_tag = '0;
+    for (int i = 0; i < LOAD_SLOTS; i++) begin
+      if (head_q == 4'(i)) begin
+        head_address = address_q[i];
+        head_tag = tag_q[i];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    input_address_q <= address_q[head_q];
-    input_tag_q <= tag_q[head_q];
+    input_address_q <= head_address;
+    input_tag_q <= head_tag;
   end
 
   assign write_valid = input_valid_q;

@@ -132,9 +132,25 @@ module mxu_store_queue
     .gated_clk  (out_clk)
   );
 
+  // Select the head entry over the queue's own entries, so that a pointer
+  // past the last entry, which the ring never holds, selects zeros
+  logic [32*LANES-1:0] head_data;
+  logic [TAG_BITS-1:0] head_tag;
+
+  always_comb begin
+    head_data = '0;
+    head_tag = '0;
+    for (int i = 0; i < STORE_QUEUE_DEPTH; i++) begin
+      if (head_q == 3'(i)) begin
+        head_data = data[i];
+        head_tag = tags_q[i];
+      end
+    end
+  end
+
   always_ff @(posedge out_clk) begin
     if (count_q != 3'd0) begin
-      out_data_q <= data[head_q];
+      out_data_q <= head_data;
     end else begin
       out_data_q <= capture_q;
     end
@@ -142,7 +158,7 @@ module mxu_store_queue
 
   always_ff @(posedge clk) begin
     if (refill) begin
-      out_tag_q <= tags_q[head_q];
+      out_tag_q <= head_tag;
     end else if (bypass) begin
       out_tag_q <= write_tag;
     end
