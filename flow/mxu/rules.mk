@@ -142,6 +142,12 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/reports/place.txt flow/mxu/picture.tcl
 # Clock tree: own trunk and taps, trees below them, then repair with the
 # constraints read again
 .PHONY: cts-top
+# Netlist at the end of placement, before the clock tree copies clock gates,
+# for the equivalence check with registers paired
+$(TOP_BUILD)/place/mxu.v: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow/common/write_netlist.tcl
+	mkdir -p $(TOP_BUILD)/place
+	NETLIST_ODB=$< NETLIST_FILE=$@ $(call pnr_script,flow/common/write_netlist.tcl,$(TOP_BUILD)/place/netlist.log)
+
 cts-top: $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/reports/cts.txt
 
 $(TOP_STAMPS)/cts.in: $(TOP_RESULTS)/3_6_place_repair_timing.odb FORCE
