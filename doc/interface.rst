@@ -124,8 +124,21 @@ st_data    32i+31:32i              register r of lane i
 Load beats pair with LOAD operations in the order in which the operations were
 accepted, and store beats leave in the order in which the STORE operations were
 accepted. ld_ready is high only while a LOAD is waiting for its beat and that
-register may be written, so a beat offered with no LOAD waiting is not taken. A
-register that has not been written since reset holds an undefined value.
+register may be written, so a beat offered with no LOAD waiting is not taken.
+ld_ready always refers to the oldest LOAD whose beat has not been taken. Its
+register may be written once no operation accepted before that LOAD still has
+to read or write it. A register that has not been written since reset holds an
+undefined value.
+
+The cycle of ld_ready is fixed for a LOAD whose older operations are all
+LOADs, or had returned their tags before the cycle in which the LOAD was
+accepted. If such a LOAD is accepted in cycle a, then in every cycle in which
+it is the oldest waiting LOAD, ld_ready is low before a+3 and high from a+3 on,
+up to the cycle in which its beat is taken. The beats of such LOADs are
+therefore taken in consecutive cycles when they are offered so, even while
+st_ready is low and the unit is frozen. For any other LOAD, ld_ready rises once
+the older accesses to its register have happened, in a cycle that depends on
+the pipeline.
 
 Semantics and completion
 ========================
@@ -238,8 +251,15 @@ Reset
 
 A reset of the unit (rst_n low on one or more rising edges) discards every
 queued and in-flight operation, whose tags never return, and every store beat
-that has not been taken. It leaves the register file undefined, including
-registers written before the reset.
+that has not been taken. It also rewrites the register file, so every register
+holds an undefined value afterwards, including one written before the reset.
+
+Every lane goes through a reset in the same way, however, and lanes that were
+alike before it are alike after it. They hold equal values in each register,
+so a STORE returns equal words for them. Two lanes are alike when, since the
+previous reset, every load beat carried the same word for both, all 32
+registers were loaded before the first tile product, every tile product had
+both lanes enabled or both disabled, and at least one had them enabled.
 
 If rst_n is first low in cycle x, op_ready, ld_ready, st_valid and cpl_valid
 are low from cycle x+1 on. A transfer at the end of cycle x is discarded with

@@ -301,7 +301,8 @@ unit names a register with none of the following:
 * an older read that would happen after the beat's write at the end of a+3,
 * an older read by a product step that is still to be issued,
 * a C write-back that lands at the end of a+3 or later,
-* a stall that has been decided and has not yet taken effect.
+* while a stall is decided or in effect, an issued access to the register that
+  has not yet happened, because the freeze would move it past the beat's write.
 
 The last two conditions keep a load write and a C write-back from meeting on
 one register in one cycle, which the register file asserts against.
@@ -402,8 +403,18 @@ synchronous to ``clk``. The top registers rst_n in its input register and
 passes it through a spine register to each tile's reset register, so every
 tile follows the pin 3 cycles later. A reset in mid-traffic discards every
 queued and in-flight operation, whose tags never return, and every store beat
-not yet taken. It does not clear the register file, whose contents are
-undefined afterwards.
+not yet taken.
+
+The reset does not clear the register file. Every clock gate is open while a
+tile is in reset, so each register is written in every such cycle, the even
+ones with DPU0's result and the odd ones with DPU1's, and the DPUs go on
+computing from whatever their open stage registers capture. The contents are
+undefined afterwards. Each lane computes them from its own registers and
+pipeline and the common B block, though, so lanes in the same state before a
+reset are in the same state after it. The interface document states when two
+lanes count as alike, and the ``reset_mid`` run checks it after a reset of 12
+cycles, long enough for results computed during the reset to reach the
+register file.
 
 op_ready, ld_ready, st_valid and cpl_valid are low from the cycle after rst_n
 is first low. After rst_n rises they stay low until the top has counted the 3

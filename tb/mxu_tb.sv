@@ -22,6 +22,9 @@ module mxu_tb;
   localparam int CYCLE_LIMIT = 60000;
   localparam int DRAIN_CYCLES = 40;
   localparam int REPORT_INTERVAL = 1000;
+  localparam int LOAD_READY_DELAY = 3;
+  localparam int ALIKE_RESET_DELAY = 12;
+  localparam int ALIKE_RESET_CYCLES [2] = '{12, 1};
 
   localparam logic [1:0] OPCODE_MMA = 2'd0;
   localparam logic [1:0] OPCODE_LOAD = 2'd1;
@@ -100,6 +103,8 @@ module mxu_tb;
   int op_count;
   int load_count;
   int store_count;
+  logic [31:0] program_digest;
+  logic [31:0] transfer_digest;
 
   // Progress
   string test_name;
@@ -131,6 +136,15 @@ module mxu_tb;
   int load_tags [MAX_OPS];
   int store_tags [MAX_OPS];
 
+  // LOADs that have only LOADs or returned operations before them, and when they were accepted
+  int others_outstanding;
+  int others_at_start;
+  bit load_free [MAX_OPS];
+  int load_accept_cycle [MAX_OPS];
+  int last_beat_cycle;
+  int back_to_back_beats;
+  int ready_checks;
+
   // Link behaviour
   int op_gap_percent;
   int load_gap_percent;
@@ -144,6 +158,9 @@ module mxu_tb;
   int store_release_cycle;
   bit beats_held;
   int late_groups;
+  bit hold_stores_for_loads;
+  bit stores_alike;
+  int alike_beats;
 
   // Reset and output checks
   int reset_left;
@@ -219,6 +236,23 @@ module mxu_tb;
     return value;
   endfunction
 
+  // CRC-32 of 32-bit words, for the digests of a program and of its transfers
+  function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [31:0] word);
+    logic [31:0] value;
+    value = crc ^ word;
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      value = (value >> 1) ^ (32'hEDB88320 & {32{value[0]}});
+    return value;
+  endfunction
+
+  function automatic logic [31:0] crc_beat(input logic [31:0] crc, input logic [WIDTH-1:0] beat);
+    logic [31:0] value;
+    value = crc;
+    for (int word = 0; word < LANES; word++)
+      value = crc_word(value, beat[32*word +: 32]);
+    return value;
+  endfunction
+
   // Error report
   task automatic report_error(input string message);
     errors++;
@@ -245,9 +279,23 @@ module mxu_tb;
     $readmemh({folder, "ops.hex"}, ops, 0, op_count - 1);
     if (load_count > 0)
       $readmemh({folder, "ld.hex"}, load_beats, 0, load_count - 1);
-    if (store_count > 0)
+    if (store_count > 0 && !stores_alike)
       $readmemh({folder, "st.hex"}, store_beats, 0, store_count - 1);
-    $display("case %s: %0d ops, %0d load beats, %0d store beats", name, op_count, load_count, store_count);
+
+    // Digest the program, so that runs of different programs are told apart
+    program_digest = '1;
+    for (int index = 0; index < op_count; index++) begin
+      program_digest = crc_word(program_digest, ops[index][31:0]);
+      program_digest = crc_word(program_digest, ops[index][63:32]);
+    end
+    for (int index = 0; index < load_count; index++)
+      program_digest = crc_beat(program_digest, load_beats[index]);
+    if (!stores_alike)
+      for (int index = 0; index < store_count; index++)
+        program_digest = crc_beat(program_digest, store_beats[index]);
+    program_digest = ~program_digest;
+    $display("case %s: %0d ops, %0d load beats, %0d store beats, program digest %08h",
+             name, op_count, load_count, store_count, program_digest);
   endtask
 
   // Start a program from its first op
@@ -260,6 +308,7 @@ module mxu_tb;
     op_offered = 0;
     load_offered = 0;
     stop_cycle = -1;
+    last_beat_cycle = -1;
     load_release_cycle = 0;
     store_release_cycle = 0;
     beats_held = 0;
@@ -277,6 +326,7 @@ module mxu_tb;
       tag_group[tag] = -1;
     end
     outstanding = 0;
+    others_outstanding = 0;
     k_quads = LANES / 4;
     c_pairs = 8;
     lane_mask = '1;
@@ -333,6 +383,8 @@ module mxu_tb;
     end
     pending[tag] = 0;
     outstanding--;
+    if (tag_opcode[tag] != OPCODE_LOAD)
+      others_outstanding--;
     last_completion_cycle = cycle;
     last_progress = cycle;
 
@@ -406,6 +458,8 @@ module mxu_tb;
     logic [31:0] length;
     if (store_blocked || cycle < store_release_cycle)
       return 0;
+    if (hold_stores_for_loads && (beats_held || load_index < loads_accepted))
+      return 0;
     if (long_store_stalls) begin
       if (store_low_left > 0) begin
         store_low_left--;
@@ -429,8 +483,15 @@ module mxu_tb;
     if (!checks_enabled || st_valid !== 1'b1)
       return;
     if (st_ready) begin
+      transfer_digest = crc_word(transfer_digest, {2'd2, 30'(cycle)});
       if (store_index >= store_count) begin
         report_error("store beat beyond the program's stores");
+      end else if (stores_alike) begin
+        check_lanes_alike();
+        if (store_index < stores_accepted)
+          beat_cycle[store_tags[store_index]] = cycle;
+        else
+          report_error("store beat before its STORE was accepted");
       end else begin
         if (st_data !== store_beats[store_index]) begin
           for (int lane = 0; lane < LANES; lane++)
@@ -450,6 +511,21 @@ module mxu_tb;
       store_hold_expected = 1;
       held_store_data = st_data;
     end
+  endtask
+
+  // Undefined registers after a reset that every lane went through alike
+  task automatic check_lanes_alike();
+    bit differs;
+    differs = 0;
+    for (int lane = 1; lane < LANES; lane++)
+      if (st_data[32*lane +: 32] !== st_data[31:0]) begin
+        $display("  store beat %0d lane %0d: got %h, lane 0 holds %h", store_index, lane,
+                 st_data[32*lane +: 32], st_data[31:0]);
+        differs = 1;
+      end
+    if (differs)
+      report_error($sformatf("store beat %0d of case %s: the lanes differ after a reset", store_index, case_name));
+    alike_beats++;
   endtask
 
   // Offers are held back only in the first cycle of a reset, when a registered ready may still be high
@@ -480,6 +556,9 @@ module mxu_tb;
     tag_calibrate[tag] = op[HINT_CALIBRATE];
     tag_group[tag] = -1;
     outstanding++;
+    if (op[63:62] != OPCODE_LOAD)
+      others_outstanding++;
+    transfer_digest = crc_word(transfer_digest, {2'd0, 30'(cycle)});
     if (outstanding > max_outstanding)
       max_outstanding = outstanding;
     if (outstanding > MAX_OUTSTANDING)
@@ -496,6 +575,8 @@ module mxu_tb;
       end
       OPCODE_LOAD: begin
         load_tags[loads_accepted] = tag;
+        load_free[loads_accepted] = others_at_start == 0;
+        load_accept_cycle[loads_accepted] = cycle;
         loads_accepted++;
         if (group_wants_load) begin
           tag_group[tag] = group_count - 1;
@@ -561,8 +642,18 @@ module mxu_tb;
   // Load link
   task automatic drive_loads(input int loads_before);
     bit gap;
+    bit ready_expected;
     if (checks_enabled && ld_ready === 1'b1 && loads_before <= load_index)
       report_error("ld_ready high while no accepted LOAD waits for its beat");
+
+    // Hold ld_ready to its cycle for a LOAD with only LOADs or returned operations before it
+    if (checks_enabled && rst_n === 1'b1 && !stale_offered && load_index < loads_before && load_free[load_index]) begin
+      ready_expected = cycle >= load_accept_cycle[load_index] + LOAD_READY_DELAY;
+      ready_checks++;
+      if (ld_ready !== ready_expected)
+        report_error($sformatf("ld_ready %b, expected %b: load %0d was accepted in cycle %0d, the previous beat was taken in cycle %0d",
+                               ld_ready, ready_expected, load_index, load_accept_cycle[load_index], last_beat_cycle));
+    end
 
     // Offer the stale beat up to the cycle in which the first LOAD after the reset is accepted
     if (stale_offered) begin
@@ -607,6 +698,10 @@ module mxu_tb;
     if (load_offered && checks_enabled && ld_ready === 1'b1) begin
       if (load_index < loads_before)
         beat_cycle[load_tags[load_index]] = cycle;
+      if (hold_stores_for_loads && others_outstanding > 0 && last_beat_cycle == cycle - 1)
+        back_to_back_beats++;
+      last_beat_cycle = cycle;
+      transfer_digest = crc_word(transfer_digest, {2'd1, 30'(cycle)});
       load_index++;
       load_offered = 0;
       last_progress = cycle;
@@ -637,6 +732,7 @@ module mxu_tb;
     int loads_before;
     cycle++;
     loads_before = loads_accepted;
+    others_at_start = others_outstanding;
     quiet = checks_enabled && low_history != 3'b000;
     check_outputs(quiet);
     take_completion();
@@ -683,6 +779,8 @@ module mxu_tb;
     end
     if (st_valid === 1'b1)
       report_error("store beat left after the program ended");
+    $display("cycle %0d: test %s, seed %0d, transfer digest %08h, ld_ready held to its cycle in %0d cycles",
+             cycle, test_name, seed, transfer_digest, ready_checks);
   endtask
 
   // Reset in mid-traffic
@@ -787,9 +885,47 @@ module mxu_tb;
       drain();
     end
 
+    // Resets in mid-product after every lane took the same words, read back lane by lane
+    for (int round_number = 0; round_number < 2; round_number++) begin
+      load_case($sformatf("reset_alike_%0d", round_number));
+      start_program();
+      reset_delay = ALIKE_RESET_DELAY;
+      run_program();
+      stores_alike = 1;
+      reset_now($sformatf("reset_alike_check_%0d", round_number), ALIKE_RESET_CYCLES[round_number]);
+      run_program();
+      drain();
+      stores_alike = 0;
+    end
+
     $display("stale load beats held across a reset: %0d", stale_holds);
     if (stale_holds == 0)
       report_error("no load beat was held across a reset");
+    $display("store beats read back with every lane alike after a reset: %0d", alike_beats);
+    if (alike_beats != 2 * 32)
+      report_error("not every register was read back after the resets that every lane went through alike");
+  endtask
+
+  task automatic run_stall();
+    long_store_stalls = 1;
+    load_case("stall");
+    start_program();
+    run_program();
+    drain();
+
+    // Load beats back to back while younger stores freeze the unit
+    long_store_stalls = 0;
+    hold_stores_for_loads = 1;
+    beat_after_op = 1;
+    load_case("load_ready");
+    start_program();
+    run_program();
+    drain();
+    hold_stores_for_loads = 0;
+    beat_after_op = 0;
+    $display("load beats taken back to back with the store link held: %0d", back_to_back_beats);
+    if (back_to_back_beats < 20)
+      report_error("too few load beats were taken back to back while the store link was held");
   endtask
 
   task automatic finish_run();
@@ -834,6 +970,13 @@ module mxu_tb;
     group_wants_store = 0;
     group_wants_load = 0;
     late_groups = 0;
+    hold_stores_for_loads = 0;
+    stores_alike = 0;
+    alike_beats = 0;
+    back_to_back_beats = 0;
+    ready_checks = 0;
+    last_beat_cycle = -1;
+    transfer_digest = '1;
     stale_wanted = 0;
     stale_offered = 0;
     stale_from = -1;
@@ -881,13 +1024,7 @@ module mxu_tb;
         run_program();
         drain();
       end
-      "stall": begin
-        long_store_stalls = 1;
-        load_case("stall");
-        start_program();
-        run_program();
-        drain();
-      end
+      "stall": run_stall();
       "review_r4": run_collisions();
       "reset_mid": run_reset_mid();
       "review_r1": begin
