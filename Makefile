@@ -21,7 +21,8 @@ help:
 	@echo "make floorplan-top place-top cts-top route-top final-top eco-top views-top"
 	@echo "                     the top's stages to GDS, its repair on sign-off's extraction, its views"
 	@echo "make stage-slack-tile the DPU stage slack report of the routed tile"
-	@echo "make check-own       flop fanout, reset, scan shift and flat timing checks"
+	@echo "make check-own       flop fanout, reset, scan shift, flat timing and equivalence checks"
+	@echo "make handoff         both levels' hand-off files, manifest and view cross-check in build/handoff"
 	@echo "make ci              the continuous integration run"
 	@echo "make signoff         every level to GDS, the sign-off runs and the own checks"
 	@echo "make pictures        the README's layout pictures from the routed levels"
@@ -57,6 +58,7 @@ $(TOP_SYNTH)/mxu.v: $(PROJECT_ROOT)/build/stamps/synth-top.in
 
 # Own checks and continuous integration
 include scripts/checks/checks.mk
+include flow/handoff.mk
 
 # Continuous integration: model, cases, benches with coverage and mutants, the
 # tile through global placement with its checks and equivalence, the tile's
@@ -74,14 +76,20 @@ test-cases:
 	@echo "generated cases equal the committed ones"
 
 ci: check-tools test-model test-cases
-	signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-mxu_tile
-	signoff run signoff/mxu.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci-mxu
-	$(MAKE) ci-tile check-floorplan-tile check-slvt-tile $(TILE_BUILD)/ci/global_place.def
-	$(MAKE) views-tile synth-top check-slvt-top check-floorplan-top
-	signoff run signoff/mxu_tile.toml --early $(TILE_BUILD)/ci/global_place.def --out build/signoff/ci-early-mxu_tile
-	signoff run signoff/mxu.toml --early build/mxu/synth/mxu.v --out build/signoff/ci-early-mxu
-	@echo "ci: every step of the run passed"
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: check-tools, test-model and test-cases passed"
+	@passed=3; failed=0; \
+	for step in \
+		"signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-mxu_tile" \
+		"signoff run signoff/mxu.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci-mxu" \
+		"$(MAKE) ci-tile check-floorplan-tile check-slvt-tile $(TILE_BUILD)/ci/global_place.def" \
+		"$(MAKE) views-tile synth-top check-slvt-top check-floorplan-top" \
+		"signoff run signoff/mxu_tile.toml --early $(TILE_BUILD)/ci/global_place.def --out build/signoff/ci-early-mxu_tile" \
+		"signoff run signoff/mxu.toml --early build/mxu/synth/mxu.v --out build/signoff/ci-early-mxu"; do \
+		echo "ci: $$step"; \
+		if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: FAIL $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # README pictures, reduced from the flow's pictures of the routed levels
 .PHONY: pictures
