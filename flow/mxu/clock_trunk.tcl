@@ -214,6 +214,26 @@ if {[dict exists $taps middle]} {
     chain clock_trunk_fabric [expr {$array_x + 2.0}] $root_y $fabric_x $fabric_y $fabric_pins
 }
 
+# Lead the control region's tap out east along the middle channel and back,
+# so that its branch is as long as a spine tap's and made of the same trunk
+# wire and repeaters. Fed straight from the root, it needed nine pad buffers
+# to wait for the tiles, and pads speed up more than wire from the slow
+# corner to the fast one: its registers, the store link's among them, then
+# ran 20 to 30 ps early at the fast corner, and the store outputs took 2,000
+# hold cells.
+lassign [dict get $taps control] control_pins control_x control_y
+set tap_x [lmap column [lsort -integer [lmap key [dict keys $taps spine_a*] {string range $key 7 end}]] {
+    lindex [dict get $taps spine_a$column] 1
+}]
+set half [expr {$columns / 2}]
+set center_x [expr {([lindex $tap_x $half-1] + [lindex $tap_x $half]) / 2}]
+set spine_reach [expr {abs($spine_a_y - $root_y) + ($center_x - $root_x) \
+    + ([lindex $tap_x $half-1] - [lindex $tap_x 0]) / 2}]
+set turn_x [expr {$root_x + ($spine_reach - abs($root_x - $control_x)) / 2}]
+clock_buffer clock_trunk_control $trunk_cell $control_pins $root_x $root_y
+chain clock_trunk_control_out $root_x $root_y $turn_x $root_y $control_pins
+chain clock_trunk_control_back $turn_x $root_y $control_x $control_y $control_pins
+
 # Keep the trunk as built, on the two top signal layers, where its long
 # wires are fastest and where the estimates of the balance step put them;
 # the trees below the taps and the clock gates are left to the tree builder

@@ -64,12 +64,13 @@ export TNS_END_PERCENT = 100
 # Clock tree: a trunk from the west clock pin to a tap at each spine column,
 # the control region, the middle channel and the fabric stage, with trees
 # below the taps and clock gates. Each tap clocks its tiles' pins earlier than
-# its registers by the tiles' insertion delay. Hold is repaired to 10 ps at
-# the fast corner, since flat timing reads hold at a tile's inputs some 5 ps
-# worse than its timing view.
+# its registers by the tiles' insertion delay. Hold is repaired to 5 ps at
+# the fast corner. The tiles' inputs, which flat timing reads some 5 ps worse
+# than the timing view, keep 50 ps of hold slack from their clocks alone, and
+# the last repair works on parasitics equal to sign-off's.
 export MXU_SDC_FILE = $(SDC_FILE)
 export MXU_CLOCK_SKEW = 40
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Final report and GDS. The tile's routed GDS fills each of its instances.

@@ -16,24 +16,14 @@ proc location_of {iterm} {
         [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDefUnits]}]
 }
 
-# Find the nets over their slew limit with the scan enable free, on the
-# sign-off's extraction of this layout where one is given (ECO_SPEF), else on
-# estimates from the placement
+# Time on the extraction of this layout where one is given (ECO_SPEF), else
+# on estimates from the placement
 global_route -start_incremental
 if {[info exists ::env(ECO_SPEF)]} {
     read_spef $::env(ECO_SPEF)
 } else {
     estimate_parasitics -placement
 }
-unset_case_analysis [get_ports scan_en]
-with_output_to_variable violators {report_check_types -max_slew -violators}
-set slow {}
-foreach line [split $violators "\n"] {
-    if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> pin]} {
-        dict set slow [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
-    }
-}
-set_case_analysis 0 [get_ports scan_en]
 
 # Note every cell's place and master before the repairs
 proc cell_states {} {
@@ -44,6 +34,42 @@ proc cell_states {} {
     return $states
 }
 set before [cell_states]
+
+# Find the nets over their slew limit with the scan enable free. The
+# branches of the scan enable are constant in the functional mode, so no
+# earlier repair timed their routed wires; where the clock tree copied a
+# clock gate to a far region, its test enable pin hangs on a branch beside
+# the original gate.
+proc slow_nets {} {
+    with_output_to_variable violators {report_check_types -max_slew -violators}
+    set slow {}
+    foreach line [split $violators "\n"] {
+        if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> pin]} {
+            dict set slow [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+        }
+    }
+    return $slow
+}
+unset_case_analysis [get_ports scan_en]
+set slow [slow_nets]
+
+# Buffer those nets along their wires, with every other net held as it is
+if {[dict size $slow] > 0} {
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && ![dict exists $slow [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    repair_design -slew_margin 10 -cap_margin 10
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    puts "route repair: [dict size $slow] nets over their slew limit buffered along their wires"
+    set slow [slow_nets]
+}
+set_case_analysis 0 [get_ports scan_en]
 
 # Give a net with many loads a strong driver, and a long net with few a
 # repeater half way
@@ -72,8 +98,8 @@ foreach name [dict keys $slow] {
 
 # Repair hold on the same parasitics to the flow's margin, since stronger
 # drivers also speed up short paths. The routing step clears the flow's
-# HOLD_SLACK_MARGIN, which the top's settings give as 10 ps.
-set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
+# HOLD_SLACK_MARGIN, which the top's settings give as 5 ps.
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 5}]
 source $::env(MXU_FLOW)/hold_cells.tcl
 repair_timing -hold -hold_margin $hold_margin
 
