@@ -55,15 +55,18 @@ if {$chain_count == 0 || [llength $flops] == 0} {
     error "scan stitch: [llength $flops] scan flops and $chain_count chains"
 }
 
-# Group the flops by their clock net, which before the tree is the output of
-# their clock gate or the clock itself. A link between two branches of the
-# tree carries their skew, which at the fast corner grows well past the
-# clock's uncertainty where one branch has long wires and the other has
-# buffers, and each such link then needs hold buffers. Within a group the
-# flops go by columns, up and down in turn. Where the level defines clock
-# regions, each with a tap of its own (SCAN_CLOCK_REGIONS), a group is split
-# by region as the clock tree will split it; elsewhere ungated flops are
-# split into bands 100 um wide so that their groups stay local too.
+# Order the flops. By clock (SCAN_ORDER unset or clock): group them by their
+# clock net, which before the tree is the output of their clock gate or the
+# clock itself. A link between two branches of the tree carries their skew,
+# which at the fast corner grows well past the clock's uncertainty where one
+# branch has long wires and the other has buffers, and each such link then
+# needs hold buffers. Within a group the flops go by columns, up and down in
+# turn. Where the level defines clock regions, each with a tap of its own
+# (SCAN_CLOCK_REGIONS), a group is split by region as the clock tree will
+# split it; elsewhere ungated flops are split into bands 100 um wide so that
+# their groups stay local too. By place (SCAN_ORDER place): cut the flops
+# into chains by x, and wind each chain through its columns.
+set by_place [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "place"}]
 if {[info exists ::env(SCAN_CLOCK_REGIONS)]} {
     source $::env(SCAN_CLOCK_REGIONS)
 }
@@ -73,7 +76,9 @@ foreach flop $flops {
     lassign $flop x y inst
     set clock_net [[$inst findITerm CLK] getNet]
     set key [expr {$clock_net eq "NULL" ? "none" : [$clock_net getName]}]
-    if {[info procs clock_region] ne ""} {
+    if {$by_place} {
+        set key all
+    } elseif {[info procs clock_region] ne ""} {
         append key "/" [clock_region [expr {$x / double($units)}] [expr {$y / double($units)}]]
     } elseif {$key eq "clk" || $key eq "none"} {
         append key "/" [expr {$x / $band_width}]
@@ -109,7 +114,11 @@ dict for {key members} $groups {
 }
 set order {}
 foreach group [lsort -real -index 0 $placed_groups] {
-    lappend order {*}[serpentine [dict get $groups [lindex $group 1]] $column_width]
+    if {$by_place} {
+        lappend order {*}[lsort -integer -index 0 [dict get $groups [lindex $group 1]]]
+    } else {
+        lappend order {*}[serpentine [dict get $groups [lindex $group 1]] $column_width]
+    }
 }
 
 # Cut the order into equal chains
@@ -117,8 +126,43 @@ set per_chain [expr {int(ceil([llength $order] / double($chain_count)))}]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "# chain position instance; each stage stores and drives the complement of its scan input"
 puts "scan stitch: [dict size $groups] clock groups"
+set core [$block getCoreArea]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set chain_order [lrange $order [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    if {$by_place} {
+        set members $chain_order
+        # Run out from the pins through the north half of the chain's flops and
+        # back through the south half, in columns taken up and down in turn, so
+        # that the chain ends beside its scan_out pin.
+        set pin_x [[[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox] xMin]
+        set pin_column [expr {$pin_x / $column_width}]
+        set north {}
+        set south {}
+        foreach flop $members {
+            set column [expr {[lindex $flop 0] / $column_width}]
+            if {[lindex $flop 1] >= $middle_y} {
+                dict lappend north $column $flop
+            } else {
+                dict lappend south $column $flop
+            }
+        }
+        set by_distance [list apply {{pin a b} { expr {abs($a - $pin) - abs($b - $pin)} }} $pin_column]
+        set chain_order {}
+        foreach {band columns} [list $north [lsort -command $by_distance [dict keys $north]] \
+                                     $south [lreverse [lsort -command $by_distance [dict keys $south]]]] {
+            # The north band starts upward from the pins; the south band ends downward at them
+            set upward [expr {$band eq $north || [llength $columns] % 2 == 0}]
+            foreach column $columns {
+                set sorted [lsort -integer -index 1 [dict get $band $column]]
+                if {!$upward} {
+                    set sorted [lreverse $sorted]
+                }
+                lappend chain_order {*}$sorted
+                set upward [expr {!$upward}]
+            }
+        }
+    }
 
     # Link scan_in through a port buffer of its own, the flops and scan_out
     set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]

@@ -40,6 +40,12 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+
+# Chains by place, cut by x. Ordered by clock gate as in the top, the chains
+# took the tile's hold cells from 1,099 to 550, but the setup slack that the
+# hold repair no longer took left the dot-product stages 65 ps apart after
+# routing, against the limit of 60 (41.6 ps by place).
+export SCAN_ORDER = place
 export TNS_END_PERCENT = 100
 
 # Clock tree on the tile's own clk pin, then repair with the constraints read again
