@@ -63,7 +63,8 @@ include flow/handoff.mk
 # Continuous integration: model, cases, benches with coverage and mutants, the
 # tile through global placement with its checks and equivalence, the tile's
 # views and the top through global placement with its floorplan check, and
-# early sign-off runs of both levels
+# early sign-off runs of both levels. The goals are judged by the whole
+# sign-off runs: the outline goal needs a layout, which CI does not build.
 .PHONY: ci test-model test-cases
 test-model:
 	python3 model/test_arith.py
@@ -80,7 +81,7 @@ ci: check-tools test-model test-cases
 	@passed=3; failed=0; \
 	for step in \
 		"signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-mxu_tile" \
-		"signoff run signoff/mxu.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci-mxu" \
+		"signoff run signoff/mxu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-mxu" \
 		"$(MAKE) ci-tile check-floorplan-tile check-slvt-tile $(TILE_BUILD)/ci/global_place.def" \
 		"$(MAKE) views-tile synth-top check-slvt-top check-floorplan-top" \
 		"signoff run signoff/mxu_tile.toml --early $(TILE_BUILD)/ci/global_place.def --out build/signoff/ci-early-mxu_tile" \

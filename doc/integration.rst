@@ -345,21 +345,19 @@ must obey" and "Reset". In short:
 Open items
 ==========
 
-These items are open in the current release:
+These items are open in release 1.0:
 
-* The block carries about 11,600 hold buffers, on the paths from the spines
-  into the tiles and on the fill bus. A clock tree or placement that needs
-  fewer was not tried (``runs/top-floorplan.rst``).
-* On the same wires, sign-off's extraction reads slews up to 40% above the
-  flow's own, so the block's last slew repair runs on sign-off's extraction.
-  The flow's extraction reads one net at 0.35 ns against the library's
-  0.32 ns, which sign-off passes. The cause of the difference was not found.
-* The tile's equivalence check proves its netlist equal with registers free,
-  not paired one to one, so it does not show that each duplicate register
-  maps. The fanout check counts the duplicates in the netlist instead.
-* Three mutants of the top survive because no port can show them
-  (``runs/mutants-first.rst``).
-* The unit has about 336,000 placed cells against the estimate of 430,000,
+* The block carries 2,715 hold cells, most of them on the inputs of the load
+  unit and the fabric stage. Each input's register needs 25 to 40 ps of data
+  delay at the fast corner, because its budget counts from the early clock of
+  a register at the mean arrival and its capture from the late clock
+  (``runs/top-hold-buffers.rst``). No action is needed on your side.
+* One mutant of the block's RTL survives the testbench, because no port can
+  show it; the tile's own testbench catches it (``runs/mutants-closure.rst``).
+* The block's routed netlist holds 48 copies of clock gates, one in each
+  clock region that a gate serves. The paired equivalence check therefore
+  reads the netlist at the end of placement (``runs/equivalence-pairing.rst``).
+* The unit has about 327,000 placed cells against the estimate of 430,000,
   with every unit at full size.
 * The top's timing views give each output's clock-to-output delay for the
   load of the whole output net, with the block's own wire to the pin, while

@@ -33,6 +33,13 @@ top placement, config west   mxu       placement       +58.5     0              
 top route, config west       mxu       final           +21.2     0         -2.7       32 (1)    0                top-floorplan.rst
 top repair, hold             mxu       final           +12.4     0         +11.1                0    6,655       top-floorplan.rst
 top sign-off, config west    mxu       sign-off        +20.8     0         +10.7                0    6,655       top-floorplan.rst
+fresh clone, tile            mxu_tile  sign-off        +109.2    0         +13.4      0         0    2,845       release-build.rst
+fresh clone, top             mxu       sign-off        +20.8     0         +10.7                0    6,655       release-build.rst
+top route, scan by clock     mxu       global route                                                              top-hold-buffers.rst
+top route, control detour    mxu       final           +22.4     0         +7.4                 0                top-hold-buffers.rst
+top route, release layout    mxu       final           +22.0     0         +7.4                 0    5,816       top-hold-buffers.rst
+tile sign-off, release       mxu_tile  sign-off        +109.2    0         +13.4      0         0    2,845       release-build.rst
+top sign-off, release        mxu       sign-off        +22.2     0         +7.0                 0    5,818       top-hold-buffers.rst
 ===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
 
 (1) Gcell edges over the capacity that the router keeps after its layer

@@ -6,19 +6,19 @@ mxu,bench_workload_ab_macs,262144
 mxu,bench_workload_cycles,2172
 mxu,bench_workload_efficiency,0.9429
 mxu,bench_workload_macs,262144
-mxu,cell_area_um2,6655.45
+mxu,cell_area_um2,5817.7
 mxu,core_area_um2,95032.7
 mxu,die_area_um2,95032.7
 mxu,excepted_endpoints,0
 mxu,exceptions,2
-mxu,hold_slack_ns,0.010719
+mxu,hold_slack_ns,0.007035
 mxu,mac_efficiency,0.94291
 mxu,period_ns,1
-mxu,power_mw,71.5255
-mxu,setup_slack_ns,0.020834
-mxu,synth_cells,18447
-mxu,timed_endpoints,37678
-mxu,wire_length_um,750089
+mxu,power_mw,70.946
+mxu,setup_slack_ns,0.02218
+mxu,synth_cells,18588
+mxu,timed_endpoints,37770
+mxu,wire_length_um,749786
 mxu_tile,cell_area_um2,2844.89
 mxu_tile,core_area_um2,4383.8
 mxu_tile,die_area_um2,4670.27

@@ -9,99 +9,122 @@ four-term BF16 dot-product units with FP32 accumulation, so the unit does 128
 multiply-accumulates a cycle at 1.0 GHz. It is built in ASAP7 from standard
 cells alone, and the tile is hardened once and placed sixteen times.
 
+## Release 1.0
+
+Release 1.0 is the RTL of commit `b8d57b7` laid out by the flow of commit
+`2ce07ab`. Both levels are signed off: the installed `signoff` command gives
+SIGNOFF PASS for the tile and the top, in whole runs with `--record` and with
+`--release` (@RELEASE@). The table below gives the figures of those runs. A full
+build of both levels from a fresh clone, with both sign-off runs and the own
+checks (`make signoff`), takes about an hour on four threads a stage
+(`runs/release-build.rst`).
+
+Open in this release (details under Status): the top keeps 2,715 hold cells,
+against an aim of a few hundred, because each input port's register needs 25
+to 40 ps of data delay at the fast corner; the top's timing views give
+clock-to-output delays a few picoseconds early on its outputs; one mutant of
+the top cannot show at a port.
+
 ![Routed top](doc/images/mxu_routed.png)
 
 The routed top (425.088 x 223.56 um): the sixteen tiles, the port register
 strip and control logic along the west edge, spines A and B, and the fabric
-bus over the east column. Signal wiring is shown, the supply mesh is not.
-
-![Routed lane tile](doc/images/mxu_tile_routed.png)
-
-The routed lane tile (95.04 x 49.14 um). Both pictures come from the layouts
-that signed off (`make pictures`).
+bus over the east column. Signal wiring is shown, the supply mesh is not. The
+picture comes from the release layout (`make pictures`).
 
 ## Targets and results
 
-The figures come from the runs named in the last column, and the records in
-`runs/` give their details. They were made on the RTL of commit `f141b88`,
-which is frozen (see Status), with the flow of commit `6597e81`. `signoff` is
-the installed sign-off command, and a level is signed off only when it reports
-SIGNOFF PASS.
+`signoff` is the installed sign-off command, and a level is signed off only
+when it reports SIGNOFF PASS. Unless a row says otherwise, a figure comes from
+the release layouts: the tile (RTL and flow as at `b8d57b7`, the same layout
+as at `6a8e964`) and the top (RTL `b8d57b7`, flow `2ce07ab`). Runs are listed
+in `runs/runs.rst` and their records in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run signoff/mxu_tile.toml --record` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/mxu.toml --record` |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | tile +109.2 ps, top +20.8 ps | sign-off `slack` |
-| Hold at FF, 8 ps | >= 0 | tile +13.4 ps, top +10.7 ps | sign-off `slack` |
-| Port registers near the mean clock arrival | 50 ps | tile 9.4 ps, top 37.9 ps | sign-off `clocks` |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/mxu_tile.toml --record`, `--release` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/mxu.toml --record`, `--release` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | tile +109.2 ps, top +22.2 ps | sign-off `slack` |
+| Hold at FF, 8 ps | >= 0 | tile +13.4 ps, top +7.0 ps | sign-off `slack` |
+| Port registers near the mean clock arrival | 50 ps | tile 9.4 ps, top 18.9 ps | sign-off `clocks` |
 | Port budgets (op 450, ld 500, st 500, cpl 400, fab 550 ps) | as written | met in the constraints | sign-off `sdc` |
-| Flat timing of both levels, every mode, SS and FF | >= 0 | setup +14.1 ps SS, hold +10.7 ps FF, on both sign-off extractions | `make check-flat-timing` |
-| Throughput, sustained workload | >= 0.90 | 0.943 | bench `+test=workload` |
+| Outline | tile 4,675 um2, top 95,100 um2 | 4,670.3 um2, 95,033 um2 | sign-off `goals` |
+| Flat timing of both levels, every mode, SS and FF | >= 0 | setup +16.2 ps SS, hold +6.5 ps FF, functional mode; shift mode passes | `make check-flat-timing` on both sign-off runs |
+| Throughput, sustained workload | >= 0.90 | 0.943 | bench `+test=workload`, sign-off `bench` |
 | C read to C write-back | <= 8 cycles | 7 | pipeline, `doc/specification.rst` |
 | Staging register to multiplier inputs | 3 cycles, every lane | 3 | pipeline, `doc/specification.rst` |
-| DPU stage slack spread after routing | <= 60 ps | 41.6 ps | `make stage-slack-tile` |
-| Flop fanout, broadcast, stall, select | <= 32 sinks | tile 25, top 25, both routed | `make check-fanout` |
+| DPU stage slack spread after routing | <= 60 ps | 40.9 ps | `make stage-slack-tile` |
+| Flop fanout, broadcast, stall, select | <= 32 sinks | tile 25, top 23, routed | `make check-fanout` |
+| Duplicate registers paired in equivalence | every one | tile 3,292 of 3,292 (routed), top 7,536 of 7,536 (placed) | `make check-equivalence` |
 | Scan chains, shifted through the routed netlists | every chain | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top | `make check-scan` |
 | Control outputs known after reset, four-state | no unknown | pass: top and tile RTL, synthesized tile | `make check-reset-sim` |
 | SLVT share | <= 35% | tile 0%, top 0% | `make check-slvt-tile check-slvt-top` |
-| Tile utilization | 60% at start | 60% floorplan, 65.3% routed | `make check-floorplan-tile`, sign-off |
+| Tile utilization | 60% at start | 60% floorplan, 65% routed | `make check-floorplan-tile`, sign-off |
 | Plain channels | <= 12 um | 5.4 um | `make check-floorplan-top` |
-| Static IR drop | 1% tile, 2% top | tile 0.12%, top 0.63% | sign-off `ir` |
-| Placed cells | about 430,000 | 335,900 (16 x 18,118 in the tiles, 46,023 in the top); 272,394 logic cells | sign-off `placement` |
-| Power, workload at TT | recorded | top 71.5 mW, of it 48.5 mW in the tiles; tile 3.0 mW | sign-off `power` |
+| Static IR drop | 1% tile, 2% top | tile 0.12%, top 0.67% | sign-off `ir` |
+| Placed cells | about 430,000 | 327,374 (16 x 18,118 in the tiles, 37,486 in the top); 272,535 logic cells | sign-off `placement` |
+| Hold cells in the top | a few hundred (aim) | 2,715 (11,591 at `6a8e964`) | `runs/top-hold-buffers.rst` |
+| Power, workload at TT | recorded | top 70.9, of it 48.5 in the tiles mW; tile 3.0 mW | sign-off `power` |
 | Line and branch coverage | >= 90% | tile 100/100%, top 100/99.6% | sign-off `coverage` |
-| Mutants caught | 85% and 70% | tile 30/30, 20/20; top 29/30, 18/20 | sign-off `mutants` |
+| Mutants caught | 85% and 70% | tile 30/30, 20/20; top 29/30, 20/20 | sign-off `mutants` |
 
 ## Status
 
-Both levels are routed to GDS by the `make` targets and signed off by the
-whole sign-off command. `make signoff` runs every stage from a clean
-checkout. The layouts above were made by the same targets on a kept build
-folder, whose stages rerun when their inputs' content changes, and a build
-of both levels from a fresh clone gave the same layouts byte for byte, GDS
-time stamps aside (`runs/top-floorplan.rst`).
-
-The RTL is frozen at commit `f141b88`. After it, an RTL change needs a reason
-from a report, a review or a failing test, named in its commit message.
+The RTL is frozen. After commit `f141b88`, an RTL change needs a reason from a
+report, a review or a failing test, named in its commit message; commit
+`b8d57b7` bounds two queue selects that the paired equivalence check could
+not prove.
 
 Closed:
 
 - The specification, interface, integration notes and design review table
-  are in `doc/`, and the reference model in `model/`. The design review lists
-  the cases of both readings of the plan (R1 to R8, S1 to S3) with the tests
-  that cover them.
-- The full-size RTL of both levels passes both benches, with 100% of lines
-  and branches covered in the tile and 100% and 99.6% in the top. The
-  sustained workload reaches 0.943 of the peak rate.
-- Both levels are scan-swapped and stitched by location, clocked, routed,
-  merged to GDS and written as hand-off views (GDS, LEF, Liberty for each
-  corner in a session of its own, netlist, SPEF and SDC) by `make`. The top's
-  last slew repair runs on sign-off's own extraction (`make eco-top`).
-- Both whole sign-off runs pass and are recorded in `runs/signoff.csv`.
-- The own checks pass on the routed layouts: flat timing across both levels
-  on the sign-off extractions, scan shift through every chain, flop fanout,
-  four-state reset, DPU stage slack, SLVT share and the floorplan targets.
+  are in `doc/`, and the reference model in `model/`.
+- Both benches pass with full coverage of the tile and 100% of lines and
+  99.6% of branches of the top. The bench checks `ld_ready`'s cycle and that
+  alike lanes stay alike across a reset, prints its seed and a digest of each
+  program, and answers two of the three top mutants that had survived
+  (`runs/mutants-closure.rst`).
+- Both levels are built to GDS and hand-off views by `make`, and `make
+  handoff` copies what integration takes into `build/handoff` with a manifest
+  and checks the views against each other (`runs/handoff-views.rst`).
+- The final parasitics of both levels come from OpenROAD's extractor, which
+  gives the same RC per net as sign-off's; the router's own extraction read 8%
+  more capacitance, and its timer gave the scan enable's constant branches no
+  slew. The flow's final report now reads slew and slack within a few
+  picoseconds of sign-off's, and the repair of the routed top runs on it
+  (`runs/flow-vs-signoff-timing.rst`).
+- The equivalence check pairs every register one to one: the routed tile and
+  the top's netlist at the end of placement, with every copy of the
+  broadcast, stall and select registers among the pairs
+  (`runs/equivalence-pairing.rst`).
+- The top's hold cells fell from 11,591 to 2,715: scan chains run through one
+  clock gate's flops before the next, clock gates are copied into each clock
+  region they serve, the control region's clock branch is built like the
+  spines', and hold repair may use delay cells (`runs/top-hold-buffers.rst`).
+- `make signoff` from a fresh clone passed end to end (`runs/release-build.rst`).
 
 Open:
 
-- The top carries about 11,600 hold buffers, on the paths from the spines
-  into the tiles and on the fabric bus. A clock tree or placement that needs
-  fewer was not tried (`runs/top-floorplan.rst`).
-- The flow's own extraction reads one net of the top at 0.35 ns of slew
-  against the library's 0.32 ns, which sign-off passes. On the same wires
-  sign-off reads slews up to 40% above the flow's, which is why the last slew
-  repair runs on sign-off's extraction. The cause of the difference was not
-  found.
-- The tile's equivalence check proves the netlist equal with registers free,
-  not paired one to one, so it does not show that each duplicate register
-  maps. The fanout check counts the duplicates in the netlist instead.
-- Three top-level mutants survive because no port can show them (one shows
-  only in the tile bench, one only in what the register file holds after a
-  reset, one only delays `ld_ready`). `runs/mutants-first.rst` lists the
-  first survivors and the tests that answered them.
-- The unit is about 336,000 placed cells against the 430,000 estimate, with
-  every unit at full size.
+- The top keeps 2,715 hold cells, 1,888 of them on the inputs of the load
+  unit and the fabric stage. Sign-off times an input's budget from the early
+  clock of a register at the mean arrival and its capture from the late
+  clock, with no common path, so each input needs 25 to 40 ps of data delay
+  at the fast corner. Fewer would need a shorter clock latency (the tile's
+  own tree and the trunk to the tile pins), which was not tried.
+- The top's timing views give each output's clock-to-output delay for the
+  load of the whole output net, the block's own wire included, so they are
+  early by a median of 5.8 ps on `st_data` and 12.9 ps on `fab_out`, and by
+  up to 62 ps on `scan_out[0]` (`runs/handoff-views.rst`, on the layouts of
+  `6a8e964`). The tile's views agree with its own timing within 1 ps.
+- The top's routed netlist holds 48 clock gate copies that have no partner in
+  the RTL, so the paired equivalence check reads the top's netlist at the end
+  of placement, before the clock tree.
+- One top mutant survives: a lane's read-out leaf valid stuck at 1 shows only
+  in the tile bench, whose `regfile` run catches it.
+- The tile keeps its scan chains by place (1,099 hold cells a tile); chains
+  by clock gate halved them but left the routed DPU stages 65 ps apart.
+- The unit is about 327,000 placed cells against the 430,000 estimate, with
+  every unit at full size and nothing added.
 
 ## Building
 
@@ -115,8 +138,9 @@ ASAP7 platform, and Python 3.
 | `make ci` | the test command: model tests, generated cases, both benches with coverage and mutants, the tile through global placement with its checks and equivalence, early sign-off runs of both levels |
 | `make synth-tile place-tile final-tile views-tile` | the tile to GDS and its hand-off views |
 | `make synth-top place-top cts-top route-top final-top` | the top to GDS (see `flow/mxu/rules.mk`) |
-| `make eco-top views-top` | the top's repair on sign-off's extraction of it, then its hand-off views |
-| `make stage-slack-tile check-own` | the stage-slack report and the own checks (for flat timing on a tile run kept in its own folder, add `FLAT_RUN_mxu_tile=FOLDER`) |
+| `make eco-top views-top` | the repair of the routed top on its extraction, then its hand-off views |
+| `make stage-slack-tile check-own` | the stage-slack report and the own checks: flop fanout, four-state reset, scan shift, flat timing and paired equivalence (for flat timing on a tile run kept in its own folder, add `FLAT_RUN_mxu_tile=FOLDER`) |
+| `make handoff` | both levels' hand-off files with a manifest in `build/handoff`, and the cross-check of the views |
 | `make pictures` | the README's layout pictures from the routed levels |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
 
