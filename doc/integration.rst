@@ -174,9 +174,9 @@ drops add. The top keeps 2% and each tile 1%.
 =====================  ==============================  ==================
 Figure                 Value                           Check
 =====================  ==============================  ==================
-static drop, top       0.63% (4.4 mV)                  sign-off ``ir``
+static drop, top       0.67% (4.7 mV)                  sign-off ``ir``
 static drop, tile      0.12% (0.9 mV)                  sign-off ``ir``
-power, workload at TT  71.5 mW (48.5 mW in the tiles)  sign-off ``power``
+power, workload at TT  70.9 mW (48.5 mW in the tiles)  sign-off ``power``
 =====================  ==============================  ==================
 
 .. end of table power
@@ -204,15 +204,15 @@ at zero clock slew.
 ============  ============  =================  ===================  =================
 Level         Corner        Mean arrival (ps)  View, earliest (ps)  View, latest (ps)
 ============  ============  =================  ===================  =================
-``mxu``       slow (SS)     460.3              386.8                466.4
-``mxu``       typical (TT)  339.5              283.8                357.7
-``mxu``       fast (FF)     271.0              221.8                295.0
-``mxu_tile``  slow (SS)     212.3              167.7                209.9
-``mxu_tile``  typical (TT)  147.7              117.9                147.3
-``mxu_tile``  fast (FF)     111.6              90.0                 112.7
+``mxu``       slow (SS)     468.3              399.6                483.7
+``mxu``       typical (TT)  350.3              303.9                368.6
+``mxu``       fast (FF)     283.5              243.6                305.8
+``mxu_tile``  slow (SS)     212.3              166.6                208.4
+``mxu_tile``  typical (TT)  147.7              117.1                146.4
+``mxu_tile``  fast (FF)     111.6              89.4                 112.2
 ============  ============  =================  ===================  =================
 
-The block's port registers lie within 37.9 ps of the mean arrival at every
+The block's port registers lie within 18.9 ps of the mean arrival at every
 corner (sign-off ``clocks``).
 
 .. end of table clock

@@ -25,8 +25,29 @@ The collection before it (``make handoff-collect``) copies nothing when a
 file is missing, and fails when a GDS, DEF, LEF, Liberty or SDC file that a
 level's sign-off report lists differs from the copy handed off.
 
-Run
----
+Release layouts
+---------------
+
+``make handoff`` ran on the release layouts (tile as at 6a8e964, top built by
+commit 2ce07ab) after their whole sign-off runs with ``--record``. It built
+nothing new, copied 68 files with their manifest and passed its check in 3.5
+minutes, the fanout check included::
+
+   Pins, LEF against GDS
+     mxu_tile    224 pins   258 rectangles    0 faults
+     mxu        1756 pins  4081 rectangles    0 faults
+
+   Top netlist with the tile's LEF and Liberty
+     instances 37502, tiles 16, tile pins connected 3552, unresolved cells 0, unknown tile pins 0
+
+   handoff views: PASS
+
+The tile's arcs agree within 0.91 ps at every corner (largest: the earliest
+clock-to-output of ``scan_out[1]`` at SS). The sections below give the first
+run, on the views of 6a8e964, with the bad inputs that the check failed on.
+
+First run
+---------
 
 The views came from a build of both levels from a fresh clone of commit
 6a8e964 by ``make signoff``, in which both whole sign-off runs passed. They
