@@ -36,3 +36,27 @@ The run found no failure. It did show what the next layouts had to change:
 the top still carried 11,591 hold cells (``runs/top-hold-buffers.rst``), and
 the repair of the routed top read sign-off's extraction through a separate
 ``signoff run --only parasitics`` (``runs/flow-vs-signoff-timing.rst``).
+
+Release runs
+------------
+
+The release layouts (the tile as at ``6a8e964``, the top built by the flow of
+``2ce07ab`` on the RTL of ``b8d57b7``) were signed off with ``--record`` and
+then with ``--release``, in which nothing may be open:
+
+==================================================  ===========================================
+Run                                                 Verdict
+==================================================  ===========================================
+``signoff run signoff/mxu_tile.toml --record``      SIGNOFF PASS, 27 checks
+``signoff run signoff/mxu.toml --record``           SIGNOFF PASS, 29 checks; setup +22.2 ps SS,
+                                                    hold +7.0 ps FF, port registers within
+                                                    18.9 ps of the mean, 37,486 placed cells,
+                                                    70.9 mW
+``signoff run signoff/mxu_tile.toml --release``     SIGNOFF PASS, 28 checks (record within 2%)
+``signoff run signoff/mxu.toml --release``          SIGNOFF PASS, 30 checks (record within 2%)
+==================================================  ===========================================
+
+``signoff/pending`` is empty. The own checks passed on the same layouts:
+flat timing (setup +16.2 ps SS, hold +6.5 ps FF), stage slack spread 40.9 ps,
+flop fanout 25, scan shift, four-state reset, paired equivalence of both
+levels, SLVT 0% and the floorplan checks.

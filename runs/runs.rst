@@ -40,6 +40,8 @@ top route, control detour    mxu       final           +22.4     0         +7.4 
 top route, release layout    mxu       final           +22.0     0         +7.4                 0    5,816       top-hold-buffers.rst
 tile sign-off, release       mxu_tile  sign-off        +109.2    0         +13.4      0         0    2,845       release-build.rst
 top sign-off, release        mxu       sign-off        +22.2     0         +7.0                 0    5,818       top-hold-buffers.rst
+tile --release              mxu_tile  sign-off        +109.2    0         +13.4      0         0    2,845       release-build.rst
+top --release                mxu       sign-off        +22.2     0         +7.0                 0    5,818       release-build.rst
 ===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
 
 (1) Gcell edges over the capacity that the router keeps after its layer

@@ -14,7 +14,8 @@ cells alone, and the tile is hardened once and placed sixteen times.
 Release 1.0 is the RTL of commit `b8d57b7` laid out by the flow of commit
 `2ce07ab`. Both levels are signed off: the installed `signoff` command gives
 SIGNOFF PASS for the tile and the top, in whole runs with `--record` and with
-`--release` (@RELEASE@). The table below gives the figures of those runs. A full
+`--release` (tile 28 checks, top 30, nothing open). The table below gives the
+figures of those runs. A full
 build of both levels from a fresh clone, with both sign-off runs and the own
 checks (`make signoff`), takes about an hour on four threads a stage
 (`runs/release-build.rst`).
@@ -42,8 +43,8 @@ in `runs/runs.rst` and their records in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/mxu_tile.toml --record`, `--release` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/mxu.toml --record`, `--release` |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks with `--release` | `signoff run signoff/mxu_tile.toml --record`, `--release` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | `signoff run signoff/mxu.toml --record`, `--release` |
 | Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | tile +109.2 ps, top +22.2 ps | sign-off `slack` |
 | Hold at FF, 8 ps | >= 0 | tile +13.4 ps, top +7.0 ps | sign-off `slack` |
 | Port registers near the mean clock arrival | 50 ps | tile 9.4 ps, top 18.9 ps | sign-off `clocks` |
