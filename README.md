@@ -13,18 +13,17 @@ cells alone, and the tile is hardened once and placed sixteen times.
 
 Release 1.0 is the RTL of commit `b8d57b7` laid out by the flow of commit
 `2ce07ab`. Both levels are signed off: the installed `signoff` command gives
-SIGNOFF PASS for the tile and the top, in whole runs with `--record` and with
-`--release` (tile 28 checks, top 30, nothing open). The table below gives the
-figures of those runs. A full
-build of both levels from a fresh clone, with both sign-off runs and the own
-checks (`make signoff`), takes about an hour on four threads a stage
-(`runs/release-build.rst`).
+SIGNOFF PASS for the tile and the top in whole runs with `--record` and with
+`--release` (tile 28 checks, top 30, nothing pending), and the table below
+gives the figures of those runs. A full build of both levels from a fresh
+clone, with both sign-off runs and the own checks (`make signoff`), takes
+about an hour on four threads a stage (`runs/release-build.rst`).
 
-Open in this release (details under Status): the top keeps 2,715 hold cells,
+Open in this release (details under Status): the top keeps 2,715 hold cells
 against an aim of a few hundred, because each input port's register needs 25
-to 40 ps of data delay at the fast corner; the top's timing views give
-clock-to-output delays a few picoseconds early on its outputs; one mutant of
-the top cannot show at a port.
+to 40 ps of data delay at the fast corner; the top's timing views give early
+clock-to-output delays on its outputs (13 ps on `fab_out`, up to 62 ps on
+`scan_out[0]`); one mutant of the top cannot show at a port.
 
 ![Routed top](doc/images/mxu_routed.png)
 
