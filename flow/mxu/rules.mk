@@ -279,8 +279,18 @@ $(TOP_BUILD)/final.png: $(TOP_FINAL)/mxu.def flow/mxu/picture.tcl
 # limit, the scan enable's among them, and the router's last markers. The
 # flow's repairs before routing work on estimated wires and leave some
 # behind. The stages after routing then run again on the repaired database.
+# The new buffers' wires are known only once routed and extracted, so the
+# repair runs again while the final report reads a slew over its limit, at
+# most three rounds; one round left two pins at 0.338 ns against 0.32.
 .PHONY: eco-top
 eco-top: $(TOP_FINAL)/mxu.def
-	$(call orfs,$(TOP_CONFIG),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mxu/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
-		ECO_SPEF=$(TOP_FINAL)/mxu.spef)
-	$(MAKE) final-top views-top
+	@for round in 1 2 3; do \
+		echo "eco-top: round $$round"; \
+		$(call orfs,$(TOP_CONFIG),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mxu/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+			ECO_SPEF=$(TOP_FINAL)/mxu.spef) || exit 1; \
+		$(MAKE) --no-print-directory final-top || exit 1; \
+		grep "^max_slew" $(TOP_BUILD)/reports/final.txt || { echo "eco-top: no slew in the final report"; exit 1; }; \
+		if awk '/^max_slew/ { exit !($$2 <= $$4) }' $(TOP_BUILD)/reports/final.txt; then break; fi; \
+		if [ $$round -eq 3 ]; then echo "eco-top: a slew is still over its limit after three rounds"; exit 1; fi; \
+	done
+	$(MAKE) --no-print-directory views-top
