@@ -60,3 +60,28 @@ Run                                                 Verdict
 flat timing (setup +16.2 ps SS, hold +6.5 ps FF), stage slack spread 40.9 ps,
 flop fanout 25, scan shift, four-state reset, paired equivalence of both
 levels, SLVT 0% and the floorplan checks.
+
+Fresh clones of the release
+---------------------------
+
+``make signoff`` ran again from a fresh clone of ``516d5c6``, the first
+commit after the release runs, with an empty build folder. It took 39
+minutes 46 seconds. The tile's sign-off passed (28 checks) and every own
+check passed, but the top's sign-off failed ``electrical``::
+
+   fail slew/func/SS: 2 pins over; worst _24720_/A 0.3377 ns (at most 0.32), hold31917/Y 0.3365 ns (at most 0.32)
+
+The release layout of the top had taken two rounds of the routed repair, the
+second started by hand after the first left these two pins over, and
+``make signoff`` runs the repair once. ``make eco-top`` now repeats the
+repair while the final report reads a slew over its limit. Run on that
+build, it took one more round and gave the release layout: the same DEF and
+netlist byte for byte, and the same SPEF but for its date.
+
+From a fresh clone of ``c972e4c``, which holds that change, ``make signoff``
+then passed in one command in 35 minutes 55 seconds: the tile's sign-off
+with 28 checks, the top's with 30 (setup +22.2 ps SS, hold +7.0 ps FF, the
+record within 2%), and every own check (stage slack spread 40.9 ps, flop
+fanout, four-state reset, scan shift, flat timing, paired equivalence of
+both levels, floorplan and SLVT). The repair ran two rounds, and the tile's
+and the top's DEF and netlist equal those of the release runs byte for byte.

@@ -11,13 +11,14 @@ cells alone, and the tile is hardened once and placed sixteen times.
 
 ## Release 1.0
 
-Release 1.0 is the RTL of commit `b8d57b7` laid out by the flow of commit
-`2ce07ab`. Both levels are signed off: the installed `signoff` command gives
+Release 1.0 is commit `c972e4c`: the RTL of `b8d57b7` and the flow of
+`c972e4c`. Both levels are signed off: the installed `signoff` command gives
 SIGNOFF PASS for the tile and the top in whole runs with `--record` and with
 `--release` (tile 28 checks, top 30, nothing pending), and the table below
-gives the figures of those runs. A full build of both levels from a fresh
-clone, with both sign-off runs and the own checks (`make signoff`), takes
-about an hour on four threads a stage (`runs/release-build.rst`).
+gives the figures of those runs. `make signoff` in a fresh clone of
+`c972e4c` builds both levels from the RTL, signs them off and runs the own
+checks in 36 minutes on four threads a stage, and gives the same layouts byte
+for byte (`runs/release-build.rst`).
 
 Open in this release (details under Status): the top keeps 2,715 hold cells
 against an aim of a few hundred, because each input port's register needs 25
@@ -36,8 +37,9 @@ picture comes from the release layout (`make pictures`).
 
 `signoff` is the installed sign-off command, and a level is signed off only
 when it reports SIGNOFF PASS. Unless a row says otherwise, a figure comes from
-the release layouts: the tile (RTL and flow as at `b8d57b7`, the same layout
-as at `6a8e964`) and the top (RTL `b8d57b7`, flow `2ce07ab`). Runs are listed
+the release layouts, which `make signoff` builds at `c972e4c`: the tile (the
+same layout as at `6a8e964`) and the top (RTL `b8d57b7`; the same layout as
+built at `2ce07ab` with a second round of the routed repair). Runs are listed
 in `runs/runs.rst` and their records in `runs/`.
 
 | Target | Limit | Measured | Run |
@@ -101,7 +103,8 @@ Closed:
   clock gate's flops before the next, clock gates are copied into each clock
   region they serve, the control region's clock branch is built like the
   spines', and hold repair may use delay cells (`runs/top-hold-buffers.rst`).
-- `make signoff` from a fresh clone passed end to end (`runs/release-build.rst`).
+- `make signoff` from a fresh clone of the release passed end to end and
+  rebuilt the signed-off layouts byte for byte (`runs/release-build.rst`).
 
 Open:
 
