@@ -60,12 +60,12 @@ $(TOP_SYNTH)/mxu.v: $(PROJECT_ROOT)/build/stamps/synth-top.in
 include scripts/checks/checks.mk
 include flow/handoff.mk
 
-# Continuous integration: model, cases, benches with coverage and mutants, the
-# tile through global placement with its checks and equivalence, the tile's
-# views and the top through global placement with its floorplan check, and
-# early sign-off runs of both levels. The goals are judged by the whole
+# Continuous integration: model, cases, the documents' parse, benches with
+# coverage and mutants, the tile through global placement with its checks and
+# equivalence, the tile's views and the top through global placement with its
+# floorplan check, and early sign-off runs of both levels. The goals are judged by the whole
 # sign-off runs: the outline goal needs a layout, which CI does not build.
-.PHONY: ci test-model test-cases
+.PHONY: ci test-model test-cases check-docs
 test-model:
 	python3 model/test_arith.py
 	python3 model/test_model.py
@@ -76,9 +76,16 @@ test-cases:
 	diff -r build/cases tests/cases
 	@echo "generated cases equal the committed ones"
 
-ci: check-tools test-model test-cases
-	@echo "ci: check-tools, test-model and test-cases passed"
-	@passed=3; failed=0; \
+# Every reStructuredText file of doc/ and runs/ parses without a warning. The
+# docutils package comes from the distribution (.ci/run installs it), so its
+# interpreter is the system's.
+DOCS_PYTHON ?= /usr/bin/python3
+check-docs:
+	$(DOCS_PYTHON) scripts/checks/rst_parse.py doc runs
+
+ci: check-tools test-model test-cases check-docs
+	@echo "ci: check-tools, test-model, test-cases and check-docs passed"
+	@passed=4; failed=0; \
 	for step in \
 		"signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-mxu_tile" \
 		"signoff run signoff/mxu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-mxu" \

@@ -40,7 +40,7 @@ top route, control detour    mxu       final           +22.4     0         +7.4 
 top route, release layout    mxu       final           +22.0     0         +7.4                 0    5,816       top-hold-buffers.rst
 tile sign-off, release       mxu_tile  sign-off        +109.2    0         +13.4      0         0    2,845       release-build.rst
 top sign-off, release        mxu       sign-off        +22.2     0         +7.0                 0    5,818       top-hold-buffers.rst
-tile --release              mxu_tile  sign-off        +109.2    0         +13.4      0         0    2,845       release-build.rst
+tile --release               mxu_tile  sign-off        +109.2    0         +13.4      0         0    2,845       release-build.rst
 top --release                mxu       sign-off        +22.2     0         +7.0                 0    5,818       release-build.rst
 fresh clone 516d5c6, top     mxu       sign-off        +20.4     0         +7.5                 0                release-build.rst
 fresh clone c972e4c, top     mxu       sign-off        +22.2     0         +7.0                 0    5,818       release-build.rst

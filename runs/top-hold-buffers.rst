@@ -18,14 +18,14 @@ it, the share of the 5% derates on those, and the data delay from the launch
 clock pin. Both ran on the top of ``6a8e964`` after the clock tree and before
 any hold repair, on placement wires. Times in ps, ranges over the 20 paths:
 
-=================  ===============  ======  =======  =====  =======  =====  ==========
-Kind               Common point     Launch  Capture  OCV    Data     Hold   Slack
-=================  ===============  ======  =======  =====  =======  =====  ==========
-spine to tile      spine pair       121-131 22-23    7-8    45-54    57-67  +74 to +82
+=================  ===============  =======  =======  =====  =======  =====  ==========
+Kind               Common point     Launch   Capture  OCV    Data     Hold   Slack
+=================  ===============  =======  =======  =====  =======  =====  ==========
+spine to tile      spine pair       121-131  22-23    7-8    45-54    57-67  +74 to +82
                    repeater
-fab_in to stage    root buffer      226     275-283  25     52-53    0-5    -21 to -13
-stage to fab_out   root buffer      240-248 261      25-26  85-111   0      +60 to +83
-=================  ===============  ======  =======  =====  =======  =====  ==========
+fab_in to stage    root buffer      226      275-283  25     52-53    0-5    -21 to -13
+stage to fab_out   root buffer      240-248  261      25-26  85-111   0      +60 to +83
+=================  ===============  =======  =======  =====  =======  =====  ==========
 
 For a tile input the capture column stops at the tile's clock pin, and the
 tile's own tree is in its timing view's hold value (57 to 67 ps). The spine
@@ -90,14 +90,14 @@ The routed layouts, by the flow's final report (cells without fill and
 taps; ``6a8e964``'s slacks are sign-off's, since its flow read the router's
 own extraction):
 
-==========================  ==========  ========  =========  ============
-Layout                      Hold cells  Setup SS  Hold FF    Cells
-==========================  ==========  ========  =========  ============
-``6a8e964``                 11,591      +20.8     +10.7      46,019
-D, before the routed repair 2,886       +22.4     +7.4       37,452
-E                           2,815       +18.0     +7.2       37,469
-F, final                    2,715       +22.0     +7.4       37,460
-==========================  ==========  ========  =========  ============
+============================  ==========  ========  =========  ============
+Layout                        Hold cells  Setup SS  Hold FF    Cells
+============================  ==========  ========  =========  ============
+``6a8e964``                   11,591      +20.8     +10.7      46,019
+D, before the routed repair   2,886       +22.4     +7.4       37,452
+E                             2,815       +18.0     +7.2       37,469
+F, final                      2,715       +22.0     +7.4       37,460
+============================  ==========  ========  =========  ============
 
 On run E's placement before repair, the worst hold paths of the three kinds
 read +68 to +74 ps (spine to tile), -11 to -8 ps (``fab_in`` to the stage) and
