@@ -29,6 +29,18 @@ help:
 
 FORCE:
 
+# Port timing of a routed level by the sign-off timer (OpenSTA), for its
+# timing views: $(1) cell libraries, $(2) netlist, $(3) parasitics,
+# $(4) constraints, $(5) top, $(6) report
+SIGNOFF_TIMER ?= sta
+define port_timing
+	mkdir -p $(dir $(6))
+	PORTS_LIBS="$(strip $(1))" PORTS_NETLIST=$(2) PORTS_SPEF=$(3) PORTS_SDC=$(4) PORTS_TOP=$(5) PORTS_REPORT=$(6) \
+		$(SIGNOFF_TIMER) -no_splash -exit flow/common/port_timing.tcl > $(basename $(6)).log 2>&1 \
+		|| (tail -20 $(basename $(6)).log; exit 1)
+	tail -1 $(basename $(6)).log
+endef
+
 include tools/tools.mk
 include flow/mxu_tile/rules.mk
 
@@ -37,9 +49,10 @@ TOP_SYNTH := $(PROJECT_ROOT)/build/synth/mxu
 TOP_SDC := constraints/mxu.func.sdc
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
 
-# The placed tile's slow view gives the tile's port timing, once it exists;
-# without it synthesis guesses times at the black box.
-TOP_TILE_VIEW = $(wildcard $(TILE_BUILD)/views/mxu_tile_slow.lib)
+# The routed tile's slow timing model gives the tile's port timing, once it
+# exists; without it synthesis guesses times at the black box. The top's
+# layout reads the models as the layout tool writes them (flow/mxu/config.mk).
+TOP_TILE_VIEW = $(wildcard $(TILE_BUILD)/views/model/mxu_tile_slow.lib)
 
 .PHONY: synth-top
 synth-top: $(TOP_SYNTH)/mxu.v

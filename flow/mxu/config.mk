@@ -13,14 +13,21 @@ export WORK_HOME = $(MXU_BUILD)/orfs
 export FLOW_COMMON = $(MXU_ROOT)/flow/common
 export SDC_FILE = $(MXU_ROOT)/constraints/mxu.func.sdc
 
-# Libraries: low and regular threshold cells, and the tile's views, at the slow and fast corners
+# Libraries: low and regular threshold cells, and the tile's timing models, at
+# the slow and fast corners. The layout reads the tile's models as the layout
+# tool writes them (views/model/); sign-off, the top's own views and the
+# hand-off read the tile's views, which are the same models anchored to the
+# sign-off timer and differ from them by at most 0.4 ps at the tile's ports
+# (runs/handoff-views.rst). The layout keeps the models so that the top stays
+# the layout that was signed off: rebuilt on the views, it came out with
+# 4,686 hold cells in place of 2,715, from differences too small to matter.
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(MXU_TILE_VIEWS)/mxu_tile.lef
-export ADDITIONAL_LIBS = $(MXU_TILE_VIEWS)/mxu_tile_slow.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MXU_TILE_VIEWS)/mxu_tile_fast.lib
+export ADDITIONAL_LIBS = $(MXU_TILE_VIEWS)/model/mxu_tile_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MXU_TILE_VIEWS)/model/mxu_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MXU_TILE_VIEWS)/model/mxu_tile_fast.lib
 
 # Floorplan: outline, tile slots, fences, pin spans and grid numbers come from floorplan.py
 include $(MXU_BUILD)/floorplan/floorplan.mk

@@ -14,10 +14,10 @@ export MXU_TILE_VIEWS := $(abspath $(TOP_TILE_VIEWS))
 # The tile's routed GDS, placed in the top's GDS at each of its instances
 TOP_TILE_GDS ?= $(PROJECT_ROOT)/build/mxu_tile/final/mxu_tile.gds
 export MXU_TILE_GDS := $(abspath $(TOP_TILE_GDS))
-TILE_VIEW_FILES = $(MXU_TILE_VIEWS)/mxu_tile.lef $(MXU_TILE_VIEWS)/mxu_tile_slow.lib $(MXU_TILE_VIEWS)/mxu_tile_fast.lib
-TOP_TIMING_LIBS = $(SYNTH_LIBS) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib
+TILE_VIEW_FILES = $(MXU_TILE_VIEWS)/mxu_tile.lef $(MXU_TILE_VIEWS)/model/mxu_tile_slow.lib $(MXU_TILE_VIEWS)/model/mxu_tile_fast.lib
+TOP_TIMING_LIBS = $(SYNTH_LIBS) $(MXU_TILE_VIEWS)/model/mxu_tile_slow.lib
 TOP_LEFS = $(ASAP7_LEFS) $(MXU_TILE_VIEWS)/mxu_tile.lef
-TOP_POWER_LIBS = $(subst _SS_,_TT_,$(SYNTH_LIBS)) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib
+TOP_POWER_LIBS = $(subst _SS_,_TT_,$(SYNTH_LIBS)) $(MXU_TILE_VIEWS)/model/mxu_tile_slow.lib
 
 # Power of one tile for the drop estimate: its placed cells at the typical
 # corner with a fifth of the inputs switching, until sign-off gives the real one
@@ -32,7 +32,7 @@ place-top: $(TOP_BUILD)/reports/global_place.txt $(TOP_BUILD)/reports/congestion
 	$(TOP_BUILD)/place.png
 
 # Outline, tile slots, fences, pin spans and grid numbers
-$(TOP_STAMPS)/outline.in: $(TOP_NETLIST) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib FORCE
+$(TOP_STAMPS)/outline.in: $(TOP_NETLIST) $(MXU_TILE_VIEWS)/model/mxu_tile_slow.lib FORCE
 	@flow/common/stamp.sh $@ $(TOP_NETLIST) $(MXU_TILE_VIEWS)/mxu_tile.lef flow/mxu/floorplan.py
 
 $(TOP_BUILD)/floorplan/floorplan.mk: $(TOP_STAMPS)/outline.in
@@ -42,7 +42,7 @@ $(TOP_BUILD)/floorplan/floorplan.mk: $(TOP_STAMPS)/outline.in
 		--netlist $(TOP_NETLIST) --out $(TOP_BUILD)/floorplan | tee $(TOP_BUILD)/floorplan/summary.txt
 
 # Netlist into the flow's database
-$(TOP_STAMPS)/synth-odb.in: $(TOP_NETLIST) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib $(MXU_TILE_VIEWS)/mxu_tile_fast.lib FORCE
+$(TOP_STAMPS)/synth-odb.in: $(TOP_NETLIST) $(MXU_TILE_VIEWS)/model/mxu_tile_slow.lib $(MXU_TILE_VIEWS)/model/mxu_tile_fast.lib FORCE
 	@flow/common/stamp.sh $@ $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEW_FILES) $(TOP_FLOW_SETTINGS)
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth-odb.in $(TOP_BUILD)/floorplan/floorplan.mk
@@ -203,7 +203,7 @@ $(TOP_FINAL)/mxu.gds: $(TOP_RESULTS)/6_final.gds
 	cp $< $@
 
 # Timing after each back-end stage: both corners, setup, hold and clock arrival
-TOP_FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(MXU_TILE_VIEWS)/mxu_tile_fast.lib
+TOP_FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(MXU_TILE_VIEWS)/model/mxu_tile_fast.lib
 
 $(TOP_BUILD)/reports/cts.txt: $(TOP_RESULTS)/4_cts.odb flow/common/route_timing.tcl
 	mkdir -p $(TOP_BUILD)/reports
@@ -227,33 +227,74 @@ $(TOP_BUILD)/reports/final.txt: $(TOP_FINAL)/mxu.def flow/common/route_timing.tc
 	cat $@
 
 # Hand-off views of the routed top: GDS, abstract, netlist, parasitics,
-# constraints and a timing view for each corner, each written in a session of
-# its own from constraints without the port drivers
+# constraints, and a timing view for each corner and mode, made as the tile's
+# are: a model by the layout tool in a session of its own from constraints
+# without the port drivers, the port timing of the routed top by the sign-off
+# timer at the same ideal point, and view_anchor.py, which indexes each output
+# arc by the load outside the top and anchors every arc to the sign-off
+# timer's figure. The shift-mode views time the tiles by their shift views.
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_VIEW_CORNERS := slow typical fast
-TOP_VIEW_LIBS_slow = $(SYNTH_LIBS) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib
-TOP_VIEW_LIBS_typical = $(subst _SS_,_TT_,$(SYNTH_LIBS)) $(MXU_TILE_VIEWS)/mxu_tile_typical.lib
-TOP_VIEW_LIBS_fast = $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(MXU_TILE_VIEWS)/mxu_tile_fast.lib
-TOP_VIEW_FILES := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/mxu_$(corner).lib) \
-	$(TOP_VIEWS)/mxu.lef $(TOP_VIEWS)/mxu.gds $(TOP_VIEWS)/mxu.v $(TOP_VIEWS)/mxu.spef $(TOP_VIEWS)/mxu.sdc
+TOP_CELL_LIBS_slow = $(SYNTH_LIBS)
+TOP_CELL_LIBS_typical = $(subst _SS_,_TT_,$(SYNTH_LIBS))
+TOP_CELL_LIBS_fast = $(subst _SS_,_FF_,$(SYNTH_LIBS))
+TOP_VIEW_FILES := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/mxu_$(corner).lib $(TOP_VIEWS)/mxu_shift_$(corner).lib) \
+	$(TOP_VIEWS)/mxu.lef $(TOP_VIEWS)/mxu.gds $(TOP_VIEWS)/mxu.v $(TOP_VIEWS)/mxu.spef $(TOP_VIEWS)/mxu.sdc \
+	$(TOP_VIEWS)/mxu.shift.sdc
+TOP_SHIFT_SDC := constraints/mxu.shift.sdc
 
 .PHONY: views-top
 views-top: $(TOP_VIEW_FILES)
 
 $(TOP_STAMPS)/views.in: $(TOP_FINAL)/mxu.def FORCE
-	@flow/common/stamp.sh $@ $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/mxu.spef $(TOP_SDC) flow/common/write_views.tcl
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/mxu.spef $(TOP_SDC) $(TOP_SHIFT_SDC) \
+		flow/common/write_views.tcl flow/common/port_timing.tcl flow/common/view_anchor.py \
+		$(foreach corner,$(TOP_VIEW_CORNERS),$(MXU_TILE_VIEWS)/mxu_tile_$(corner).lib $(MXU_TILE_VIEWS)/mxu_tile_shift_$(corner).lib)
 
 $(TOP_VIEWS)/mxu.sdc: $(TOP_STAMPS)/views.in
 	mkdir -p $(TOP_VIEWS)
 	grep -v set_driving_cell $(TOP_SDC) > $@
 
-$(TOP_VIEWS)/mxu_%.lib: $(TOP_VIEWS)/mxu.sdc
-	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/mxu.spef VIEW_SDC=$< \
-	VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" VIEW_CORNER=$* VIEW_LIB=$@ \
-		$(if $(filter slow,$*),VIEW_LEF=$(TOP_VIEWS)/mxu.lef,) \
-		$(call pnr_script,flow/common/write_views.tcl,$(TOP_VIEWS)/$*.log)
+$(TOP_VIEWS)/mxu.shift.sdc: $(TOP_STAMPS)/views.in
+	mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell $(TOP_SHIFT_SDC) > $@
 
-$(TOP_VIEWS)/mxu.lef: $(TOP_VIEWS)/mxu_slow.lib
+# Timing models by the layout tool, functional and shift mode
+$(TOP_VIEWS)/model/mxu_%.lib: $(TOP_VIEWS)/mxu.sdc
+	mkdir -p $(@D)
+	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/mxu.spef VIEW_SDC=$< \
+	VIEW_LIBS="$(TOP_CELL_LIBS_$*) $(MXU_TILE_VIEWS)/mxu_tile_$*.lib" VIEW_CORNER=$* VIEW_LIB=$@ \
+		$(if $(filter slow,$*),VIEW_LEF=$(TOP_VIEWS)/mxu.lef,) \
+		$(call pnr_script,flow/common/write_views.tcl,$(@D)/$*.log)
+
+$(TOP_VIEWS)/model/mxu_shift_%.lib: $(TOP_VIEWS)/mxu.shift.sdc
+	mkdir -p $(@D)
+	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/mxu.spef VIEW_SDC=$< \
+	VIEW_LIBS="$(TOP_CELL_LIBS_$*) $(MXU_TILE_VIEWS)/mxu_tile_shift_$*.lib" VIEW_CORNER=shift_$* VIEW_LIB=$@ \
+		$(call pnr_script,flow/common/write_views.tcl,$(@D)/shift_$*.log)
+
+$(TOP_VIEWS)/mxu.lef: $(TOP_VIEWS)/model/mxu_slow.lib
+
+# The models and port timings stay for the hand-off check and for reading
+.SECONDARY: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/model/mxu_$(corner).lib \
+	$(TOP_VIEWS)/model/mxu_shift_$(corner).lib $(TOP_VIEWS)/ports/func_$(corner).txt \
+	$(TOP_VIEWS)/ports/shift_$(corner).txt)
+
+# Port timing of the routed top by the sign-off timer, for each mode and corner
+$(TOP_VIEWS)/ports/func_%.txt: $(TOP_VIEWS)/mxu.sdc
+	$(call port_timing,$(TOP_CELL_LIBS_$*) $(MXU_TILE_VIEWS)/mxu_tile_$*.lib,$(TOP_FINAL)/mxu.v,$(TOP_FINAL)/mxu.spef,$<,mxu,$@)
+
+$(TOP_VIEWS)/ports/shift_%.txt: $(TOP_VIEWS)/mxu.shift.sdc
+	$(call port_timing,$(TOP_CELL_LIBS_$*) $(MXU_TILE_VIEWS)/mxu_tile_shift_$*.lib,$(TOP_FINAL)/mxu.v,$(TOP_FINAL)/mxu.spef,$<,mxu,$@)
+
+# Timing views: outputs indexed by the load outside, arcs anchored to the sign-off timer
+$(TOP_VIEWS)/mxu_%.lib: $(TOP_VIEWS)/model/mxu_%.lib $(TOP_VIEWS)/ports/func_%.txt
+	python3 flow/common/view_anchor.py --model $< --ports $(word 2,$^) --sdc $(TOP_VIEWS)/mxu.sdc \
+		--label "mxu, $* corner, functional mode" --out $@
+
+$(TOP_VIEWS)/mxu_shift_%.lib: $(TOP_VIEWS)/model/mxu_shift_%.lib $(TOP_VIEWS)/ports/shift_%.txt
+	python3 flow/common/view_anchor.py --model $< --ports $(word 2,$^) --sdc $(TOP_VIEWS)/mxu.shift.sdc \
+		--label "mxu, $* corner, shift mode" --out $@
 
 $(TOP_VIEWS)/mxu.gds: $(TOP_FINAL)/mxu.gds
 	mkdir -p $(TOP_VIEWS)

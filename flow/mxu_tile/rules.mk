@@ -218,35 +218,73 @@ $(TILE_BUILD)/final.png: $(TILE_FINAL)/mxu_tile.def flow/common/picture.tcl
 		$(call picture,flow/common/picture.tcl,$(TILE_BUILD)/final_picture.log)
 
 # Views of the routed tile for the top: GDS, abstract, netlist, parasitics,
-# constraints and a timing view for each corner. Each timing view is written
-# in a session of its own, so that no corner's delays leak into another's,
-# and from constraints without the port drivers, which the top's own cells
-# replace.
+# constraints, and a timing view for each corner and mode. The layout tool
+# writes each timing model in a session of its own, so that no corner's delays
+# leak into another's, from constraints without the port drivers, which the
+# top's own cells replace. The sign-off timer then times every port of the
+# routed tile at the same ideal point, and view_anchor.py indexes each output
+# arc by the load outside the tile and anchors every arc to the sign-off
+# timer's figure (flow/common/view_anchor.py says why).
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_VIEW_CORNERS := slow typical fast
 TILE_VIEW_LIBS_slow := $(SYNTH_LIBS)
 TILE_VIEW_LIBS_typical := $(subst _SS_,_TT_,$(SYNTH_LIBS))
 TILE_VIEW_LIBS_fast := $(subst _SS_,_FF_,$(SYNTH_LIBS))
-TILE_VIEW_FILES := $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/mxu_tile_$(corner).lib) \
+TILE_VIEW_FILES := $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/mxu_tile_$(corner).lib \
+		$(TILE_VIEWS)/mxu_tile_shift_$(corner).lib) \
 	$(TILE_VIEWS)/mxu_tile.lef $(TILE_VIEWS)/mxu_tile.gds $(TILE_VIEWS)/mxu_tile.v \
-	$(TILE_VIEWS)/mxu_tile.spef $(TILE_VIEWS)/mxu_tile.sdc
+	$(TILE_VIEWS)/mxu_tile.spef $(TILE_VIEWS)/mxu_tile.sdc $(TILE_VIEWS)/mxu_tile.shift.sdc
 
 views-tile: $(TILE_VIEW_FILES)
 
 $(TILE_STAMPS)/views.in: $(TILE_FINAL)/mxu_tile.def FORCE
-	@flow/common/stamp.sh $@ $(TILE_RESULTS)/6_final.odb $(TILE_FINAL)/mxu_tile.spef $(TILE_SDC) flow/common/write_views.tcl
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/6_final.odb $(TILE_FINAL)/mxu_tile.spef $(TILE_SDC) $(TILE_SHIFT_SDC) \
+		flow/common/write_views.tcl flow/common/port_timing.tcl flow/common/view_anchor.py
 
 $(TILE_VIEWS)/mxu_tile.sdc: $(TILE_STAMPS)/views.in
 	mkdir -p $(TILE_VIEWS)
 	grep -v set_driving_cell $(TILE_SDC) > $@
 
-$(TILE_VIEWS)/mxu_tile_%.lib: $(TILE_VIEWS)/mxu_tile.sdc
+$(TILE_VIEWS)/mxu_tile.shift.sdc: $(TILE_STAMPS)/views.in
+	mkdir -p $(TILE_VIEWS)
+	grep -v set_driving_cell $(TILE_SHIFT_SDC) > $@
+
+# Timing models by the layout tool, functional and shift mode
+$(TILE_VIEWS)/model/mxu_tile_%.lib: $(TILE_VIEWS)/mxu_tile.sdc
+	mkdir -p $(@D)
 	VIEW_ODB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_FINAL)/mxu_tile.spef VIEW_SDC=$< \
 	VIEW_LIBS="$(TILE_VIEW_LIBS_$*)" VIEW_CORNER=$* VIEW_LIB=$@ \
 		$(if $(filter slow,$*),VIEW_LEF=$(TILE_VIEWS)/mxu_tile.lef,) \
-		$(call pnr_script,flow/common/write_views.tcl,$(TILE_VIEWS)/$*.log)
+		$(call pnr_script,flow/common/write_views.tcl,$(@D)/$*.log)
 
-$(TILE_VIEWS)/mxu_tile.lef: $(TILE_VIEWS)/mxu_tile_slow.lib
+$(TILE_VIEWS)/model/mxu_tile_shift_%.lib: $(TILE_VIEWS)/mxu_tile.shift.sdc
+	mkdir -p $(@D)
+	VIEW_ODB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_FINAL)/mxu_tile.spef VIEW_SDC=$< \
+	VIEW_LIBS="$(TILE_VIEW_LIBS_$*)" VIEW_CORNER=shift_$* VIEW_LIB=$@ \
+		$(call pnr_script,flow/common/write_views.tcl,$(@D)/shift_$*.log)
+
+$(TILE_VIEWS)/mxu_tile.lef: $(TILE_VIEWS)/model/mxu_tile_slow.lib
+
+# The models and port timings stay for the hand-off check and for reading
+.SECONDARY: $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/model/mxu_tile_$(corner).lib \
+	$(TILE_VIEWS)/model/mxu_tile_shift_$(corner).lib $(TILE_VIEWS)/ports/func_$(corner).txt \
+	$(TILE_VIEWS)/ports/shift_$(corner).txt)
+
+# Port timing of the routed tile by the sign-off timer, for each mode and corner
+$(TILE_VIEWS)/ports/func_%.txt: $(TILE_VIEWS)/mxu_tile.sdc
+	$(call port_timing,$(TILE_VIEW_LIBS_$*),$(TILE_FINAL)/mxu_tile.v,$(TILE_FINAL)/mxu_tile.spef,$<,mxu_tile,$@)
+
+$(TILE_VIEWS)/ports/shift_%.txt: $(TILE_VIEWS)/mxu_tile.shift.sdc
+	$(call port_timing,$(TILE_VIEW_LIBS_$*),$(TILE_FINAL)/mxu_tile.v,$(TILE_FINAL)/mxu_tile.spef,$<,mxu_tile,$@)
+
+# Timing views: outputs indexed by the load outside, arcs anchored to the sign-off timer
+$(TILE_VIEWS)/mxu_tile_%.lib: $(TILE_VIEWS)/model/mxu_tile_%.lib $(TILE_VIEWS)/ports/func_%.txt
+	python3 flow/common/view_anchor.py --model $< --ports $(word 2,$^) --sdc $(TILE_VIEWS)/mxu_tile.sdc \
+		--label "mxu_tile, $* corner, functional mode" --out $@
+
+$(TILE_VIEWS)/mxu_tile_shift_%.lib: $(TILE_VIEWS)/model/mxu_tile_shift_%.lib $(TILE_VIEWS)/ports/shift_%.txt
+	python3 flow/common/view_anchor.py --model $< --ports $(word 2,$^) --sdc $(TILE_VIEWS)/mxu_tile.shift.sdc \
+		--label "mxu_tile, $* corner, shift mode" --out $@
 
 $(TILE_VIEWS)/mxu_tile.gds: $(TILE_FINAL)/mxu_tile.gds
 	mkdir -p $(TILE_VIEWS)
