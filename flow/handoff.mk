@@ -17,7 +17,8 @@ HANDOFF_SIGNOFF_mxu ?= build/signoff/mxu
 handoff_views = \
 	gds/$(1).gds=build/$(1)/views/$(1).gds=$(2) \
 	lef/$(1).lef=build/$(1)/views/$(1).lef=$(2) \
-	$(foreach corner,slow typical fast,lib/$(1)_$(corner).lib=build/$(1)/views/$(1)_$(corner).lib=$(2)) \
+	$(foreach corner,slow typical fast,lib/$(1)_$(corner).lib=build/$(1)/views/$(1)_$(corner).lib=$(2) \
+		lib/$(1)_shift_$(corner).lib=build/$(1)/views/$(1)_shift_$(corner).lib=$(2)) \
 	netlist/$(1).v=build/$(1)/views/$(1).v=$(2) \
 	spef/$(1).flow.spef=build/$(1)/views/$(1).spef=$(2) \
 	spef/$(1)_slow.spef=$(HANDOFF_SIGNOFF_$(1))/parasitics/SS.spef=signoff \
@@ -56,19 +57,26 @@ handoff-collect:
 		--level mxu_tile $(HANDOFF_FILES_mxu_tile) \
 		--level mxu $(HANDOFF_FILES_mxu)
 
-# Cross-check of the copied views: pins against the GDS at both levels, the
-# tile's timing views against its routed timing, and the top's netlist on the
-# tile's views
+# Cross-check of the copied views: pins against the GDS at both levels, every
+# port of both levels' timing views, read by the timer in a wrapper, against
+# the routed level's own timing in both modes at the three corners, and the
+# top's netlist on the tile's views
 check-handoff:
 	$(HANDOFF_PYTHON) scripts/checks/handoff_views.py \
 		--tile-lef $(HANDOFF_OUT)/mxu_tile/lef/mxu_tile.lef --tile-gds $(HANDOFF_OUT)/mxu_tile/gds/mxu_tile.gds \
 		--tile-netlist $(HANDOFF_OUT)/mxu_tile/netlist/mxu_tile.v \
 		--tile-spef $(HANDOFF_OUT)/mxu_tile/spef/mxu_tile.flow.spef \
 		--tile-sdc $(HANDOFF_OUT)/mxu_tile/sdc/mxu_tile.func.sdc \
-		$(foreach corner,slow typical fast,--tile-lib $(corner) $(HANDOFF_OUT)/mxu_tile/lib/mxu_tile_$(corner).lib) \
+		--tile-shift-sdc $(HANDOFF_OUT)/mxu_tile/sdc/mxu_tile.shift.sdc \
+		$(foreach corner,slow typical fast,--tile-lib $(corner) $(HANDOFF_OUT)/mxu_tile/lib/mxu_tile_$(corner).lib \
+			--tile-shift-lib $(corner) $(HANDOFF_OUT)/mxu_tile/lib/mxu_tile_shift_$(corner).lib) \
 		$(foreach corner,slow typical fast,--cell-libs $(corner) "$(strip $(TILE_VIEW_LIBS_$(corner)))") \
 		--top-lef $(HANDOFF_OUT)/mxu/lef/mxu.lef --top-gds $(HANDOFF_OUT)/mxu/gds/mxu.gds \
-		--top-netlist $(HANDOFF_OUT)/mxu/netlist/mxu.v --top-libs $(FLAT_LIBS_slow) --cell-lefs $(CHECKS_LEFS) \
+		--top-netlist $(HANDOFF_OUT)/mxu/netlist/mxu.v --top-spef $(HANDOFF_OUT)/mxu/spef/mxu.flow.spef \
+		--top-sdc $(HANDOFF_OUT)/mxu/sdc/mxu.func.sdc --top-shift-sdc $(HANDOFF_OUT)/mxu/sdc/mxu.shift.sdc \
+		$(foreach corner,slow typical fast,--top-lib $(corner) $(HANDOFF_OUT)/mxu/lib/mxu_$(corner).lib \
+			--top-shift-lib $(corner) $(HANDOFF_OUT)/mxu/lib/mxu_shift_$(corner).lib) \
+		--top-libs $(FLAT_LIBS_slow) --cell-lefs $(CHECKS_LEFS) \
 		--layer-map $(ASAP7_DIR)/KLayout/asap7.lyt --tiles 16 --limit 2 \
 		--ports-script scripts/checks/handoff_ports.tcl --link-script scripts/checks/handoff_link.tcl \
 		--work $(HANDOFF_CHECK) --report $(HANDOFF_CHECK)/handoff_views.txt

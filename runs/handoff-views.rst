@@ -7,31 +7,64 @@ Cross-check of the hand-off views
 - the pins of each level's LEF (name, layer and rectangle) against the pin
   shapes and labels of the top cell of its GDS, both ways, and the LEF's size
   against the GDS outline;
-- every setup, hold and clock-to-output arc of the tile's timing views against
-  the routed tile's own timing of the same port, at the slow, typical and fast
-  corners, in one timing session a corner on the tile's netlist and the
-  flow's extraction, from which the views were written;
+- every port of both levels' timing views against the routed level's own
+  timing, in the functional and the shift mode, at the slow, typical and fast
+  corners (described below);
 - the top's netlist linked with the kit's cells and the tile's LEF and slow
   timing view, counting instances without a timing view, tile instances, and
   the tile pins that the netlist connects against those the linked design
   holds.
 
-The arcs are compared at zero clock and data slew and at the constraints'
-5 fF output load, where the layout session drives every port ideally. A
-difference above 2 ps, an arc on one side only, a missing file, a failed
-session or an unparsed line fails the check.
+The timing part runs the timer (OpenSTA, as sign-off does) twice for each
+level, mode, corner and point. Once it reads the routed level: the kit's
+cells of the corner (and, for the top, the tile's view of the same corner and
+mode), the routed netlist and the flow's extraction. Once it reads the
+level's timing view as the level above reads it: a wrapper module with the
+level's own ports around one instance of the view. Both sessions take the
+mode's constraints without their port driving cells, time every port from
+the clock pin's own edge with no uncertainty and no port delay, and write for
+each port and edge the worst late and early slack over every path through the
+port. That is the setup and hold of an input, and the latest and earliest
+clock-to-output time of an output. The comparison is made at two points: the
+ideal one, with zero slew at every input and the constraints' 5 fF at every
+output, and one off it, with 40 ps at every data input and 20 fF at every
+output. A slack that differs by more than 2 ps, a path found on one side only,
+a missing file, a failed session, a cell that a session could not link or an
+unparsed line fails the check. The 48 sessions run eight at a time and take
+about two minutes.
 
 The collection before it (``make handoff-collect``) copies nothing when a
 file is missing, and fails when a GDS, DEF, LEF, Liberty or SDC file that a
 level's sign-off report lists differs from the copy handed off.
 
-Release layouts
----------------
+Views of release 1.0.1
+----------------------
 
-``make handoff`` ran on the release layouts (tile as at 6a8e964, top built by
-commit 2ce07ab) after their whole sign-off runs with ``--record``. It built
-nothing new, copied 68 files with their manifest and passed its check in 3.5
-minutes, the fanout check included::
+Each level has a timing view for each corner and mode (``views-tile``,
+``views-top``):
+
+1. The layout tool writes a timing model of the routed level in a session
+   that loads one corner, from the mode's constraints without the port
+   driving cells (``flow/common/write_views.tcl``).
+2. The sign-off timer times every port of the routed level at the ideal point
+   (``flow/common/port_timing.tcl``).
+3. ``flow/common/view_anchor.py`` writes the view from both. It indexes each
+   output's delay and slew tables by the load outside the level and sets the
+   output pin's capacitance to zero, and it moves each setup, hold and
+   clock-to-output table by one offset, so that at the ideal point the table
+   gives the sign-off timer's figure for that port and edge. An arc that the
+   sign-off timer does not time in the mode is left out, and counted: in the
+   shift views these are the checks of the data inputs, which no flop takes
+   while shifting (704 arcs of the tile, 4,240 of the top).
+
+At the ideal point the comparison is therefore exact by construction (within
+the 0.001 ps of the reports). What it shows there is that the views hold an
+arc for every port that has a path and none for a port that has none. The
+off-point comparison is the test of the views' slopes: the offsets are taken
+at one point and hold at the other.
+
+``make handoff`` on the layouts of release 1.0.1 (the same tile and top
+layouts as release 1.0, byte for byte) passed its check::
 
    Pins, LEF against GDS
      mxu_tile    224 pins   258 rectangles    0 faults
@@ -42,50 +75,64 @@ minutes, the fanout check included::
 
    handoff views: PASS
 
-The tile's arcs agree within 0.91 ps at every corner (largest: the earliest
-clock-to-output of ``scan_out[1]`` at SS). The sections below give the first
-run, on the views of 6a8e964, with the bad inputs that the check failed on.
+=========  ======  ==========  =====  ===========================  ==========================
+Level      Mode    Corners     Paths  Largest difference, ideal    Largest difference, off
+                               point  point (ps)                   point (ps)
+=========  ======  ==========  =====  ===========================  ==========================
+mxu_tile   func    SS TT FF    880    0.00                         0.62 (``rdo_data[7]``)
+mxu_tile   shift   SS TT FF    176    0.00                         0.17 (``scan_out[1]``)
+mxu        func    SS TT FF    6,876  0.00                         0.90 (``scan_out[18]``)
+mxu        shift   SS TT FF    2,444  0.00                         0.88 (``scan_out[17]``)
+=========  ======  ==========  =====  ===========================  ==========================
 
-First run
----------
+The offsets that the views took from the sign-off timer are at most 0.40 ps
+at the tile (``scan_out[1]``) and 4.35 ps at the top (the hold of
+``ld_valid`` at SS; 3.10 ps at TT, 2.69 ps at FF).
 
-The views came from a build of both levels from a fresh clone of commit
-6a8e964 by ``make signoff``, in which both whole sign-off runs passed. They
-were collected with ``make handoff-collect HANDOFF_BUILD=FOLDER`` (66 files)
-and checked with ``make check-handoff``, whose four sessions ran side by side
-in about 80 s. The check passed::
+Release 1.0: the check fails
+----------------------------
 
-   Pins, LEF against GDS
-     mxu_tile    224 pins   258 rectangles    0 faults
-     mxu        1756 pins  4081 rectangles    0 faults
+Release 1.0's top views were found early on their outputs by reading each
+output table at the 5 fF outside the block, while the table is indexed by the
+whole load of the output's driver (section Findings below). Read by a timer,
+that is not so. The timer adds an output pin's capacitance to the load it
+drives, and release 1.0's views gave each output pin the block's own load as
+its capacitance (11.1 fF on ``scan_out[0]``), so the timer read each table at
+the whole load. Timed so, the release 1.0 views of the top agree with the
+layout within 1.64 ps on every output at every corner.
 
-   Top netlist with the tile's LEF and Liberty
-     instances 46039, tiles 16, tile pins connected 3552, unresolved cells 0, unknown tile pins 0
+The one port beyond the bar was an input. The extended check, run on the
+hand-off of release 1.0 from the fresh clone of ``79f9e65`` (its functional
+views, and shift-mode models written from its layouts in the same way, since
+release 1.0 had no shift views), failed with 29,680 faults, counted over the
+three corners and both points:
 
-   handoff views: PASS
+=========  ======  ======  ============================================================
+Level      Mode    Faults  Cause
+=========  ======  ======  ============================================================
+mxu        func    8       the hold of ``ld_valid`` rise, 4.35 ps at SS, 3.10 ps at TT
+                           and 2.69 ps at FF, and its setup fall, 2.47 ps at TT; every
+                           other arc within 1.64 ps
+mxu        shift   25,448  the same ``ld_valid`` arcs, and arcs that the models hold
+                           and the sign-off timer does not time while shifting
+mxu_tile   shift   4,224   arcs of the data inputs that the models hold and the
+                           sign-off timer does not time while shifting
+mxu_tile   func    0       every arc within 0.62 ps
+=========  ======  ======  ============================================================
 
-=========  ==================  =====  ====================  ==========================
-Corner     Arc                 Arcs   Largest difference    Where
-=========  ==================  =====  ====================  ==========================
-slow       setup               372    +0.10 ps              ctl_lane_en rise
-slow       hold                372    +0.09 ps              ctl_rdo_addr[0] fall
-slow       clock to output     68     -0.63 ps (latest),    scan_out[1] rise
-                                      -0.99 ps (earliest)
-typical    setup               372    +0.07 ps              ctl_c_pair[1] rise
-typical    hold                372    -0.13 ps              bcst_data[12] fall
-typical    clock to output     68     -0.29 ps (latest),    scan_out[0], scan_out[1]
-                                      -0.54 ps (earliest)   rise
-fast       setup               372    +0.05 ps              ctl_c_pair[2] fall
-fast       hold                372    +0.09 ps              ldw_data[7] fall
-fast       clock to output     68     +0.17 ps (latest),    rdo_data[7], rdo_data[15]
-                                      -0.36 ps (earliest)   rise
-=========  ==================  =====  ====================  ==========================
+The view's hold of ``ld_valid`` was 4.35 ps higher than the layout's at SS
+because the layout tool's timer, which wrote the model, computes some early
+delays lower than the sign-off timer does. On the worst path the difference
+was one cell, an ``AO32x1`` from ``B2`` to ``Y``: 27.6 ps early in the layout
+tool against 33.6 ps in the sign-off timer, with the same slew and load. Its
+late delay agreed within 0.4 ps. The view was therefore pessimistic, and by
+more than the bar.
 
-A difference is the view's value less the layout's. The 3,552 connected tile
-pins are the 222 signal pins of each of the 16 tiles.
+Findings of release 1.0
+-----------------------
 
-Findings
---------
+The findings below are those of release 1.0's check, which compared the
+tile's Liberty tables, read by the check's own lookup, with the routed tile.
 
 The first comparison read the latest clock-to-output of ``rdo_data[5]`` at
 322.5 ps in the slow view and 338.9 ps in the layout, 5% apart, while setup
@@ -123,10 +170,23 @@ while a timer gives them only the load outside. The tile's outputs are driven ne
 so the same fault stays below 1 ps there. The top's views are not written
 anew here, and the top's arcs are not part of the check.
 
+That reading was wrong for a timer. The lookup gave the table the 5 fF
+outside the block, but a timer also adds the output pin's capacitance, which
+the views set to the block's own load (14.3 fF on ``scan_out[0]``), and so
+reads the table at the whole load: timed through a wrapper, release 1.0's top
+views agree with its layout within 1.64 ps on every output (section Release
+1.0 above). Timed so at SS, the setup of ``ld_valid`` differs by 0.04 ps
+and the hold of ``op_valid`` by 0.06 ps, while the hold of ``ld_valid``, which
+the comparison by hand did not flag, differs by 4.35 ps: that was the real
+fault.
+
 Seen to fail
 ------------
 
-Each bad input below was a copy of the passing views with one file changed.
+The run on release 1.0's views above failed. Each bad input below was a copy
+of the passing views with one file changed. The first six rows were run on
+release 1.0's check, before its timing part compared both levels' views in a
+wrapper; the link and pin parts are unchanged since.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +213,11 @@ Each bad input below was a copy of the passing views with one file changed.
    * - top GDS missing
      - ``could not run: missing build/.../mxu/gds/mxu.gds``
      - FAIL, 1 fault
+   * - fast top view of 1.0.1 with the hold of ``ld_data[0]`` rise raised by
+       10 ps in every entry of its table
+     - ``mxu func fast ideal: ld_data[0] rise hold: view slack -222.38 ps,
+       layout -212.38 ps``, and the same at the off point
+     - FAIL, 2 faults
    * - collection from the tile's build alone, before the top was built
      - ``handoff: FAIL 21 of 58 files missing, nothing copied``
      - collection fails
@@ -164,10 +229,13 @@ Each bad input below was a copy of the passing views with one file changed.
 Not checked
 -----------
 
-- The top's own timing views against the top's layout, beyond the one
-  comparison at SS above, which they would fail.
-- The arcs at other slews and loads than zero slew and 5 fF, and the shift
-  mode's constraints.
-- The views against sign-off's extraction. They are written from the flow's
-  own, which reads slews on some of the top's nets lower than sign-off's.
+- The views at other points than the two above, and with a clock slew other
+  than zero.
+- The views against sign-off's extraction. They are written and compared on
+  the flow's own, which gives the same RC per net
+  (``runs/flow-vs-signoff-timing.rst``).
+- The output slew that a view gives to the level above; only the arcs are
+  compared.
+- ``scan_en``, which each mode holds constant, so that no view has an arc for
+  it.
 - The pins of the tiles inside the top's GDS, and the database and DEF.

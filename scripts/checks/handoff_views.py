@@ -1,5 +1,14 @@
 #!/usr/bin/env python3
-"""Hand-off view cross-check"""
+"""Hand-off view cross-check
+
+Pins of each level's LEF against its GDS; every port of each level's timing
+views, read by the timer in a wrapper module as the level above reads them,
+against the routed level's own timing from its netlist and parasitics, in both
+modes at the three corners, at the ideal point (zero input slew, the
+constraints' load) and off it (40 ps, 20 fF); and the top's netlist linked on
+the tile's views. A slack that differs by more than the limit, a path on one
+side only, a missing file, a failed session, a cell that a session could not
+link or an unparsed line fails the check."""
 
 import argparse
 import bisect
@@ -235,37 +244,6 @@ def parse_liberty(path):
     return root["groups"][0]
 
 
-def numbers(values):
-    return [float(value) for value in ",".join(values).split(",") if value.strip()]
-
-
-def table_of(node, templates):
-    template = templates.get(node["arguments"][0], {}) if node["arguments"] else {}
-    variables = [template.get("variable_1"), template.get("variable_2")]
-    index_1 = numbers(node["attributes"].get("index_1", template.get("index_1", [])))
-    index_2 = numbers(node["attributes"].get("index_2", template.get("index_2", [])))
-    rows = [numbers([row]) for row in node["attributes"]["values"]]
-    return {"variables": variables, "index_1": index_1, "index_2": index_2, "rows": rows}
-
-
-def interpolate(axis, values, point):
-    if len(axis) < 2:
-        return values[0]
-    at = min(max(bisect.bisect_right(axis, point) - 1, 0), len(axis) - 2)
-    low, high = axis[at], axis[at + 1]
-    return values[at] + (values[at + 1] - values[at]) * (point - low) / (high - low)
-
-
-def lookup(table, point):
-    """Value at point, a dict of variable name to value, extrapolated linearly."""
-    first = point[table["variables"][0]] if table["variables"][0] else 0.0
-    if len(table["rows"]) == 1:
-        return interpolate(table["index_1"], table["rows"][0], first)
-    second = point[table["variables"][1]] if table["variables"][1] else 0.0
-    column = [interpolate(table["index_2"], row, second) for row in table["rows"]]
-    return interpolate(table["index_1"], column, first)
-
-
 def liberty_pins(library):
     cells = [node for node in library["groups"] if node["type"] == "cell"]
     if len(cells) != 1:
@@ -287,58 +265,37 @@ def liberty_pin_names(path):
     return {pin["arguments"][0] for pin in liberty_pins(parse_liberty(path))}
 
 
-def liberty_arcs(path, load):
-    """{(pin, arc type, edge): value} at zero clock and data slew and the given load."""
-    library = parse_liberty(path)
-    templates = {}
-    for node in library["groups"]:
-        if node["type"] == "lu_table_template":
-            templates[node["arguments"][0]] = node["attributes"]
-    pins = liberty_pins(library)
-    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
-             "input_net_transition": 0.0, "total_output_net_capacitance": load}
-    arcs = {}
-    for pin in pins:
-        name = pin["arguments"][0]
-        for timing in (child for child in pin["groups"] if child["type"] == "timing"):
-            kind = timing["attributes"].get("timing_type", "")
-            tables = {child["type"]: child for child in timing["groups"]}
-            if kind in ("setup_rising", "hold_rising"):
-                arc = "setup" if kind == "setup_rising" else "hold"
-                for edge in ("rise", "fall"):
-                    if f"{edge}_constraint" in tables:
-                        arcs[(name, arc, edge)] = lookup(table_of(tables[f"{edge}_constraint"], templates), point)
-            elif kind == "rising_edge":
-                # The views give the early clock-to-output time in the group that has an sdf_cond
-                arc = "clock to output min" if "sdf_cond" in timing["attributes"] else "clock to output max"
-                for edge in ("rise", "fall"):
-                    if f"cell_{edge}" in tables:
-                        arcs[(name, arc, edge)] = lookup(table_of(tables[f"cell_{edge}"], templates), point)
-            elif kind not in CLOCK_ARCS:
-                arcs[(name, kind or "untyped arc", "any")] = float("nan")
-    if not arcs:
-        raise CheckError(f"no timing arcs in {path}")
-    return arcs
+# Port timing, of a routed level and of its views as a timer reads them
+
+KINDS = {("in", "late"): "setup", ("in", "early"): "hold",
+         ("out", "late"): "clock to output late", ("out", "early"): "clock to output early"}
+CONDITIONS = {"ideal": {}, "off": {"PORTS_INPUT_SLEW": "40", "PORTS_LOAD": "20"}}
 
 
-# Port timing of the routed tile, one session for each corner
+def module_ports(netlist, top):
+    """[(direction, range, name)] of the module top, in the order declared."""
+    text = Path(netlist).read_text()
+    found = re.search(rf"(?s)\bmodule\s+{re.escape(top)}\s*\((.*?)\);(.*?)\bendmodule", text)
+    if not found:
+        raise CheckError(f"no module {top} in {netlist}")
+    ports = []
+    for direction, bits, names in re.findall(r"(?m)^\s*(input|output|inout)\s*(\[\s*\d+\s*:\s*\d+\s*\])?\s*([^;]+);",
+                                             found.group(2)):
+        for name in names.split(","):
+            ports.append((direction, bits.replace(" ", ""), name.strip()))
+    if not ports:
+        raise CheckError(f"no port declarations in module {top} of {netlist}")
+    return ports
 
-def sdc_settings(path):
-    text = Path(path).read_text()
-    late = re.search(r"set_timing_derate\s+-late\s+([\d.]+)\s+-cell_delay", text)
-    early = re.search(r"set_timing_derate\s+-early\s+([\d.]+)\s+-cell_delay", text)
-    load = re.search(r"set_load\s+([\d.]+)\s+\[all_outputs\]", text)
-    if not (late and early and load):
-        raise CheckError(f"no cell derates or output load in {path}")
-    return float(late.group(1)), float(early.group(1)), float(load.group(1))
 
-
-def run_session(timer, script, environment, log):
-    with open(log, "w") as output:
-        result = subprocess.run([timer, "-no_splash", "-exit", str(script)], stdout=output,
-                                stderr=subprocess.STDOUT, env={**os.environ, **environment}, timeout=1800)
-    if result.returncode != 0:
-        raise CheckError(f"{timer} exited with {result.returncode} (log {log})")
+def write_wrapper(path, level, ports):
+    """A module with the level's own ports around one instance of the level's timing view."""
+    names = [name for _, _, name in ports]
+    lines = [f"module {level}_view ({', '.join(names)});"]
+    lines += [f"  {direction} {bits + ' ' if bits else ''}{name};" for direction, bits, name in ports]
+    lines.append(f"  {level} u_view ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append("endmodule")
+    Path(path).write_text("\n".join(lines) + "\n")
 
 
 def read_port_report(path):
@@ -346,9 +303,9 @@ def read_port_report(path):
     period = None
     for line in Path(path).read_text().splitlines():
         words = line.split()
-        if words[0] == "period":
+        if words and words[0] == "period" and len(words) == 2:
             period = float(words[1])
-        elif words[0] == "port" and len(words) == 6:
+        elif words and words[0] == "port" and len(words) == 6:
             name, direction, edge, late, early = words[1:]
             ports[(name, edge)] = (direction,
                                    None if late == "none" else float(late),
@@ -360,44 +317,53 @@ def read_port_report(path):
     return period, ports
 
 
-def layout_arcs(period, ports, late_derate, early_derate):
-    """The same quantities as the Liberty's, from the layout's port slacks.
-
-    A timing view keeps the derates in its setup and hold values but not in its
-    delays, which the level above derates again, so the delays are compared
-    after the derate."""
-    arcs = {}
+def port_slacks(path):
+    """{(port, edge, late or early): (direction, slack)} of a port report."""
+    _, ports = read_port_report(path)
+    slacks = {}
     for (name, edge), (direction, late, early) in ports.items():
-        if direction == "in":
-            if late is not None:
-                arcs[(name, "setup", edge)] = period - late
-            if early is not None:
-                arcs[(name, "hold", edge)] = -early
-        else:
-            if late is not None:
-                arcs[(name, "clock to output max", edge)] = (period - late) / late_derate
-            if early is not None:
-                arcs[(name, "clock to output min", edge)] = early / early_derate
-    return arcs
+        for side, slack in (("late", late), ("early", early)):
+            if slack is not None:
+                slacks[(name, edge, side)] = (direction, slack)
+    return slacks
 
 
-def compare_arcs(corner, model, layout, limit):
+def run_session(timer, script, environment, log, strict=False):
+    with open(log, "w") as output:
+        result = subprocess.run([timer, "-no_splash", "-exit", str(script)], stdout=output,
+                                stderr=subprocess.STDOUT, env={**os.environ, **environment}, timeout=1800)
+    if result.returncode != 0:
+        raise CheckError(f"{timer} exited with {result.returncode} (log {log})")
+    # A timing session must link every cell: a black box would drop its paths
+    if strict:
+        for line in Path(log).read_text().splitlines():
+            if re.search(r"^Error|\[ERROR|not found|black box", line):
+                raise CheckError(f"{log}: {line.strip()}")
+
+
+def compare_ports(view, layout, limit):
+    """Differences of the view's slacks from the layout's, with faults beyond the limit."""
     faults = []
     worst = {}
-    for key in sorted(set(model) | set(layout)):
-        name, arc, edge = key
-        if key not in layout:
-            faults.append(f"{corner}: {name} {arc} {edge} is in the Liberty but has no path in the layout")
+    counts = {}
+    over = {}
+    for key in sorted(set(view) | set(layout)):
+        name, edge, side = key
+        direction = (layout.get(key) or view.get(key))[0]
+        kind = KINDS[(direction, side)]
+        if key not in layout or key not in view:
+            over[kind] = over.get(kind, 0) + 1
+            where = "the view has a path, the layout none" if key not in layout else "the layout has a path, the view none"
+            faults.append(f"{name} {edge} {kind}: {where}")
             continue
-        if key not in model:
-            faults.append(f"{corner}: {name} {arc} {edge} has a path in the layout but no Liberty arc")
-            continue
-        difference = model[key] - layout[key]
-        if arc not in worst or abs(difference) > abs(worst[arc][0]):
-            worst[arc] = (difference, name, edge, model[key], layout[key])
+        counts[kind] = counts.get(kind, 0) + 1
+        difference = view[key][1] - layout[key][1]
+        if kind not in worst or abs(difference) > abs(worst[kind][0]):
+            worst[kind] = (difference, name, edge)
         if abs(difference) > limit:
-            faults.append(f"{corner}: {name} {arc} {edge} Liberty {model[key]:.2f} ps, layout {layout[key]:.2f} ps")
-    return worst, faults
+            over[kind] = over.get(kind, 0) + 1
+            faults.append(f"{name} {edge} {kind}: view slack {view[key][1]:.2f} ps, layout {layout[key][1]:.2f} ps")
+    return counts, worst, over, faults
 
 
 # Top netlist linked with the tile's views
@@ -489,6 +455,13 @@ def check_link(args, work):
     return figures, faults
 
 
+def corner_files(pairs, what):
+    files = {corner: Path(path) for corner, path in pairs or []}
+    if set(files) != set(CORNERS):
+        raise CheckError(f"need {what} at each of {', '.join(CORNERS)}")
+    return files
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tile-lef", type=Path, required=True)
@@ -496,37 +469,56 @@ def main():
     parser.add_argument("--tile-netlist", type=Path, required=True)
     parser.add_argument("--tile-spef", type=Path, required=True)
     parser.add_argument("--tile-sdc", type=Path, required=True)
-    parser.add_argument("--tile-lib", nargs=2, action="append", metavar=("CORNER", "LIB"), required=True)
+    parser.add_argument("--tile-shift-sdc", type=Path, required=True)
+    parser.add_argument("--tile-lib", nargs=2, action="append", metavar=("CORNER", "LIB"))
+    parser.add_argument("--tile-shift-lib", nargs=2, action="append", metavar=("CORNER", "LIB"))
     parser.add_argument("--cell-libs", nargs=2, action="append", metavar=("CORNER", "LIBS"), required=True,
                         help="the kit's Liberty files of a corner, separated by spaces")
     parser.add_argument("--top-lef", type=Path, required=True)
     parser.add_argument("--top-gds", type=Path, required=True)
     parser.add_argument("--top-netlist", type=Path, required=True)
-    parser.add_argument("--top-libs", type=Path, nargs="+", required=True)
+    parser.add_argument("--top-spef", type=Path, required=True)
+    parser.add_argument("--top-sdc", type=Path, required=True)
+    parser.add_argument("--top-shift-sdc", type=Path, required=True)
+    parser.add_argument("--top-lib", nargs=2, action="append", metavar=("CORNER", "LIB"))
+    parser.add_argument("--top-shift-lib", nargs=2, action="append", metavar=("CORNER", "LIB"))
+    parser.add_argument("--top-libs", type=Path, nargs="+", required=True,
+                        help="the kit's slow Liberty files, for the link of the top's netlist")
     parser.add_argument("--cell-lefs", type=Path, nargs="+", required=True)
     parser.add_argument("--layer-map", type=Path, required=True)
     parser.add_argument("--tiles", type=int, default=16)
-    parser.add_argument("--limit", type=float, default=2.0, help="largest arc difference in ps")
+    parser.add_argument("--limit", type=float, default=2.0, help="largest slack difference in ps")
     parser.add_argument("--timer", default="sta")
     parser.add_argument("--reader", default="openroad")
+    parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--ports-script", type=Path, required=True)
     parser.add_argument("--link-script", type=Path, required=True)
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--report", type=Path, required=True)
     args = parser.parse_args()
-    args.tile_lib = {corner: Path(path) for corner, path in args.tile_lib}
-    args.cell_libs = {corner: libs.split() for corner, libs in args.cell_libs}
     args.work.mkdir(parents=True, exist_ok=True)
 
     faults = []
     lines = []
     try:
+        args.tile_lib = corner_files(args.tile_lib, "a functional tile view")
+        views = {
+            ("mxu_tile", "func"): args.tile_lib,
+            ("mxu_tile", "shift"): corner_files(args.tile_shift_lib, "a shift-mode tile view"),
+            ("mxu", "func"): corner_files(args.top_lib, "a functional top view"),
+            ("mxu", "shift"): corner_files(args.top_shift_lib, "a shift-mode top view"),
+        }
+        args.cell_libs = {corner: libs.split() for corner, libs in args.cell_libs or []}
+        if set(args.cell_libs) != set(CORNERS):
+            raise CheckError(f"need the kit's cells at each of {', '.join(CORNERS)}")
+        layouts = {"mxu_tile": (args.tile_netlist, args.tile_spef), "mxu": (args.top_netlist, args.top_spef)}
+        sdcs = {("mxu_tile", "func"): args.tile_sdc, ("mxu_tile", "shift"): args.tile_shift_sdc,
+                ("mxu", "func"): args.top_sdc, ("mxu", "shift"): args.top_shift_sdc}
         missing = [path for path in [args.tile_lef, args.tile_gds, args.tile_netlist, args.tile_spef,
-                                     args.tile_sdc, args.top_lef, args.top_gds, args.top_netlist,
-                                     args.layer_map, *args.tile_lib.values(), *args.top_libs, *args.cell_lefs]
+                                     args.top_lef, args.top_gds, args.top_netlist, args.top_spef,
+                                     args.layer_map, *sdcs.values(), *args.top_libs, *args.cell_lefs,
+                                     *[path for files in views.values() for path in files.values()]]
                    if not Path(path).is_file()]
-        if set(args.tile_lib) != set(CORNERS) or set(args.cell_libs) != set(CORNERS):
-            raise CheckError(f"need a tile Liberty and the kit's cells at each of {', '.join(CORNERS)}")
         missing += [path for libs in args.cell_libs.values() for path in libs if not Path(path).is_file()]
         if missing:
             raise CheckError(f"missing {', '.join(str(path) for path in missing)}")
@@ -538,50 +530,81 @@ def main():
             faults += [f"{level}: {fault}" for fault in level_faults]
             lines.append(f"  {level:<9} {count:>5} pins {rectangles:>5} rectangles {len(level_faults):>4} faults")
 
-        # Tile arcs against the tile's own timing, one session a corner
-        late_derate, early_derate, load = sdc_settings(args.tile_sdc)
-        sdc = args.work / "tile_func.sdc"
-        sdc.write_text("".join(line for line in args.tile_sdc.read_text().splitlines(keepends=True)
-                               if "set_driving_cell" not in line))
-        say(f"mxu_tile: timing the routed tile at {', '.join(CORNERS)}, one session each")
+        # Constraints of each level and mode without the port drivers, as the
+        # views were written, and a wrapper around each level's view
+        plain = {}
+        for (level, mode), sdc in sdcs.items():
+            plain[(level, mode)] = args.work / f"{level}.{mode}.sdc"
+            plain[(level, mode)].write_text("".join(line for line in sdc.read_text().splitlines(keepends=True)
+                                                    if "set_driving_cell" not in line))
+        wrappers = {}
+        for level, (netlist, _) in layouts.items():
+            wrappers[level] = args.work / f"{level}_view.v"
+            write_wrapper(wrappers[level], level, module_ports(netlist, level))
+
+        # Every port of each level, mode, corner and condition: the routed
+        # level with its parasitics, and its view in the wrapper, each read by
+        # the timer in a session of its own
         sessions = {}
-        with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
-            for corner in CORNERS:
-                environment = {
-                    "PORTS_LIBS": " ".join(args.cell_libs[corner]),
-                    "PORTS_NETLIST": str(args.tile_netlist),
-                    "PORTS_SPEF": str(args.tile_spef),
-                    "PORTS_SDC": str(sdc),
-                    "PORTS_TOP": "mxu_tile",
-                    "PORTS_REPORT": str(args.work / f"ports_{corner}.txt"),
-                }
-                sessions[corner] = pool.submit(run_session, args.timer, args.ports_script, environment,
-                                               args.work / f"ports_{corner}.log")
+        say(f"timing both levels and their views: 2 modes, {len(CORNERS)} corners, {len(CONDITIONS)} conditions")
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             link = pool.submit(check_link, args, args.work)
-            for corner, session in sessions.items():
+            for level, (netlist, spef) in layouts.items():
+                for mode in ("func", "shift"):
+                    for corner in CORNERS:
+                        for condition, settings in CONDITIONS.items():
+                            stem = f"{level}_{mode}_{corner}_{condition}"
+                            common = {"PORTS_SDC": str(plain[(level, mode)]), **settings}
+                            block_views = [str(views[("mxu_tile", mode)][corner])] if level == "mxu" else []
+                            layout_environment = {
+                                **common,
+                                "PORTS_LIBS": " ".join(args.cell_libs[corner] + block_views),
+                                "PORTS_NETLIST": str(netlist), "PORTS_SPEF": str(spef), "PORTS_TOP": level,
+                                "PORTS_REPORT": str(args.work / f"layout_{stem}.txt"),
+                            }
+                            view_environment = {
+                                **common,
+                                "PORTS_LIBS": str(views[(level, mode)][corner]),
+                                "PORTS_NETLIST": str(wrappers[level]), "PORTS_TOP": f"{level}_view",
+                                "PORTS_REPORT": str(args.work / f"view_{stem}.txt"),
+                            }
+                            for side, environment in (("layout", layout_environment), ("view", view_environment)):
+                                sessions[(level, mode, corner, condition, side)] = pool.submit(
+                                    run_session, args.timer, args.ports_script, environment,
+                                    args.work / f"{side}_{stem}.log", True)
+            for session in sessions.values():
                 session.result()
             link_figures, link_faults = link.result()
 
         lines.append("")
-        lines.append(f"Tile arcs, Liberty against the routed tile (difference in ps, limit {args.limit:g} ps)")
-        lines.append(f"  {'corner':<8} {'arc':<20} {'arcs':>5} {'largest':>8}  where")
-        for corner in CORNERS:
-            period, ports = read_port_report(args.work / f"ports_{corner}.txt")
-            layout = layout_arcs(period, ports, late_derate, early_derate)
-            model = liberty_arcs(args.tile_lib[corner], load)
-            worst, corner_faults = compare_arcs(corner, model, layout, args.limit)
-            faults += [f"mxu_tile: {fault}" for fault in corner_faults]
-            for arc in ("setup", "hold", "clock to output max", "clock to output min"):
-                count = sum(1 for key in model if key[1] == arc)
-                if arc not in worst:
-                    faults.append(f"mxu_tile: {corner}: no {arc} arc compared")
-                    lines.append(f"  {corner:<8} {arc:<20} {count:>5}        -")
-                    continue
-                difference, name, edge, model_value, layout_value = worst[arc]
-                lines.append(f"  {corner:<8} {arc:<20} {count:>5} {difference:>+8.2f}  {name} {edge} "
-                             f"({model_value:.2f} against {layout_value:.2f})")
-                print(f"FIGURE handoff_arc_difference_{corner}_{arc.replace(' ', '_')}_ps {abs(difference):.2f}")
-            say(f"mxu_tile: {corner}: {len(model)} arcs, {len(corner_faults)} beyond {args.limit:g} ps or unmatched")
+        lines.append(f"Port timing, each level's views in a wrapper against the routed level "
+                     f"(view slack less layout slack in ps, limit {args.limit:g} ps)")
+        lines.append("  ideal: zero slew at the inputs, the constraints' load; off: 40 ps at the inputs, 20 fF")
+        lines.append("  paths: compared on both sides; faults: beyond the limit or on one side only")
+        lines.append(f"  {'level':<9}{'mode':<6}{'corner':<8}{'point':<6}{'kind':<22}{'paths':>6}{'faults':>6}"
+                     f"{'largest':>9}  where")
+        for level in layouts:
+            for mode in ("func", "shift"):
+                for corner in CORNERS:
+                    for condition in CONDITIONS:
+                        stem = f"{level}_{mode}_{corner}_{condition}"
+                        layout = port_slacks(args.work / f"layout_{stem}.txt")
+                        view = port_slacks(args.work / f"view_{stem}.txt")
+                        counts, worst, over, session_faults = compare_ports(view, layout, args.limit)
+                        faults += [f"{level} {mode} {corner} {condition}: {fault}" for fault in session_faults]
+                        if not counts:
+                            faults.append(f"{level} {mode} {corner} {condition}: no path compared")
+                        for kind in KINDS.values():
+                            if kind not in counts and kind not in over:
+                                continue
+                            difference, name, edge = worst.get(kind, (0.0, "-", ""))
+                            lines.append(f"  {level:<9}{mode:<6}{corner:<8}{condition:<6}{kind:<22}"
+                                         f"{counts.get(kind, 0):>6}{over.get(kind, 0):>6}"
+                                         f"{difference:>+9.2f}  {name} {edge}")
+                            print(f"FIGURE handoff_{level}_{mode}_{corner}_{condition}_{kind.replace(' ', '_')}_ps "
+                                  f"{abs(difference):.2f}")
+                        say(f"{stem}: {sum(counts.values())} paths, {len(session_faults)} beyond "
+                            f"{args.limit:g} ps or unmatched")
 
         faults += [f"mxu: {fault}" for fault in link_faults]
         lines.append("")
@@ -594,12 +617,15 @@ def main():
         faults.append(f"could not run: {error}")
 
     lines.append("")
-    lines += [f"FAIL {fault}" for fault in faults]
+    shown = faults[:200]
+    lines += [f"FAIL {fault}" for fault in shown]
+    if len(faults) > len(shown):
+        lines.append(f"FAIL ... {len(faults) - len(shown)} more")
     verdict = "PASS" if not faults else f"FAIL ({len(faults)} faults)"
     lines.append(f"handoff views: {verdict}")
     args.report.parent.mkdir(parents=True, exist_ok=True)
     args.report.write_text("\n".join(lines) + "\n")
-    print("\n".join(lines), flush=True)
+    print("\n".join(lines[-300:]), flush=True)
     return 0 if not faults else 1
 
 
