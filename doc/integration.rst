@@ -37,7 +37,9 @@ Folder              Content                                     Made by
 ``gds/``            layout, the top with its tiles merged       ``views-top``
 ``lef/``            abstract with pins and obstructions         ``views-top``
 ``lib/``            timing views: ``_slow``, ``_typical``,      ``views-top``
-                    ``_fast``
+                    ``_fast`` of the functional mode, and
+                    ``_shift_slow``, ``_shift_typical``,
+                    ``_shift_fast`` of the shift mode
 ``netlist/``        routed netlist                              ``views-top``
 ``spef/``           ``.flow.spef`` is the flow's own            ``views-top``,
                     extraction, from which the timing views     ``signoff``
@@ -61,14 +63,31 @@ time the block flat. Sign-off extracts with one set of RC rules for every
 corner, so its three SPEF files of a level are the same extraction under
 three names, as their digests in the manifest show.
 
-Each timing view is written in a session that loads only its own corner, from
-the functional constraints without the port driving cells. Its setup and hold
-values include the 5% on-chip variation derate and its delays leave it out,
-so your own timing must apply the derate to the delays once. Use the slow view
-for setup at SS and the fast view for hold at FF. ``make check-handoff``
-compares the pins of each LEF with the pin shapes and labels of its GDS,
-compares the tile's timing views with the routed tile's own timing at every
-corner, and links the top's netlist against the tile's views
+There is a timing view for each corner and each mode. Use the functional
+views for the functional mode and the shift views while ``scan_en`` is held
+at 1; in the shift views the data inputs have no checks, since no flop takes
+its data input while shifting. Use the slow view for setup at SS and the fast
+view for hold at FF. The views' setup and hold values include the 5% on-chip
+variation derate and their delays leave it out, so your own timing must
+apply the derate to the delays once.
+
+Each view is indexed by what lies outside the block. An output's delay and
+slew tables take the load outside the block only: the block's own wire to the
+pin and any load of its own are inside the arc, and the output pin has no
+capacitance of its own. An input's capacitance is the whole load that the
+block puts on your driver, its wire included. Every setup, hold and
+clock-to-output arc equals the routed block's own timing by the sign-off
+timer at zero slew and the constraints' 5 fF load (the view writer's own
+early delays differed from the sign-off timer's by up to 4.4 ps on one input
+of the top, so each arc is anchored to the sign-off timer's figure).
+
+``make check-handoff`` compares the pins of each LEF with the pin shapes and
+labels of its GDS, and links the top's netlist against the tile's views. It
+then times every port of each level in both modes at the three corners
+twice, once from the routed netlist and its parasitics and once from the
+level's view in a wrapper, as your timer reads it, at zero slew and 5 fF and
+again at 40 ps of input slew and 20 fF, and fails on any slack that differs
+by more than 2 ps or any path found on one side only
 (``runs/handoff-views.rst``).
 
 Outline and placement
@@ -345,7 +364,7 @@ must obey" and "Reset". In short:
 Open items
 ==========
 
-These items are open in release 1.0:
+These items are open in release 1.0.1:
 
 * The block carries 2,715 hold cells, most of them on the inputs of the load
   unit and the fabric stage. Each input's register needs 25 to 40 ps of data
@@ -359,11 +378,3 @@ These items are open in release 1.0:
   reads the netlist at the end of placement (``runs/equivalence-pairing.rst``).
 * The unit has about 327,000 placed cells against the estimate of 430,000,
   with every unit at full size.
-* The top's timing views give each output's clock-to-output delay for the
-  load of the whole output net, with the block's own wire to the pin, while
-  your timer applies only the load outside the block. Their delays are
-  therefore early by a median of 5.8 ps on ``st_data`` and 12.9 ps on
-  ``fab_out``, and by up to 62 ps on ``scan_out[0]``, at SS
-  (``runs/handoff-views.rst``). Time the outputs with the top's netlist and
-  SPEF, or add the block's wire on each output net from the SPEF to your load.
-  The tile's views agree with the tile's own timing within 1 ps.

@@ -2,6 +2,7 @@
 """Integration tables from the hand-off views"""
 
 import argparse
+import bisect
 import collections
 import json
 import re
@@ -10,7 +11,7 @@ import textwrap
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent / "checks"))
-from handoff_views import liberty_pins, lookup, parse_liberty, read_lef_pins, table_of  # noqa: E402
+from handoff_views import liberty_pins, parse_liberty, read_lef_pins  # noqa: E402
 
 CORNERS = (("slow", "SS"), ("typical", "TT"), ("fast", "FF"))
 
@@ -120,6 +121,39 @@ def pins_table(level, lef, lane_bits):
                          "bit ranges are given in that order.", 78) + "\n\n"
     text += table(["Edge", "From (um)", "To (um)", "Layer", "Pins", "Pitch (um)", "Ports"], rows)
     return sources, text
+
+
+# Liberty tables, read at a point as a timer reads them
+
+def numbers(values):
+    return [float(value) for value in ",".join(values).split(",") if value.strip()]
+
+
+def table_of(node, templates):
+    template = templates.get(node["arguments"][0], {}) if node["arguments"] else {}
+    variables = [template.get("variable_1"), template.get("variable_2")]
+    index_1 = numbers(node["attributes"].get("index_1", template.get("index_1", [])))
+    index_2 = numbers(node["attributes"].get("index_2", template.get("index_2", [])))
+    rows = [numbers([row]) for row in node["attributes"]["values"]]
+    return {"variables": variables, "index_1": index_1, "index_2": index_2, "rows": rows}
+
+
+def interpolate(axis, values, point):
+    if len(axis) < 2:
+        return values[0]
+    at = min(max(bisect.bisect_right(axis, point) - 1, 0), len(axis) - 2)
+    low, high = axis[at], axis[at + 1]
+    return values[at] + (values[at + 1] - values[at]) * (point - low) / (high - low)
+
+
+def lookup(table, point):
+    """Value at point, a dict of variable name to value, extrapolated linearly."""
+    first = point[table["variables"][0]] if table["variables"][0] else 0.0
+    if len(table["rows"]) == 1:
+        return interpolate(table["index_1"], table["rows"][0], first)
+    second = point[table["variables"][1]] if table["variables"][1] else 0.0
+    column = [interpolate(table["index_2"], row, second) for row in table["rows"]]
+    return interpolate(table["index_1"], column, first)
 
 
 # Clock insertion delay of a timing view
