@@ -89,6 +89,18 @@ The offsets that the views took from the sign-off timer are at most 0.40 ps
 at the tile (``scan_out[1]``) and 4.35 ps at the top (the hold of
 ``ld_valid`` at SS; 3.10 ps at TT, 2.69 ps at FF).
 
+The top's layout reads the tile's models as the layout tool wrote them, not
+the anchored views. A first build of the top on the anchored tile views,
+which differ from the models by at most 0.40 ps, went through the whole flow
+and passed a whole sign-off run (29 checks with ``--record``), but came out a
+different layout: setup +27.4 ps SS, hold +5.1 ps FF, 38,732 placed cells,
+6,002 um2 of cells, port registers within 26.1 ps of the mean, and 4,686
+hold cells against release 1.0's 2,715. Synthesis had taken the changed view
+(18,504 cells instead of 18,588), and the stages after it moved with it. The
+layout flow was set back to the models, and the top then rebuilt release
+1.0's layout byte for byte; sign-off, the top's views and the hand-off use
+the anchored tile views.
+
 Release 1.0: the check fails
 ----------------------------
 

@@ -85,3 +85,54 @@ record within 2%), and every own check (stage slack spread 40.9 ps, flop
 fanout, four-state reset, scan shift, flat timing, paired equivalence of
 both levels, floorplan and SLVT). The repair ran two rounds, and the tile's
 and the top's DEF and netlist equal those of the release runs byte for byte.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 (commit ``b1b4ba5``) changes the timing views and their check,
+not the layouts (``runs/handoff-views.rst``). On a machine of 15 cores and
+47 GB, ``make signoff`` ran in one command on a fresh clone of ``b1b4ba5``
+with an empty build folder, four threads a flow stage, and ended
+``make signoff: every step passed`` after 52 minutes 9 seconds of wall time
+(``/usr/bin/time``, 780% of a core on average). For 11 of those minutes the
+machine also ran the tile's ``--release`` sign-off of the same commit.
+
+=================================  ===========================================
+Step                               Result
+=================================  ===========================================
+Tile to GDS and views              built; DEF and netlist equal release 1.0's
+                                   byte for byte
+Tile sign-off                      SIGNOFF PASS, 28 checks
+Top to GDS, repair, views          built; the repair ran two rounds; DEF and
+                                   netlist equal release 1.0's byte for byte
+Top sign-off                       SIGNOFF PASS, 30 checks (the record of
+                                   release 1.0 within 2%)
+Stage slack of the tile            spread 40.9 ps, limit 60
+Flop fanout                        pass, synthesized and routed, both levels
+Four-state reset                   pass: top and tile RTL, synthesized tile
+Scan shift                         pass, both levels
+Flat timing                        pass: setup +16.2 ps SS, hold +6.5 ps FF
+                                   (functional); shift mode passes
+Paired equivalence                 pass: tile routed, top placed
+Floorplan checks                   0 failures at both levels
+SLVT share                         0% at both levels
+=================================  ===========================================
+
+``make handoff`` then passed in the same clone in 3 minutes 38 seconds (75
+files; the check of the views as in ``runs/handoff-views.rst``, and all twelve
+timing views equal, byte for byte, those built in the working checkout).
+
+The whole sign-off runs with ``--release`` on the same clone:
+
+==================================================  ===========================================
+Run                                                 Verdict
+==================================================  ===========================================
+``signoff run signoff/mxu_tile.toml --release``     SIGNOFF PASS, 28 checks (10 min 44 s)
+``signoff run signoff/mxu.toml --release``          SIGNOFF PASS, 30 checks (24 min 3 s)
+==================================================  ===========================================
+
+Earlier on the same machine, ``make signoff`` from a fresh clone of
+``79f9e65`` (release 1.0's layouts, views as in release 1.0) passed in 38
+minutes 9 seconds (916% of a core on average), sharing the machine with a
+second build of the top. The runs of ``6a8e964`` and ``c972e4c`` above were
+made on four threads a stage; their machine's core count was not recorded.

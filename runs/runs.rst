@@ -44,6 +44,11 @@ tile --release               mxu_tile  sign-off        +109.2    0         +13.4
 top --release                mxu       sign-off        +22.2     0         +7.0                 0    5,818       release-build.rst
 fresh clone 516d5c6, top     mxu       sign-off        +20.4     0         +7.5                 0                release-build.rst
 fresh clone c972e4c, top     mxu       sign-off        +22.2     0         +7.0                 0    5,818       release-build.rst
+top on anchored tile views   mxu       sign-off        +27.4     0         +5.1                 0    6,002       handoff-views.rst
+fresh clone b1b4ba5, tile    mxu_tile  sign-off        +109.2    0         +13.4      0         0    2,845       release-build.rst
+fresh clone b1b4ba5, top     mxu       sign-off        +22.2     0         +7.0                 0    5,818       release-build.rst
+tile --release, b1b4ba5      mxu_tile  sign-off        +109.2    0         +13.4      0         0    2,845       release-build.rst
+top --release, b1b4ba5       mxu       sign-off        +22.2     0         +7.0                 0    5,818       release-build.rst
 ===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
 
 (1) Gcell edges over the capacity that the router keeps after its layer
