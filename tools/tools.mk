@@ -28,6 +28,14 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nld
 # other flops that have no scan twin, and latches.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
 
+# Clock tree of the tile. laypnr's tree builder aims the leaves at a slew of
+# 37.5 ps at the slow corner by default, which took up to 245 buffers (most
+# BUFx10 and larger) for 3,242 registers and 19 to 22% of the tile's power.
+# -max_slew is its own option. At 60 ps, about 48 ps at the typical corner
+# against sign-off's limit of 60 ps there, the tree has 150 buffers and takes
+# 0.45 mW at TT against 0.53 mW at 50 ps.
+export TILE_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_slew 60
+
 # Cells that layout must not pick; scan flops of the H kind may be resized
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHLx* DLLx*
 
