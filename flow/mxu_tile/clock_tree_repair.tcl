@@ -7,7 +7,9 @@ read_sdc $::env(TILE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup at the slow corner and hold at the fast one
+# Repair setup at the slow corner and hold at the fast one, hold with the
+# kit's delay cells too
+source $::env(TILE_FLOW)/hold_cells.tcl
 repair_timing_helper
 
 # Legalize the new and resized cells

@@ -1,6 +1,6 @@
 # Lane tile flow settings
 
-TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(TILE_FLOW)/../..)
 TILE_BUILD ?= $(PROJECT_ROOT)/build/mxu_tile
 
@@ -41,25 +41,29 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 
-# Chains by place, cut by x. Ordered by clock gate as in the top, the chains
-# took the tile's hold cells from 1,099 to 550, but the setup slack that the
-# hold repair no longer took left the dot-product stages 65 ps apart after
-# routing, against the limit of 60 (41.6 ps by place).
-export SCAN_ORDER = place
+# Scan chains by clock gate, as in the top: each chain links the flops of one
+# gate's branch, so few links cross between branches of the tree, and hold
+# repair on the chains needs tens of cells where chains by place needed 550
+export SCAN_ORDER = clock
 export TNS_END_PERCENT = 100
 
-# Clock tree on the tile's own clk pin, then repair with the constraints read again
+# Clock tree on the tile's own clk pin, with the options of tools/tools.mk,
+# then repair with the constraints read again
+export CTS_ARGS = $(TILE_CTS_ARGS)
 export PRE_CTS_TCL = $(TILE_FLOW)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/clock_tree_repair.tcl
 
-# Repair setup to 80 ps of slack. This lifts the stages that synthesis left
-# slowest toward the others, and without it the routed stage slacks came out
-# 56 ps apart against the limit of 60. Repair hold to 15 ps at the fast
-# corner. Routing takes about 2 ps of that, and flat timing of the top reads
-# hold inside a tile some 5 ps worse than the tile alone.
+# Repair setup to 80 ps of slack, which lifts the slowest stages before the
+# stage balance, and hold to 15 ps at the fast corner. Routing takes about
+# 2 ps of that, and flat timing of the top reads hold inside a tile some 5 ps
+# worse than the tile alone.
 export SETUP_SLACK_MARGIN = 80
 export HOLD_SLACK_MARGIN = 15
+
+# Repair on global routes in the tile's own step, with delay cells for hold
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route_repair.tcl
 
 # Routing, with antenna repair after global and detailed routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -10,11 +10,11 @@ TILE_SDC := constraints/mxu_tile.func.sdc
 TILE_SHIFT_SDC := constraints/mxu_tile.shift.sdc
 TILE_RTL = $(wildcard rtl/mxu_pkg.sv) rtl/mxu_clock_gate.sv $(wildcard rtl/mxu_booth*.sv) \
 	$(wildcard rtl/mxu_dpu*.sv) rtl/mxu_regfile.sv rtl/mxu_tile_ctrl.sv rtl/mxu_tile.sv
-TILE_FLOW_SETTINGS = $(TILE_CONFIG) tools/tools.mk "$(PNR_DONT_USE)"
+TILE_FLOW_SETTINGS = $(TILE_CONFIG) tools/tools.mk "$(PNR_DONT_USE)" "$(SCAN_ORDER)" "$(TILE_STAGE_BAND)" "$(TILE_CTS_ARGS)"
 
 # Pipeline stages of the dot-product units, each named by the registers that
 # end it: RD ends in the D1 registers and so on, and WB in the register file.
-TILE_STAGES := RD u_dpu*.d1_* D1 u_dpu*.d2_* D2 u_dpu*.d3_* D3 u_dpu*.d4_* D4 u_dpu*.d5_* \
+export TILE_STAGES := RD u_dpu*.d1_* D1 u_dpu*.d2_* D2 u_dpu*.d3_* D3 u_dpu*.d4_* D4 u_dpu*.d5_* \
 	D5 u_dpu*.wb_* WB u_regfile.gen_register*
 
 .PHONY: synth-tile floorplan-tile global-place-tile place-tile cts-tile route-tile final-tile views-tile ci-tile
@@ -28,12 +28,16 @@ cts-tile: $(TILE_RESULTS)/4_cts.odb $(TILE_BUILD)/reports/cts.txt
 route-tile: $(TILE_RESULTS)/5_2_route.odb $(TILE_BUILD)/reports/global_route.txt
 final-tile: $(TILE_FINAL)/mxu_tile.def $(TILE_FINAL)/mxu_tile.gds $(TILE_BUILD)/reports/final.txt $(TILE_BUILD)/final.png
 
-# Synthesis period. Synthesis stops sizing a stage once it meets its clock, so
-# at the constraints' 1000 ps the dot-product stages came out 127 ps apart
-# after placement and 56 ps apart after routing. At 650 ps every stage is
-# built toward the same short delay. Only synthesis takes this period: layout
-# and sign-off time the tile at 1000 ps.
-TILE_SYNTH_PERIOD := 650
+# Synthesis period. Synthesis at 850 ps leaves about 100 ps for wires, the
+# clock uncertainty and OCV, and gives the least area: 2,303 um2 against
+# 2,376 at 650 ps and 2,299 at 1000 ps. The stages are balanced after routing
+# (stage_balance.tcl), not by building every stage for a short period. Only
+# synthesis takes this period: layout and sign-off time the tile at 1000 ps.
+TILE_SYNTH_PERIOD := 850
+
+# Band above the slowest stage's slack that the stage balance leaves to the
+# other stages, against the specification's 60 ps
+TILE_STAGE_BAND := 35
 
 # Synthesis
 $(TILE_STAMPS)/synth.in: FORCE
@@ -144,24 +148,40 @@ $(TILE_BUILD)/ci/equivalence.txt: $(TILE_STAMPS)/equivalence.in
 # Clock tree, then setup and hold repair with the constraints read again
 $(TILE_STAMPS)/cts.in: $(TILE_RESULTS)/3_place.odb FORCE
 	@flow/common/stamp.sh $@ $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/mxu_tile/clock_tree.tcl \
-		flow/mxu_tile/clock_tree_repair.tcl $(TILE_FLOW_SETTINGS)
+		flow/mxu_tile/clock_tree_repair.tcl flow/mxu_tile/hold_cells.tcl $(TILE_FLOW_SETTINGS)
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.in
 	$(call orfs,$(TILE_CONFIG),do-4_1_cts do-4_cts)
 
 # Global route with repair on its parasitics, and antenna repair
 $(TILE_STAMPS)/global-route.in: $(TILE_RESULTS)/4_cts.odb FORCE
-	@flow/common/stamp.sh $@ $(TILE_RESULTS)/4_cts.odb $(TILE_FLOW_SETTINGS)
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/4_cts.odb flow/mxu_tile/global_route_repair.tcl \
+		flow/mxu_tile/hold_cells.tcl $(TILE_FLOW_SETTINGS)
 
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/global-route.in
 	$(call orfs,$(TILE_CONFIG),do-5_1_grt)
 
-# Detailed route and antenna repair
+# Detailed route and antenna repair, then the stage balance on the routed tile,
+# timed on extracted parasitics: cells of low threshold with slack above the
+# slowest stage's by more than TILE_STAGE_BAND go to regular threshold. The
+# cells keep their outlines and pins, so the wires stay as routed.
 $(TILE_STAMPS)/detail-route.in: $(TILE_RESULTS)/5_1_grt.odb FORCE
-	@flow/common/stamp.sh $@ $(TILE_RESULTS)/5_1_grt.odb $(TILE_FLOW_SETTINGS)
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/5_1_grt.odb flow/mxu_tile/stage_balance.tcl flow/common/extract.tcl \
+		$(TILE_SDC) $(TILE_FLOW_SETTINGS)
 
 $(TILE_RESULTS)/5_2_route.odb: $(TILE_STAMPS)/detail-route.in
 	$(call orfs,$(TILE_CONFIG),do-5_2_route)
+	mv $@ $(TILE_RESULTS)/5_2_route_unbalanced.odb
+	mkdir -p $(TILE_BUILD)/balance
+	DEF_ODB=$(TILE_RESULTS)/5_2_route_unbalanced.odb DEF_OUT=$(TILE_BUILD)/balance/route.def \
+		$(call pnr_script,flow/common/write_def.tcl,$(TILE_BUILD)/balance/def.log)
+	EXTRACT_DEF=$(TILE_BUILD)/balance/route.def EXTRACT_LEFS="$(ASAP7_LEFS)" EXTRACT_LIBS="$(SYNTH_LIBS)" \
+	EXTRACT_SPEF=$(TILE_BUILD)/balance/route.spef \
+		$(call extraction,flow/common/extract.tcl,$(TILE_BUILD)/balance/extract.log)
+	BALANCE_LIBS="$(SYNTH_LIBS)" BALANCE_ODB=$(TILE_RESULTS)/5_2_route_unbalanced.odb BALANCE_SDC=$(TILE_SDC) \
+	BALANCE_SPEF=$(TILE_BUILD)/balance/route.spef BALANCE_BAND=$(TILE_STAGE_BAND) BALANCE_GUARD=10 BALANCE_BATCH=64 \
+	BALANCE_OUT=$@ $(call pnr_script,flow/mxu_tile/stage_balance.tcl,$(TILE_BUILD)/balance/balance.log)
+	grep "stage balance:" $(TILE_BUILD)/balance/balance.log
 
 # Fill cells, final database, netlist and DEF
 $(TILE_STAMPS)/finish.in: $(TILE_RESULTS)/5_2_route.odb FORCE
