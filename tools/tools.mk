@@ -30,7 +30,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* 
 
 # Clock tree of the tile. laypnr's tree builder aims the leaves at a slew of
 # 37.5 ps at the slow corner by default, which took up to 245 buffers (most
-# BUFx10 and larger) for 3,242 registers and 19 to 22% of the tile's power.
+# BUFx10 and larger) for 3,242 registers and 17 to 22% of the tile's power.
 # -max_slew is its own option. At 60 ps, about 48 ps at the typical corner
 # against sign-off's limit of 60 ps there, the tree has 150 buffers and takes
 # 0.45 mW at TT against 0.53 mW at 50 ps.
