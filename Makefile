@@ -128,6 +128,7 @@ signoff:
 	signoff run signoff/mxu_tile.toml || status=1; \
 	$(MAKE) synth-top final-top eco-top views-top || status=1; \
 	signoff run signoff/mxu.toml || status=1; \
-	$(MAKE) -k stage-slack-tile check-own check-floorplan-tile check-floorplan-top check-slvt-tile check-slvt-top || status=1; \
+	$(MAKE) -k stage-slack-tile check-own check-floorplan-tile check-floorplan-top check-slvt-tile check-slvt-top \
+		check-power-sources || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
