@@ -49,6 +49,10 @@ fresh clone b1b4ba5, tile    mxu_tile  sign-off        +109.2    0         +13.4
 fresh clone b1b4ba5, top     mxu       sign-off        +22.2     0         +7.0                 0    5,818       release-build.rst
 tile --release, b1b4ba5      mxu_tile  sign-off        +109.2    0         +13.4      0         0    2,845       release-build.rst
 top --release, b1b4ba5       mxu       sign-off        +22.2     0         +7.0                 0    5,818       release-build.rst
+tile route, stage balance    mxu_tile  final           +106.3    0         +12.4      54 (1)    0    2,680       tile-power-area.rst
+tile sign-off, ac30460       mxu_tile  sign-off        +109.1    0         +13.1      0         0    2,680       tile-power-area.rst
+top route on the new tile    mxu       final           +31.1     0         +6.0                 0    5,953       tile-power-area.rst
+top sign-off, new tile       mxu       sign-off        +32.5     0         +6.0                 0    5,953       tile-power-area.rst
 ===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
 
 (1) Gcell edges over the capacity that the router keeps after its layer
