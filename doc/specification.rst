@@ -505,8 +505,9 @@ each lockstep stage group (valid and not frozen), each register-file register
 Every flop is a scan flop. Each tile has two chains and the top has four, all
 on top-level ports. scan_in and scan_out are 4 + 2 x LANES bits wide. Bits 3:0
 are the top's chains and bit 4+2i+k is chain k of tile i. The flow replaces the
-flops with scan flops after the floorplan and stitches the chains by location
-after global placement, so the RTL ties the scan outputs to 0. Chains are
+flops with scan flops after the floorplan and stitches the chains after
+global placement, one clock gate's flops after another and each gate's flops
+by location, so the RTL ties the scan outputs to 0. Chains are
 balanced within 10%. A tile's roughly 3,300 flops give two chains of about
 1,650, and the top's roughly 6,200 give four of about 1,550, 6% apart. A full
 shift takes about 1,650 cycles, or 16.5 us at 10 ns.
@@ -612,14 +613,14 @@ the outline below. The floorplan scripts print it on every run
 ==========================  ======================================
 Item                        Size
 ==========================  ======================================
-tile outline                95.04 x 49.14 um (core 93.312 x 46.98)
-tile utilization            60% at the floorplan, 65% routed
-die                         425.088 x 223.56 um (1.90:1)
-control region              39.744 um wide
+tile outline                93.744 x 48.6 um (core 92.016 x 46.44)
+tile utilization            60% at the floorplan, 63% routed
+die                         420.768 x 221.4 um (1.90:1)
+control region              40.608 um wide
 spines A and B              10.8 um each
 channel between rows 1, 2   5.4 um
 column gaps                 1.728 um
-fabric bus corridor         x from 355.104 to 399.6 um
+fabric bus corridor         x from 351.648 to 396.144 um
 west register strip         10.8 um wide, full height
 bumps                       77 (VDD and VSS)
 ==========================  ======================================
@@ -794,15 +795,15 @@ becomes four rows of three, and the tiles grow longer to keep the die at 2:1.
 Level                  Estimate    First        Current      Placed
                                    synthesis    synthesis
 =====================  ==========  ===========  ===========  ==========
-mxu_tile               26,000      13,401       15,875       18,118
-mxu (without tiles)    14,000      18,114       18,447       40,661
-unit (16 tiles)        430,000     232,530      272,447      330,549
+mxu_tile               26,000      13,401       15,110       16,767
+mxu (without tiles)    14,000      18,114       18,461       37,382
+unit (16 tiles)        430,000     232,530      260,221      305,654
 =====================  ==========  ===========  ===========  ==========
 
 The first synthesis ran at 1.0 GHz. The current tile synthesizes toward
-650 ps to balance its DPU stages and has a second copy of every select for
-each 16-bit quarter, and the placed count adds clock buffers, hold buffers,
-taps and scan. With 12 lanes the unit would come to about 179,000 cells at
+850 ps and has a second copy of every select for each 16-bit quarter, and the
+placed count adds clock buffers, hold cells and port buffers. Taps and fill
+cells are not counted. With 12 lanes the unit would come to about 179,000 cells at
 the first synthesis, further from 430,000 than 16 lanes, so LANES is 16. The
 unit stays well short of the estimate, because the tile came out at about
 half of its estimated size with every unit at full size. No logic is added

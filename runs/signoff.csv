@@ -6,28 +6,28 @@ mxu,bench_workload_ab_macs,262144
 mxu,bench_workload_cycles,2172
 mxu,bench_workload_efficiency,0.9429
 mxu,bench_workload_macs,262144
-mxu,cell_area_um2,5817.7
-mxu,core_area_um2,95032.7
-mxu,die_area_um2,95032.7
+mxu,cell_area_um2,5952.65
+mxu,core_area_um2,93158
+mxu,die_area_um2,93158
 mxu,excepted_endpoints,0
 mxu,exceptions,2
-mxu,hold_slack_ns,0.007035
+mxu,hold_slack_ns,0.006008
 mxu,mac_efficiency,0.94291
 mxu,period_ns,1
-mxu,power_mw,70.946
-mxu,setup_slack_ns,0.02218
-mxu,synth_cells,18588
-mxu,timed_endpoints,37770
-mxu,wire_length_um,749786
-mxu_tile,cell_area_um2,2844.89
-mxu_tile,core_area_um2,4383.8
-mxu_tile,die_area_um2,4670.27
+mxu,power_mw,65.6911
+mxu,setup_slack_ns,0.032522
+mxu,synth_cells,18461
+mxu,timed_endpoints,37772
+mxu,wire_length_um,770230
+mxu_tile,cell_area_um2,2679.72
+mxu_tile,core_area_um2,4273.22
+mxu_tile,die_area_um2,4555.96
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
-mxu_tile,hold_slack_ns,0.013366
+mxu_tile,hold_slack_ns,0.013115
 mxu_tile,period_ns,1
-mxu_tile,power_mw,3.03038
-mxu_tile,setup_slack_ns,0.10924
-mxu_tile,synth_cells,15875
+mxu_tile,power_mw,2.65831
+mxu_tile,setup_slack_ns,0.109096
+mxu_tile,synth_cells,15110
 mxu_tile,timed_endpoints,13136
-mxu_tile,wire_length_um,93635.3
+mxu_tile,wire_length_um,89337.5

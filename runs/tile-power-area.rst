@@ -208,3 +208,45 @@ under sign-off on this layout (7 ps on release 1.0, in
 ``flow-vs-signoff-timing.rst``). The slowest stage keeps 108.4 ps and the
 tile's worst path 106.3 ps, which covers that and the 4 to 6 ps by which flat
 timing of the top reads a tile's own paths worse.
+
+Top on the new tile
+-------------------
+
+The top's floorplan, pins, spines and clock taps find the tile by query, so
+the top was built again on the new tile with no change to its scripts. Its
+die is 420.768 x 221.4 um (93,158 um2, against 95,033 um2 and the goal of at
+most 95,100 um2). The widest plain channel, between rows 1 and 2, stays at
+5.4 um, and the column gaps at 1.728 um (``make check-floorplan-top``).
+
+The clock reaches the sixteen tiles' ``clk`` pins at 269.5 to 282.7 ps at SS
+(midway between early and late arrival), where the top's mean arrival at its
+own registers, 466.6 ps, less the tile's own mean insertion of 194.4 ps, asks
+for 272.2 ps. Flat timing across both levels, on both sign-off extractions,
+reads setup +24.0 ps at SS and hold +6.0 ps at FF, and shift mode passes.
+
+======================  ==============  ===============
+Figure                  Release 1.0.1   Release 1.1
+======================  ==============  ===============
+setup at SS (ps)        +22.2           +32.5
+hold at FF (ps)         +7.0            +6.0
+cell area (um2)         5,817.7         5,952.6
+placed cells            37,486          37,382
+hold cells              2,715           2,672
+power at TT (mW)        70.9            65.7
+of it in the tiles      48.5            42.5
+static drop, VDD        0.67%           0.85%
+======================  ==============  ===============
+
+The top's own cells take 23.2 mW, against 22.4 mW before. Its cell area grew
+by 135 um2 while its hold cells fell by 43, so the top's repairs came out
+differently on the new tile's views, as small changes of its inputs have done
+before (``handoff-views.rst``).
+
+Not checked
+-----------
+
+The trials other than the release were not signed off beyond power. The
+power and stage figures of each trial come from one layout each; the trees
+of two trials show that single layouts differ by up to 0.1 mW at the same
+settings. ``power_groups.py`` was seen to fail on a power table with a line
+that it cannot read and on one cut short.
