@@ -136,3 +136,69 @@ Earlier on the same machine, ``make signoff`` from a fresh clone of
 minutes 9 seconds (916% of a core on average), sharing the machine with a
 second build of the top. The runs of ``6a8e964`` and ``c972e4c`` above were
 made on four threads a stage; their machine's core count was not recorded.
+
+Release 1.1
+-----------
+
+Release 1.1 (commit ``186da60``) rebuilds the tile for power and area and
+the top on the new tile (``runs/tile-power-area.rst``). On the machine of 15
+cores and 47 GB, ``make signoff`` ran in one command on a fresh clone of
+``186da60`` with an empty build folder, four threads a flow stage, and ended
+``make signoff: every step passed`` after 1 hour 0 minutes 31 seconds of wall
+time (``/usr/bin/time``, 707% of a core on average). For most of that time the machine also ran the two
+``--release`` runs below in the working checkout.
+
+=================================  ===========================================
+Step                               Result
+=================================  ===========================================
+Tile to GDS and views              built; DEF and netlist equal those that
+                                   were signed off with ``--record``
+Tile sign-off                      SIGNOFF PASS, 28 checks (the record within
+                                   2%)
+Top to GDS, repair, views          built; the repair ran one round; DEF equal
+                                   to the one signed off with ``--record``
+Top sign-off                       SIGNOFF PASS, 30 checks (the record within
+                                   2%)
+Stage slack of the tile            spread 36.6 ps, limit 60
+Flop fanout                        pass, synthesized and routed, both levels
+Four-state reset                   pass: top and tile RTL, synthesized tile
+Scan shift                         pass, both levels
+Flat timing                        pass: setup +24.0 ps SS, hold +6.0 ps FF
+                                   (functional); shift mode passes
+Paired equivalence                 pass: tile routed, top placed
+Floorplan checks                   0 failures at both levels
+SLVT share                         0% at both levels
+Bump feed points                   equal to the committed ones
+=================================  ===========================================
+
+The whole sign-off runs with ``--release`` ran in the working checkout on
+the same layouts (the tile's and the top's DEF equal the fresh clone's):
+
+==================================================  ===========================================
+Run                                                 Verdict
+==================================================  ===========================================
+``signoff run signoff/mxu_tile.toml --release``     SIGNOFF PASS, 28 checks (4 min 36 s)
+``signoff run signoff/mxu.toml --release``          SIGNOFF PASS, 30 checks (34 min 42 s,
+                                                    beside the fresh clone's build)
+==================================================  ===========================================
+
+``make handoff`` passed in the working checkout on the same layouts (76
+files; the views within 0.92 ps of the routed levels at 40 ps and 20 fF,
+and exactly at the anchor point).
+
+A first ``make handoff`` after the flow's settings had changed rebuilt the
+top without its routed repair, because only ``make eco-top`` runs that
+repair. Its check stopped on it (the top's DEF differed from the one that
+sign-off had judged), and a sign-off run of that layout failed ``electrical``
+on the scan enable (186 pins over 0.32 ns at SS). ``make eco-top`` then gave
+the signed-off layout again, byte for byte. The README lists this as open.
+
+Release 1.0.1 from its commit
+-----------------------------
+
+A fresh clone checked out at ``b1b4ba5`` (release 1.0.1), with an empty build
+folder, ran ``make final-tile views-tile synth-top final-top eco-top`` on the
+same machine after release 1.1's runs. The tile's DEF (MD5 ``7d7342bb``) and
+the top's DEF (MD5 ``c695cb31``) equal release 1.0's, so release 1.0.1 still
+builds from its own commit. The run was stopped while it wrote the top's
+views, and sign-off was not run on it again.

@@ -53,6 +53,10 @@ tile route, stage balance    mxu_tile  final           +106.3    0         +12.4
 tile sign-off, ac30460       mxu_tile  sign-off        +109.1    0         +13.1      0         0    2,680       tile-power-area.rst
 top route on the new tile    mxu       final           +31.1     0         +6.0                 0    5,953       tile-power-area.rst
 top sign-off, new tile       mxu       sign-off        +32.5     0         +6.0                 0    5,953       tile-power-area.rst
+fresh clone 186da60, tile    mxu_tile  sign-off        +109.1    0         +13.1      0         0    2,680       release-build.rst
+fresh clone 186da60, top     mxu       sign-off        +32.5     0         +6.0                 0    5,953       release-build.rst
+tile --release, 186da60      mxu_tile  sign-off        +109.1    0         +13.1      0         0    2,680       release-build.rst
+top --release, 186da60       mxu       sign-off        +32.5     0         +6.0                 0    5,953       release-build.rst
 ===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
 
 (1) Gcell edges over the capacity that the router keeps after its layer

@@ -9,87 +9,101 @@ four-term BF16 dot-product units with FP32 accumulation, so the unit does 128
 multiply-accumulates a cycle at 1.0 GHz. It is built in ASAP7 from standard
 cells alone, and the tile is hardened once and placed sixteen times.
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is commit `b1b4ba5`. It keeps the layouts of release 1.0 byte
-for byte (the tile's and the top's DEF and netlist, on the RTL of `b8d57b7`)
-and hands them off with new timing views. Each level has a view for each
-corner and mode (functional and shift); each output arc is indexed by the
-load outside the block, with the block's own wire inside the arc; and every
-setup, hold and clock-to-output arc is anchored to the sign-off timer's
-figure for the routed block. `make check-handoff` times every port of both
-levels' views, read by a timer as the level above reads them, against the
-routed levels in both modes at SS, TT and FF, and passes: the views agree
-within 0.90 ps at 40 ps of input slew and 20 fF, and exactly at the point
-where they are anchored. On release 1.0's views the same check fails: the
-hold of the top's `ld_valid` was 4.35 ps high at SS, and there were no shift
-views (`runs/handoff-views.rst`).
+Release 1.1 is commit `186da60`, on the RTL of `b8d57b7`. It recovers
+power and area in the lane tile, which the unit places sixteen times, and
+rebuilds the top on the new tile:
+
+- The tile's power at TT on the workload is 2.658 mW against 3.030 mW (12.3%
+  less), its cell area 2,679.7 um2 against 2,844.9 um2 (5.8% less) and its
+  outline 4,556.0 um2 against 4,670.3. It has 477 hold cells against 1,099.
+- Hold repair uses the kit's delay cells, and the scan chains run through one
+  clock gate's flops after another. The B operand inputs alone had carried
+  387 hold buffers, 6% of the tile's power.
+- The clock tree's leaves aim at 60 ps of slew (0.45 mW against 0.52 mW).
+- The tile synthesizes at 850 ps, and a stage balance after routing moves
+  cells of low threshold to regular threshold where a stage leads the
+  slowest one by more than 35 ps: the routed DPU stages lie 36.6 ps apart.
+- The top is 420.768 x 221.4 um (93,158 um2 against 95,033) and uses
+  65.7 mW against 70.9 mW.
+
+`runs/tile-power-area.rst` gives the power by group before and after, the
+trials and the cause of the stage spread. The aim of 8% less tile area is not
+met (5.8%), because synthesis, scan flops and port buffers alone come to
+2,558 um2 of the 2,617 um2 aimed at.
 
 Both levels are signed off on this commit: the installed `signoff` command
 gives SIGNOFF PASS for the tile and the top with `--release` (tile 28 checks,
-top 30, nothing pending, the record of release 1.0 within 2%). `make signoff`
-in a fresh clone of `b1b4ba5` builds both levels from the RTL, signs them off
-and runs the own checks in 52 minutes on a 15-core machine, four threads a
-stage, and gives the release layouts byte for byte (`runs/release-build.rst`).
+top 30, nothing pending, the record within 2%). `make signoff` in a fresh
+clone of `186da60` builds both levels from the RTL, signs them off and runs
+the own checks in 1 hour 0 minutes 31 seconds on a 15-core machine, four
+threads a stage, while the two `--release` runs shared the machine, and gives
+the signed-off layouts byte for byte (`runs/release-build.rst`).
 
-Open in this release (details under Status): the top keeps 2,715 hold cells
-against an aim of a few hundred, because each input port's register needs 25
-to 40 ps of data delay at the fast corner; one mutant of the top cannot show
-at a port.
+Open in this release (details under Status): the tile's area aim; the top's
+2,672 hold cells against an aim of a few hundred; one mutant of the top that
+cannot show at a port.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `c972e4c`: the RTL of `b8d57b7` and the flow of
-`c972e4c`, signed off at both levels with `--record` and `--release`. Its
-layouts are those of release 1.0.1. Its timing views were the layout tool's
-models as it wrote them, with no shift-mode views, and the
-integration notes of that release told the integrator to time the top's
-outputs around them.
+| Release | Commit | Tile power (mW, TT) | Tile cell area (um2) | Top cell area (um2) | Placed cells, tile / top | Tile setup / hold (ps) | Top setup / hold (ps) |
+|---|---|---|---|---|---|---|---|
+| 1.1 | `186da60` | 2.658 | 2,679.7 | 5,952.6 | 16,767 / 37,382 | +109.1 / +13.1 | +32.5 / +6.0 |
+| 1.0.1 | `b1b4ba5` | 3.030 | 2,844.9 | 5,817.7 | 18,118 / 37,486 | +109.2 / +13.4 | +22.2 / +7.0 |
+| 1.0 | `c972e4c` | 3.030 | 2,844.9 | 5,817.7 | 18,118 / 37,486 | +109.2 / +13.4 | +22.2 / +7.0 |
+
+Release 1.0.1 keeps release 1.0's layouts byte for byte and ships timing
+views for each corner and mode, with every output arc indexed by the load
+outside the block and every arc anchored to the sign-off timer's figure for
+the routed block (`runs/handoff-views.rst`). Release 1.0 is the first signed-off
+release. Each release builds from its own commit with `make signoff`
+(`runs/release-build.rst`).
 
 ![Routed top](doc/images/mxu_routed.png)
 
-The routed top (425.088 x 223.56 um): the sixteen tiles, the port register
-strip and control logic along the west edge, spines A and B, and the fabric
-bus over the east column. Signal wiring is shown, the supply mesh is not. The
-picture comes from the release layout (`make pictures`).
+The routed top of release 1.1 (420.768 x 221.4 um): the sixteen tiles, the
+port register strip and control logic along the west edge, spines A and B, and
+the fabric bus over the east column. Signal wiring is shown, the supply mesh is
+not. The picture comes from the release layout (`make pictures`).
 
 ## Targets and results
 
 `signoff` is the installed sign-off command, and a level is signed off only
-when it reports SIGNOFF PASS. Unless a row says otherwise, a figure comes from
-the release layouts, which `make signoff` builds at `b1b4ba5` (release 1.0.1)
-and at `c972e4c` (release 1.0) alike: the tile (the same layout as at
-`6a8e964`) and the top (RTL `b8d57b7`; the same layout as built at `2ce07ab`
-with a second round of the routed repair). The column of release 1.0.1 gives
-the runs on `b1b4ba5`, that of release 1.0 the runs on `c972e4c`. Runs are
-listed in `runs/runs.rst` and their records in `runs/`.
+when it reports SIGNOFF PASS. Unless a row says otherwise, a figure of release
+1.1 comes from the layouts that `make signoff` builds at `186da60`, and
+a figure of release 1.0.1 from those it builds at `b1b4ba5`. Runs are listed in
+`runs/runs.rst` and their records in `runs/`.
 
-| Target | Limit | Release 1.0.1 (`b1b4ba5`) | Release 1.0 (`c972e4c`) | Run |
+| Target | Limit | Release 1.1 (`186da60`) | Release 1.0.1 (`b1b4ba5`) | Run |
 |---|---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks with `--release` | SIGNOFF PASS, 28 checks with `--release` | `signoff run signoff/mxu_tile.toml --record`, `--release` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 30 checks with `--release` | `signoff run signoff/mxu.toml --record`, `--release` |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | tile +109.2 ps, top +22.2 ps | tile +109.2 ps, top +22.2 ps | sign-off `slack` |
-| Hold at FF, 8 ps | >= 0 | tile +13.4 ps, top +7.0 ps | tile +13.4 ps, top +7.0 ps | sign-off `slack` |
-| Port registers near the mean clock arrival | 50 ps | tile 9.4 ps, top 18.9 ps | tile 9.4 ps, top 18.9 ps | sign-off `clocks` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | tile +109.1 ps, top +32.5 ps | tile +109.2 ps, top +22.2 ps | sign-off `slack` |
+| Hold at FF, 8 ps | >= 0 | tile +13.1 ps, top +6.0 ps | tile +13.4 ps, top +7.0 ps | sign-off `slack` |
+| Tile power, workload at TT | aim 2.73 mW (10% below 1.0) | 2.658 mW | 3.030 mW | sign-off `power`, `runs/tile-power-area.rst` |
+| Tile cell area | aim 2,617 um2 (8% below 1.0) | 2,679.7 um2 (not met) | 2,844.9 um2 | sign-off, `runs/tile-power-area.rst` |
+| Hold cells a tile | aim 550 | 477 | 1,099 | `runs/tile-power-area.rst` |
+| Port registers near the mean clock arrival | 50 ps | tile 36.8 ps, top 14.7 ps | tile 9.4 ps, top 18.9 ps | sign-off `clocks` |
 | Port budgets (op 450, ld 500, st 500, cpl 400, fab 550 ps) | as written | met in the constraints | met in the constraints | sign-off `sdc` |
-| Outline | tile 4,675 um2, top 95,100 um2 | 4,670.3 um2, 95,033 um2 | 4,670.3 um2, 95,033 um2 | sign-off `goals` |
-| Timing views against the routed levels: every port, both modes, SS, TT and FF | 2 ps | pass: largest 0.90 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | fails: top `ld_valid` hold 4.35 ps at SS; no shift-mode views | `make check-handoff` |
-| Flat timing of both levels, every mode, SS and FF | >= 0 | setup +16.2 ps SS, hold +6.5 ps FF, functional mode; shift mode passes | setup +16.2 ps SS, hold +6.5 ps FF, functional mode; shift mode passes | `make check-flat-timing` on both sign-off runs |
+| Outline | tile 4,675 um2, top 95,100 um2 | 4,556.0 um2, 93,158 um2 | 4,670.3 um2, 95,033 um2 | sign-off `goals` |
+| Timing views against the routed levels: every port, both modes, SS, TT and FF | 2 ps | pass: largest 0.92 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | pass: largest 0.90 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | `make check-handoff` |
+| Flat timing of both levels, every mode, SS and FF | >= 0 | setup +24.0 ps SS, hold +6.0 ps FF, functional mode; shift mode passes | setup +16.2 ps SS, hold +6.5 ps FF, functional mode; shift mode passes | `make check-flat-timing` on both sign-off runs |
 | Throughput, sustained workload | >= 0.90 | 0.943 | 0.943 | bench `+test=workload`, sign-off `bench` |
 | C read to C write-back | <= 8 cycles | 7 | 7 | pipeline, `doc/specification.rst` |
 | Staging register to multiplier inputs | 3 cycles, every lane | 3 | 3 | pipeline, `doc/specification.rst` |
-| DPU stage slack spread after routing | <= 60 ps | 40.9 ps | 40.9 ps | `make stage-slack-tile` |
-| Flop fanout, broadcast, stall, select | <= 32 sinks | tile 25, top 23, routed | tile 25, top 23, routed | `make check-fanout` |
+| DPU stage slack spread after routing | <= 60 ps | 36.6 ps (slowest stage D4 at 108.4 ps) | 40.9 ps | `make stage-slack-tile` |
+| Flop fanout, broadcast, stall, select | <= 32 sinks | tile 25, top 18, routed | tile 25, top 23, routed | `make check-fanout` |
 | Duplicate registers paired in equivalence | every one | tile 3,292 of 3,292 (routed), top 7,536 of 7,536 (placed) | tile 3,292 of 3,292 (routed), top 7,536 of 7,536 (placed) | `make check-equivalence` |
 | Scan chains, shifted through the routed netlists | every chain | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top | `make check-scan` |
 | Control outputs known after reset, four-state | no unknown | pass: top and tile RTL, synthesized tile | pass: top and tile RTL, synthesized tile | `make check-reset-sim` |
 | SLVT share | <= 35% | tile 0%, top 0% | tile 0%, top 0% | `make check-slvt-tile check-slvt-top` |
-| Tile utilization | 60% at start | 60% floorplan, 65% routed | 60% floorplan, 65% routed | `make check-floorplan-tile`, sign-off |
+| Tile utilization | 60% at start | 60% floorplan, 63% routed | 60% floorplan, 65% routed | `make check-floorplan-tile`, sign-off |
 | Plain channels | <= 12 um | 5.4 um | 5.4 um | `make check-floorplan-top` |
-| Static IR drop | 1% tile, 2% top | tile 0.12%, top 0.67% | tile 0.12%, top 0.67% | sign-off `ir` |
-| Placed cells | about 430,000 | 327,374 (16 x 18,118 in the tiles, 37,486 in the top); 272,535 logic cells | 327,374 (16 x 18,118 in the tiles, 37,486 in the top); 272,535 logic cells | sign-off `placement` |
-| Hold cells in the top | a few hundred (aim) | 2,715 (11,591 at `6a8e964`) | 2,715 (11,591 at `6a8e964`) | `runs/top-hold-buffers.rst` |
-| Power, workload at TT | recorded | top 70.9, of it 48.5 in the tiles mW; tile 3.0 mW | top 70.9, of it 48.5 in the tiles mW; tile 3.0 mW | sign-off `power` |
+| Static IR drop | 1% tile, 2% top | tile 0.31%, top 0.85% | tile 0.12%, top 0.67% | sign-off `ir` |
+| Placed cells | about 430,000 | 305,654 (16 x 16,767 in the tiles, 37,382 in the top) | 327,374 (16 x 18,118 in the tiles, 37,486 in the top) | sign-off `placement` |
+| Hold cells in the top | a few hundred (aim) | 2,672 | 2,715 (11,591 at `6a8e964`) | `runs/top-hold-buffers.rst`, `runs/tile-power-area.rst` |
+| Power, workload at TT | recorded | top 65.7 mW, of it 42.5 in the tiles; tile 2.658 mW | top 70.9 mW, of it 48.5 in the tiles; tile 3.030 mW | sign-off `power` |
 | Line and branch coverage | >= 90% | tile 100/100%, top 100/99.6% | tile 100/100%, top 100/99.6% | sign-off `coverage` |
 | Mutants caught | 85% and 70% | tile 30/30, 20/20; top 29/30, 20/20 | tile 30/30, 20/20; top 29/30, 20/20 | sign-off `mutants` |
 
@@ -122,7 +136,7 @@ Closed:
   the top's netlist at the end of placement, with every copy of the
   broadcast, stall and select registers among the pairs
   (`runs/equivalence-pairing.rst`).
-- The top's hold cells fell from 11,591 to 2,715: scan chains run through one
+- The top's hold cells fell from 11,591 to 2,715 in release 1.0: scan chains run through one
   clock gate's flops before the next, clock gates are copied into each clock
   region they serve, the control region's clock branch is built like the
   spines', and hold repair may use delay cells (`runs/top-hold-buffers.rst`).
@@ -133,31 +147,43 @@ Closed:
   checks it on both levels (`runs/handoff-views.rst`).
 - Every reStructuredText file under `doc/` and `runs/` parses without a
   warning, and `make ci` checks it (`runs/checks-docs.rst`).
+- The tile's power at TT on the workload fell by 12.3% and its hold cells
+  from 1,099 to 477: hold repair uses delay cells, the scan chains run by
+  clock gate, the clock tree's leaves aim at 60 ps of slew, synthesis runs at
+  850 ps, and a stage balance after routing keeps the DPU stages within
+  36.6 ps (`runs/tile-power-area.rst`).
 
 Open:
 
-- The top keeps 2,715 hold cells, 1,888 of them on the inputs of the load
-  unit and the fabric stage. Sign-off times an input's budget from the early
-  clock of a register at the mean arrival and its capture from the late
-  clock, with no common path, so each input needs 25 to 40 ps of data delay
-  at the fast corner. Fewer would need a shorter clock latency (the tile's
-  own tree and the trunk to the tile pins), which was not tried.
-- The top's layout is sensitive to small changes of its inputs. Rebuilt on
-  the tile's anchored views, which differ from the tile's models by at most
-  0.4 ps, the top came out with 4,686 hold cells instead of 2,715 (setup
-  +27.4 ps, hold +5.1 ps, 38,732 cells; it passed sign-off). The top's layout
-  therefore reads the tile's models as the layout tool writes them, and
-  sign-off, the top's views and the hand-off read the anchored views
-  (`runs/handoff-views.rst`, `flow/mxu/config.mk`).
-- The top's routed netlist holds 48 clock gate copies that have no partner in
-  the RTL, so the paired equivalence check reads the top's netlist at the end
-  of placement, before the clock tree.
+- The tile's cell area is 2,679.7 um2 against the aim of 2,617 um2 (8% below
+  release 1.0). Synthesis gives 2,302.8 um2 at any period from 850 ps on, and
+  the scan flops and port buffers bring the tile to 2,558 um2 before
+  placement, which leaves 59 um2 for the clock tree, hold cells and repairs
+  (`runs/tile-power-area.rst`).
+- The top keeps 2,672 hold cells, most of them on the inputs of the load unit
+  and the fabric stage. Sign-off times an input's budget from the early clock
+  of a register at the mean arrival and its capture from the late clock, with
+  no common path, so each input needs 25 to 40 ps of data delay at the fast
+  corner (`runs/top-hold-buffers.rst`).
+- The top's layout is sensitive to small changes of its inputs, so it reads
+  the tile's models as the layout tool writes them, while sign-off, the top's
+  views and the hand-off read the anchored views (`runs/handoff-views.rst`).
+- After a change of the flow's settings, `make views-top` or `make handoff`
+  alone rebuilds the top without the repair of the routed top, which only
+  `make eco-top` runs (as `make signoff` does). The hand-off then stops,
+  because the top's DEF differs from the one that sign-off judged, and the
+  top fails sign-off's slew check. Run `make eco-top` first.
+- The top's routed netlist holds 104 clock gates where the RTL has 57, since
+  the clock tree copies gates into each region they serve. The copies have no
+  partner in the RTL, so the paired equivalence check reads the top's netlist
+  at the end of placement, before the clock tree.
 - One top mutant survives: a lane's read-out leaf valid stuck at 1 shows only
   in the tile bench, whose `regfile` run catches it.
-- The tile keeps its scan chains by place (1,099 hold cells a tile); chains
-  by clock gate halved them but left the routed DPU stages 65 ps apart.
-- The unit is about 327,000 placed cells against the 430,000 estimate, with
+- The unit is about 306,000 placed cells against the 430,000 estimate, with
   every unit at full size and nothing added.
+- Sign-off times the top's shift mode with the tile's functional views, since
+  its `[[macro]]` entry takes one Liberty file a corner. Flat timing covers
+  shift mode across the levels.
 
 ## Building
 
@@ -183,12 +209,13 @@ ASAP7 platform, and Python 3.
 `make signoff` in a fresh clone, with an empty `build/`, took the times below
 (wall time by `/usr/bin/time`). In every run the flow's stages ran four
 threads each (`NUM_CORES` and the tools' `-threads`), and the sign-off
-command ran its own tools beside one another: the two runs on the 15-core
-machine used 7.8 and 9.2 cores on average. Where a run shared the machine
+command ran its own tools beside one another: the runs on the 15-core
+machine used 7.1 to 9.2 cores on average. Where a run shared the machine
 with other work, the table says so.
 
 | Commit | Wall time | Machine | Run |
 |---|---|---|---|
+| `186da60` (release 1.1) | 60 min 31 s | 15 cores, 47 GB, shared with both `--release` runs | `runs/release-build.rst` |
 | `b1b4ba5` (release 1.0.1) | 52 min 9 s | 15 cores, 47 GB, shared for 11 minutes with a sign-off run | `runs/release-build.rst` |
 | `79f9e65` | 38 min 9 s | 15 cores, 47 GB, shared with one other layout build | `runs/release-build.rst` |
 | `c972e4c` (release 1.0) | 35 min 55 s | core count not recorded | `runs/release-build.rst` |
