@@ -51,12 +51,25 @@ def reference_registers(path):
     return cells
 
 
+def where(net):
+    """A suspect's net as the checker gives it, a net's name or a phrase."""
+    return net if str(net).startswith("at ") else f"at net {net}"
+
+
+def reference_clock_gates(path):
+    """Instance names of the reference's library clock gates."""
+    text = open(path).read()
+    return {unescape(name) for name in re.findall(r"^\s*ICG\w*\s+(\\\S+|\w+)\s*\(", text, re.M)}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(GROUPS))
     parser.add_argument("--report", required=True, help="report_json of the run")
     parser.add_argument("--reference", required=True, help="reference netlist of the run")
     parser.add_argument("--netlist", required=True, help="netlist of the run")
+    parser.add_argument("--cloned-gates", choices=["refuse", "allow"], default="refuse",
+                        help="the job's cloned_gates setting: whether copies of clock gates may stand for their gate")
     parser.add_argument("--status", type=int, required=True, help="exit code of the run")
     args = parser.parse_args()
     label = f"equivalence {args.level}"
@@ -73,7 +86,8 @@ def main():
     names = {f"{cell}[{index}]": bit for cell, bits in cells.items() for index, bit in enumerate(bits)}
     flops = {base_name_of(instance) for instance, (master, _) in netlist.instances.items() if FLOP.match(master)}
     gates = {instance for instance, (master, _) in netlist.instances.items() if master.startswith("ICG")}
-    print(f"{label}: reference {len(names)} register bits in {len(cells)} cells, "
+    reference_gates = reference_clock_gates(args.reference)
+    print(f"{label}: reference {len(names)} register bits in {len(cells)} cells and {len(reference_gates)} clock gates, "
           f"netlist {len(flops)} flops and {len(gates)} clock gates", flush=True)
     named = sum(1 for bit in names.values() if bit in flops)
     print(f"{label}: register bits of the reference with a flop of their name: {named} of {len(names)}")
@@ -85,24 +99,61 @@ def main():
     stores = report.get("counted", {}).get("stores") or [None, None]
     pairs = report.get("registers")
 
+    # Copies of clock gates in the netlist: each is named after its gate, with
+    # the clock region that it serves after an underscore
+    copies = {}
+    for gate in sorted(gates - reference_gates):
+        owners = [owner for owner in reference_gates if gate.startswith(owner + "_")]
+        copies[gate] = max(owners, key=len) if owners else None
+    missing_gates = sorted(reference_gates - gates)
+
     # Registers paired one to one
     if pairs:
         print(f"{label}: registers paired one to one: {pairs['paired']} of {stores[0]} and {stores[1]} "
-              f"({len(names)} flops, {len(gates)} clock gates), copies {pairs['clones']}, "
+              f"({len(names)} flops, {len(reference_gates)} clock gates), copies {pairs['clones']}, "
               f"unpaired {pairs['unpaired'][0]} and {pairs['unpaired'][1]}, "
               f"{pairs.get('turned_count', 0)} holding the complement")
-        if pairs["paired"] != stores[0] or pairs["paired"] != stores[1]:
-            failures.append(f"{pairs['paired']} pairs against {stores[0]} and {stores[1]} registers")
-        if pairs["clones"] or any(pairs["unpaired"]):
-            failures.append("copies or unpaired registers")
-        if pairs["paired"] != len(names) + len(gates):
-            failures.append(f"{pairs['paired']} pairs against {len(names)} register bits and {len(gates)} clock gates")
+        if pairs["paired"] != stores[0]:
+            failures.append(f"{pairs['paired']} pairs against {stores[0]} registers of the reference")
+        if pairs["paired"] + pairs["clones"] != stores[1]:
+            failures.append(f"{pairs['paired']} pairs and {pairs['clones']} copies against {stores[1]} registers "
+                            "of the netlist")
+        if any(pairs["unpaired"]):
+            failures.append("unpaired registers")
+        if pairs["clones"] != len(copies):
+            failures.append(f"the checker counts {pairs['clones']} copies, the netlist has {len(copies)} clock gates "
+                            "that the reference lacks")
+        if pairs["clones"] and args.cloned_gates != "allow":
+            failures.append("copies of registers without cloned_gates: allow")
+        if pairs["paired"] != len(names) + len(reference_gates):
+            failures.append(f"{pairs['paired']} pairs against {len(names)} register bits and "
+                            f"{len(reference_gates)} clock gates")
         for golden, candidate in pairs.get("renamed", []):
             if names.get(golden, golden) != base_name_of(candidate):
                 failures.append(f"{names.get(golden, golden)} is paired with {candidate}")
     else:
         print(f"{label}: registers paired one to one: none shown ({stores[0]} and {stores[1]} registers)")
         failures.append("no register is shown paired")
+
+    # Every clock gate of the reference keeps its instance, and every copy maps to one
+    if missing_gates:
+        failures.append(f"{len(missing_gates)} clock gates of the reference have no instance of their name, "
+                        f"such as {missing_gates[0]}")
+    orphans = sorted(gate for gate, owner in copies.items() if owner is None)
+    if orphans:
+        failures.append(f"{len(orphans)} clock gates of the netlist are no gate of the reference nor named after "
+                        f"one, such as {orphans[0]}")
+    if copies:
+        by_gate = {}
+        for gate, owner in copies.items():
+            if owner:
+                by_gate.setdefault(owner, []).append(gate[len(owner) + 1:])
+        print(f"{label}: copies of clock gates: {len(copies)}, each named after its gate in the RTL "
+              f"({len(by_gate)} gates have copies):")
+        for owner in sorted(by_gate):
+            print(f"{label}:   {owner}: {len(by_gate[owner])} ({', '.join(sorted(by_gate[owner]))})")
+    else:
+        print(f"{label}: copies of clock gates: none")
 
     # Fanout registers of the broadcast, stall and select paths, every copy
     counts = []
@@ -140,9 +191,21 @@ def main():
         print(f"{label}: points that differ: {diagnosis['failing_found']}, undecided {diagnosis.get('undecided', 0)}; "
               f"of the {len(failing)} listed, {unknown} rest on an unknown bit of the reference")
 
-    # Verdict
+    # Cells that the checker names as the cause of a difference
+    for suspect in [entry for entry in diagnosis.get("suspects", []) if entry.get("sure")][:10]:
+        print(f"{label}: cause{' (proved)' if suspect.get('proved') else ''}: {suspect.get('cell')} "
+              f"({suspect.get('type')}), {where(suspect.get('net'))}, which should be {suspect.get('should_be')}")
+
+    # Verdict, with the settings that the checker says a pass rests on
     proved = args.status == 0 and verdict == "EQUIVALENT"
     print(f"{label}: verdict: {'equal' if proved else 'not proved'}, exit {args.status}")
+    assumes = report.get("assumes")
+    if proved and not isinstance(assumes, list):
+        failures.append("the report does not say what the pass assumes")
+    for assumption in assumes or []:
+        print(f"{label}: the run assumes: {assumption}")
+    if proved and args.cloned_gates == "allow" and not any(a.startswith("cloned_gates: allow") for a in assumes or []):
+        failures.append("the job allows copies of clock gates but the pass does not name it")
     if not proved:
         failures.append("not proved equal")
     for failure in failures:

@@ -84,9 +84,12 @@ endef
 # that the RTL cannot make. The kit's flops hold the complement of their data
 # input, so a register may pair with its complement (polarity: either). The
 # stage files get the black boxes' ports, without which eqcheck reads none of
-# them.
+# them. Where the clock tree has copied clock gates, as in the routed top,
+# eqcheck's cloned_gates: allow lets the registers behind a copy pair with
+# their registers in the RTL, the copy proved to act as its gate; a pass then
+# names that setting, and equivalence_pairs.py maps each copy to its gate.
 # $(1) work folder, $(2) top, $(3) sources, $(4) netlist, $(5) synthesis stages,
-# $(6) black boxes (optional)
+# $(6) black boxes (optional), $(7) copies of clock gates: refuse (default) or allow
 define equivalence
 	rm -rf $(1)
 	mkdir -p $(1)/in
@@ -103,6 +106,7 @@ define equivalence
 	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))]"; \
 	  echo "mode: replace"; \
 	  echo "registers: paired"; \
+	  echo "cloned_gates: $(or $(7),refuse)"; \
 	  echo "polarity: either"; \
 	  echo "controls: plain"; \
 	  echo "golden_x: free"; \
@@ -118,7 +122,7 @@ define equivalence
 	(cd $$(realpath $(1)) && timeout 2400 $(EQUIVALENCE_TOOL) --config job.yaml > run.log 2>&1); \
 		status=$$?; tail -1 $(1)/run.log | cut -c1-400; \
 		python3 tools/equivalence_pairs.py --level $(2) --report $(1)/report.json --reference $(1)/in/ref.v \
-			--netlist $(1)/in/netlist.v --status $$status > $(1)/pairs.txt; \
+			--netlist $(1)/in/netlist.v --cloned-gates $(or $(7),refuse) --status $$status > $(1)/pairs.txt; \
 		pairs=$$?; cat $(1)/pairs.txt; test $$status -eq 0 -a $$pairs -eq 0
 endef
 
