@@ -18,8 +18,8 @@ help:
 	@echo "make views-tile      hand-off views of the routed tile"
 	@echo "make synth-top       synthesize the top with the tile as a hardened block"
 	@echo "make final-tile      the tile through clock tree, routing and GDS"
-	@echo "make floorplan-top place-top cts-top route-top final-top eco-top views-top"
-	@echo "                     the top's stages to GDS, its repair on sign-off's extraction, its views"
+	@echo "make floorplan-top place-top cts-top route-top eco-top final-top views-top"
+	@echo "                     the top's stages to GDS, with the repair of the routed top (eco-top), its views"
 	@echo "make stage-slack-tile the DPU stage slack report of the routed tile"
 	@echo "make check-own       flop fanout, reset, scan shift, flat timing and equivalence checks"
 	@echo "make handoff         both levels' hand-off files, manifest and view cross-check in build/handoff"
@@ -126,7 +126,7 @@ signoff:
 	@status=0; \
 	$(MAKE) final-tile views-tile || status=1; \
 	signoff run signoff/mxu_tile.toml || status=1; \
-	$(MAKE) synth-top final-top eco-top views-top || status=1; \
+	$(MAKE) synth-top final-top views-top || status=1; \
 	signoff run signoff/mxu.toml || status=1; \
 	$(MAKE) -k stage-slack-tile check-own check-floorplan-tile check-floorplan-top check-slvt-tile check-slvt-top \
 		check-power-sources || status=1; \

@@ -47,7 +47,7 @@ Folder              Content                                     Made by
                     and ``_fast`` are sign-off's
 ``sdc/``            constraints of the ``func`` and ``shift``   committed
                     modes
-``database/``       routed database and DEF as ``make``         ``eco-top``
+``database/``       routed database and DEF as ``make``         ``final-top``
                     rebuilds them
 ``reports/``        final timing, scan chains, flop fanout,     several
                     sign-off report (and the tile's stage

@@ -40,7 +40,7 @@ HANDOFF_RUNS_mxu = $(notdir $(wildcard runs/*.rst))
 HANDOFF_FILES_mxu_tile = $(call handoff_views,mxu_tile,views-tile,final-tile,global-place-tile) \
 	reports/stage_slack.txt=build/mxu_tile/reports/stage_slack.txt=stage-slack-tile \
 	$(foreach record,$(HANDOFF_RUNS_mxu_tile),runs/$(record)=runs/$(record)=committed)
-HANDOFF_FILES_mxu = $(call handoff_views,mxu,views-top,eco-top,place-top) \
+HANDOFF_FILES_mxu = $(call handoff_views,mxu,views-top,final-top,place-top) \
 	power/mxu_power.toml=signoff/mxu_power.toml=committed \
 	$(foreach record,$(HANDOFF_RUNS_mxu),runs/$(record)=runs/$(record)=committed)
 

@@ -6,6 +6,10 @@ TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/mxu/base
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_NETLIST ?= $(TOP_SYNTH)/mxu.v
 TOP_FLOW_SETTINGS = $(TOP_CONFIG) tools/tools.mk "$(PNR_DONT_USE)"
+# Databases of the detailed route and of its repair, each the output of a stage
+TOP_ROUTED := $(TOP_BUILD)/route/5_2_route.odb
+TOP_REPAIRED := $(TOP_BUILD)/eco/5_2_route.odb
+TOP_FINAL := $(TOP_BUILD)/final
 
 # Tile views, which the tile's rules make with its slow Liberty; another folder
 # with the same files can stand in for them
@@ -142,12 +146,6 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/reports/place.txt flow/mxu/picture.tcl
 # Clock tree: own trunk and taps, trees below them, then repair with the
 # constraints read again
 .PHONY: cts-top
-# Netlist at the end of placement, before the clock tree copies clock gates,
-# for the equivalence check with registers paired
-$(TOP_BUILD)/place/mxu.v: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow/common/write_netlist.tcl
-	mkdir -p $(TOP_BUILD)/place
-	NETLIST_ODB=$< NETLIST_FILE=$@ $(call pnr_script,flow/common/write_netlist.tcl,$(TOP_BUILD)/place/netlist.log)
-
 cts-top: $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/reports/cts.txt
 
 $(TOP_STAMPS)/cts.in: $(TOP_RESULTS)/3_6_place_repair_timing.odb FORCE
@@ -161,7 +159,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.in
 
 # Global route, with setup and hold repaired on its wires, and detailed route
 .PHONY: route-top
-route-top: $(TOP_RESULTS)/5_2_route.odb $(TOP_BUILD)/reports/global_route.txt
+route-top: $(TOP_ROUTED) $(TOP_BUILD)/reports/global_route.txt
 
 $(TOP_STAMPS)/global-route.in: $(TOP_RESULTS)/4_cts.odb FORCE
 	@flow/common/stamp.sh $@ $(TOP_RESULTS)/4_cts.odb flow/mxu/fastroute.tcl flow/mxu/global_route_repair.tcl \
@@ -173,34 +171,92 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/global-route.in
 $(TOP_STAMPS)/detail-route.in: $(TOP_RESULTS)/5_1_grt.odb FORCE
 	@flow/common/stamp.sh $@ $(TOP_RESULTS)/5_1_grt.odb flow/mxu/route_eco.tcl $(TOP_FLOW_SETTINGS)
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/detail-route.in
+# The router's database is kept as the stage's own, since the flow's later
+# steps read and the repair below rewrites 5_2_route.odb in the results
+$(TOP_ROUTED): $(TOP_STAMPS)/detail-route.in
 	$(call orfs,$(TOP_CONFIG),do-5_2_route)
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/5_2_route.odb $@
+
+# Repair of the routed top on its extracted parasitics, a stage of its own:
+# nets over a slew limit, the scan enable's among them, and the router's
+# last markers. The flow's repairs before routing work on estimated wires and
+# leave some behind. The stage starts from the router's database, finishes it
+# and extracts it, and repairs it on that extraction. The new buffers' wires
+# are known only once routed and extracted, so it finishes, extracts and
+# reports again after each round, and repeats while the report reads a slew
+# over its limit, at most three rounds; one round left two pins at 0.338 ns
+# against 0.32. Its output is the repaired database, which the finish below
+# reads; nothing after detailed routing reads the router's own.
+.PHONY: eco-top top-finish-steps
+eco-top: $(TOP_REPAIRED)
+
+$(TOP_STAMPS)/eco.in: $(TOP_ROUTED) FORCE
+	@flow/common/stamp.sh $@ $(TOP_ROUTED) $(TOP_RESULTS)/5_1_grt.sdc flow/mxu/eco.tcl flow/mxu/route_eco.tcl \
+		flow/mxu/final_report.tcl flow/common/extract.tcl flow/common/route_timing.tcl $(TILE_VIEW_FILES) \
+		$(TOP_FLOW_SETTINGS)
+
+$(TOP_REPAIRED): $(TOP_STAMPS)/eco.in
+	rm -f $@
+	cp $(TOP_ROUTED) $(TOP_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory top-finish-steps
+	@for round in 1 2 3; do \
+		echo "eco-top: round $$round"; \
+		$(call orfs,$(TOP_CONFIG),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mxu/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+			ECO_SPEF=$(TOP_FINAL)/mxu.spef) || exit 1; \
+		$(MAKE) --no-print-directory top-finish-steps || exit 1; \
+		grep "^max_slew" $(TOP_BUILD)/reports/final.txt || { echo "eco-top: no slew in the final report"; exit 1; }; \
+		if awk '/^max_slew/ { exit !($$2 <= $$4) }' $(TOP_BUILD)/reports/final.txt; then break; fi; \
+		if [ $$round -eq 3 ]; then echo "eco-top: a slew is still over its limit after three rounds"; exit 1; fi; \
+	done
+	mkdir -p $(@D)
+	cp $(TOP_BUILD)/reports/final.txt $(@D)/final.txt
+	cp $(TOP_RESULTS)/5_2_route.odb $@
 
 # Fill cells, final database, netlist and DEF, parasitics extracted from the
-# DEF, then the GDS with the tile's own GDS in each of its sixteen places
+# DEF, the final report, then the GDS with the tile's own GDS in each of its
+# sixteen places. The steps read 5_2_route.odb in the results, which the
+# stage sets to the repaired database first.
 .PHONY: final-top
-TOP_FINAL := $(TOP_BUILD)/final
 final-top: $(TOP_FINAL)/mxu.def $(TOP_FINAL)/mxu.gds $(TOP_BUILD)/reports/final.txt $(TOP_BUILD)/final.png
 
-$(TOP_STAMPS)/finish.in: $(TOP_RESULTS)/5_2_route.odb FORCE
-	@flow/common/stamp.sh $@ $(TOP_RESULTS)/5_2_route.odb flow/mxu/final_report.tcl $(TOP_FLOW_SETTINGS)
-
-$(TOP_RESULTS)/6_final.odb: $(TOP_STAMPS)/finish.in
+# The flow's steps after routing, the final netlist, DEF and extraction, and
+# the final report, on whatever 5_2_route.odb the results hold
+define top_finish_steps
 	$(call orfs,$(TOP_CONFIG),do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/mxu.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/mxu.v
+	EXTRACT_DEF=$(TOP_FINAL)/mxu.def EXTRACT_LEFS="$(TOP_LEFS)" EXTRACT_LIBS="$(TOP_TIMING_LIBS)" EXTRACT_SPEF=$(TOP_FINAL)/mxu.spef \
+		$(call extraction,flow/common/extract.tcl,$(TOP_FINAL)/extract.log)
+	mkdir -p $(TOP_BUILD)/reports
+	TIMING_ODB=$(TOP_RESULTS)/6_final.odb TIMING_SDC=$(TOP_SDC) TIMING_SLOW_LIBS="$(TOP_TIMING_LIBS)" \
+	TIMING_FAST_LIBS="$(TOP_FAST_LIBS)" TIMING_PARASITICS=$(TOP_FINAL)/mxu.spef TIMING_REPORT=$(TOP_BUILD)/reports/final.txt \
+		$(call pnr_script,flow/common/route_timing.tcl,$(TOP_BUILD)/reports/final.log)
+	cat $(TOP_BUILD)/reports/final.txt
+endef
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(MXU_TILE_GDS)
+top-finish-steps:
+	$(top_finish_steps)
+
+$(TOP_STAMPS)/finish.in: $(TOP_REPAIRED) FORCE
+	@flow/common/stamp.sh $@ $(TOP_REPAIRED) flow/mxu/final_report.tcl flow/common/extract.tcl \
+		flow/common/route_timing.tcl $(TILE_VIEW_FILES) $(TOP_FLOW_SETTINGS)
+
+$(TOP_FINAL)/mxu.def: $(TOP_STAMPS)/finish.in
+	cp $(TOP_REPAIRED) $(TOP_RESULTS)/5_2_route.odb
+	$(top_finish_steps)
+
+$(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/mxu.v $(TOP_FINAL)/mxu.spef $(TOP_BUILD)/reports/final.txt: $(TOP_FINAL)/mxu.def ;
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_FINAL)/mxu.def $(MXU_TILE_GDS)
 	$(call orfs,$(TOP_CONFIG),do-gds)
 
-$(TOP_FINAL)/mxu.def: $(TOP_RESULTS)/6_final.odb flow/common/extract.tcl
+# Clear the GDS dates, as the tile's, so that a rebuild of the same layout
+# gives the file that sign-off judged
+$(TOP_FINAL)/mxu.gds: $(TOP_RESULTS)/6_final.gds flow/common/gds_dates.py
 	mkdir -p $(TOP_FINAL)
-	cp $(TOP_RESULTS)/6_final.def $@
-	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/mxu.v
-	EXTRACT_DEF=$@ EXTRACT_LEFS="$(TOP_LEFS)" EXTRACT_LIBS="$(TOP_TIMING_LIBS)" EXTRACT_SPEF=$(TOP_FINAL)/mxu.spef \
-		$(call extraction,flow/common/extract.tcl,$(TOP_FINAL)/extract.log)
-
-$(TOP_FINAL)/mxu.gds: $(TOP_RESULTS)/6_final.gds
-	mkdir -p $(TOP_FINAL)
-	cp $< $@
+	python3 flow/common/gds_dates.py $< $@
 
 # Timing after each back-end stage: both corners, setup, hold and clock arrival
 TOP_FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(MXU_TILE_VIEWS)/model/mxu_tile_fast.lib
@@ -219,12 +275,6 @@ $(TOP_BUILD)/reports/global_route.txt: $(TOP_RESULTS)/5_1_grt.odb flow/common/ro
 		$(call pnr_script,flow/common/route_timing.tcl,$(TOP_BUILD)/reports/global_route.log)
 	cat $@
 
-$(TOP_BUILD)/reports/final.txt: $(TOP_FINAL)/mxu.def flow/common/route_timing.tcl
-	mkdir -p $(TOP_BUILD)/reports
-	TIMING_ODB=$(TOP_RESULTS)/6_final.odb TIMING_SDC=$(TOP_SDC) TIMING_SLOW_LIBS="$(TOP_TIMING_LIBS)" \
-	TIMING_FAST_LIBS="$(TOP_FAST_LIBS)" TIMING_PARASITICS=$(TOP_FINAL)/mxu.spef TIMING_REPORT=$@ \
-		$(call pnr_script,flow/common/route_timing.tcl,$(TOP_BUILD)/reports/final.log)
-	cat $@
 
 # Hand-off views of the routed top: GDS, abstract, netlist, parasitics,
 # constraints, and a timing view for each corner and mode, made as the tile's
@@ -315,23 +365,3 @@ check-power-sources: $(TOP_BUILD)/floorplan/power_sources.toml
 $(TOP_BUILD)/final.png: $(TOP_FINAL)/mxu.def flow/mxu/picture.tcl
 	MXU_PICTURE_DEF=$(TOP_FINAL)/mxu.def MXU_PICTURE=$@ MXU_PICTURE_LEFS="$(TOP_LEFS)" \
 		$(call picture,flow/mxu/picture.tcl,$(TOP_BUILD)/final_picture.log)
-
-# Repair of the routed top on its extracted parasitics: nets over a slew
-# limit, the scan enable's among them, and the router's last markers. The
-# flow's repairs before routing work on estimated wires and leave some
-# behind. The stages after routing then run again on the repaired database.
-# The new buffers' wires are known only once routed and extracted, so the
-# repair runs again while the final report reads a slew over its limit, at
-# most three rounds; one round left two pins at 0.338 ns against 0.32.
-.PHONY: eco-top
-eco-top: $(TOP_FINAL)/mxu.def
-	@for round in 1 2 3; do \
-		echo "eco-top: round $$round"; \
-		$(call orfs,$(TOP_CONFIG),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mxu/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
-			ECO_SPEF=$(TOP_FINAL)/mxu.spef) || exit 1; \
-		$(MAKE) --no-print-directory final-top || exit 1; \
-		grep "^max_slew" $(TOP_BUILD)/reports/final.txt || { echo "eco-top: no slew in the final report"; exit 1; }; \
-		if awk '/^max_slew/ { exit !($$2 <= $$4) }' $(TOP_BUILD)/reports/final.txt; then break; fi; \
-		if [ $$round -eq 3 ]; then echo "eco-top: a slew is still over its limit after three rounds"; exit 1; fi; \
-	done
-	$(MAKE) --no-print-directory views-top

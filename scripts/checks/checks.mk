@@ -42,13 +42,18 @@ newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
 CHECK_TILE_LAYOUT ?= $(call newest,$(TILE_BUILD)/final/mxu_tile.def $(TILE_BUILD)/place.def $(TILE_BUILD)/ci/global_place.v)
 CHECK_TOP_LAYOUT ?= $(call newest,$(PROJECT_ROOT)/build/mxu/final/mxu.def $(PROJECT_ROOT)/build/mxu/place.def)
 CHECK_TILE_LEF ?= $(TILE_BUILD)/views/mxu_tile.lef
+# Where a check reads a level's routed layout, it depends on the stage that
+# makes it, so that a stale build is brought up to date first: for the top
+# that is the finish after the repair of the routed top
+routed_tile = $(filter $(TILE_FINAL)/%,$(1))
+routed_top = $(filter $(TOP_FINAL)/%,$(1))
 
 .PHONY: check-fanout check-fanout-tile check-fanout-top
 
 check-fanout: check-fanout-tile check-fanout-top
 
 # Fanout of the broadcast, stall and select flops, synthesized and laid out
-check-fanout-tile:
+check-fanout-tile: $(call routed_tile,$(CHECK_TILE_LAYOUT))
 	@test -n "$(CHECK_TILE_LAYOUT)" || { echo "flop fanout mxu_tile: FAIL no placed or routed netlist"; exit 1; }
 	mkdir -p $(CHECKS_BUILD)/fanout
 	@status=0; \
@@ -59,7 +64,7 @@ check-fanout-tile:
 	done; \
 	exit $$status
 
-check-fanout-top:
+check-fanout-top: $(call routed_top,$(CHECK_TOP_LAYOUT))
 	@test -n "$(CHECK_TOP_LAYOUT)" || { echo "flop fanout mxu: FAIL no placed or routed netlist"; exit 1; }
 	mkdir -p $(CHECKS_BUILD)/fanout
 	@status=0; \
@@ -70,17 +75,18 @@ check-fanout-top:
 	done; \
 	exit $$status
 
-# Equivalence of each level's netlist with its RTL, every register paired
-# one to one, the tiles black boxes in the top. The top's netlist is taken at
-# the end of placement: the clock tree then copies clock gates by region,
-# and a copy has no partner in the RTL.
+# Equivalence of each level's routed netlist with its RTL, every register
+# paired one to one, the tiles black boxes in the top. The top's clock tree
+# copies clock gates into the regions that they serve, so its check lets a
+# copy stand for its gate once the copy is proved to act as it, and maps each
+# copy to its gate by name (runs/equivalence-pairing.rst).
 .PHONY: check-equivalence check-equivalence-tile check-equivalence-top
 CHECK_TILE_NETLIST ?= $(TILE_BUILD)/final/mxu_tile.v
-CHECK_TOP_NETLIST ?= $(PROJECT_ROOT)/build/mxu/place/mxu.v
+CHECK_TOP_NETLIST ?= $(TOP_FINAL)/mxu.v
 
 check-equivalence: check-equivalence-tile check-equivalence-top
 
-check-equivalence-tile:
+check-equivalence-tile: $(filter $(TILE_FINAL)/%,$(CHECK_TILE_NETLIST))
 	@test -f $(CHECK_TILE_NETLIST) || { echo "equivalence mxu_tile: FAIL no netlist $(CHECK_TILE_NETLIST)"; exit 1; }
 	@test -d $(TILE_SYNTH)/stages || { echo "equivalence mxu_tile: FAIL no synthesis stages in $(TILE_SYNTH)"; exit 1; }
 	$(call equivalence,$(CHECKS_BUILD)/equivalence/mxu_tile,mxu_tile,$(TILE_RTL),$(CHECK_TILE_NETLIST),$(TILE_SYNTH)/stages)
@@ -88,7 +94,7 @@ check-equivalence-tile:
 check-equivalence-top: $(CHECK_TOP_NETLIST)
 	@test -f $(CHECK_TOP_NETLIST) || { echo "equivalence mxu: FAIL no netlist $(CHECK_TOP_NETLIST)"; exit 1; }
 	@test -d $(TOP_SYNTH)/stages || { echo "equivalence mxu: FAIL no synthesis stages in $(TOP_SYNTH)"; exit 1; }
-	$(call equivalence,$(CHECKS_BUILD)/equivalence/mxu,mxu,$(TOP_RTL),$(CHECK_TOP_NETLIST),$(TOP_SYNTH)/stages,mxu_tile)
+	$(call equivalence,$(CHECKS_BUILD)/equivalence/mxu,mxu,$(TOP_RTL),$(CHECK_TOP_NETLIST),$(TOP_SYNTH)/stages,mxu_tile,allow)
 
 # Four-state reset runs: the top and the tile as RTL, and the synthesized tile
 .PHONY: check-reset-sim check-reset-sim-top check-reset-sim-tile check-reset-sim-tile-gates
@@ -133,14 +139,14 @@ CHECK_TOP_STITCH ?= $(PROJECT_ROOT)/build/mxu/orfs/reports/asap7/mxu/base/scan_c
 
 check-scan: check-scan-tile check-scan-top
 
-check-scan-tile:
+check-scan-tile: $(call routed_tile,$(CHECK_TILE_LAYOUT))
 	@test -n "$(CHECK_TILE_LAYOUT)" || { echo "scan shift mxu_tile: FAIL no placed or routed netlist"; exit 1; }
 	rm -rf $(CHECKS_BUILD)/scan/mxu_tile
 	python3 scripts/checks/scan_shift.py $(CHECK_TILE_LAYOUT) --top mxu_tile --stitch $(CHECK_TILE_STITCH) \
 		--lef $(CHECKS_LEFS) --cell-models $(CHECKS_SCAN_MODELS) --work $(CHECKS_BUILD)/scan/mxu_tile
 	$(call simulate,$(CHECKS_BUILD)/scan/mxu_tile/files.f,scan_shift_tb,$(CHECKS_BUILD)/scan/mxu_tile/sim.log,$(SIM_GATE_OPTIONS))
 
-check-scan-top:
+check-scan-top: $(call routed_top,$(CHECK_TOP_LAYOUT)) $(call routed_tile,$(CHECK_TILE_LAYOUT))
 	@test -n "$(CHECK_TOP_LAYOUT)" || { echo "scan shift mxu: FAIL no placed or routed netlist"; exit 1; }
 	@test -n "$(CHECK_TILE_LAYOUT)" || { echo "scan shift mxu: FAIL no layout of the tile"; exit 1; }
 	rm -rf $(CHECKS_BUILD)/scan/mxu
@@ -183,9 +189,21 @@ FLAT_CLOCKS = $(if $(filter placed,$(FLAT_TILE_SOURCE) $(FLAT_TOP_SOURCE)),ideal
 CHECK_FLAT_TILE_DEF ?= $(call newest,$(TILE_BUILD)/final/mxu_tile.def $(TILE_BUILD)/place.def)
 CHECK_FLAT_TOP_DEF ?= $(call newest,$(PROJECT_ROOT)/build/mxu/final/mxu.def $(PROJECT_ROOT)/build/mxu/place.def)
 
-check-flat-timing:
+# A level read from a sign-off run or from the flow's final files depends on
+# its routed layout, and a sign-off run must have judged the layout as built
+flat_routed = $(if $(filter placed,$(2)),,$(1))
+check-flat-timing: $(call flat_routed,$(TILE_FINAL)/mxu_tile.def,$(FLAT_TILE_SOURCE)) \
+	$(call flat_routed,$(TOP_FINAL)/mxu.def,$(FLAT_TOP_SOURCE))
 	@echo "flat timing: tile from its $(FLAT_TILE_SOURCE) layout ($(FLAT_TILE_NETLIST))"
 	@echo "flat timing: top from its $(FLAT_TOP_SOURCE) layout ($(FLAT_TOP_NETLIST))"
+ifeq ($(FLAT_TILE_SOURCE),signoff)
+	python3 scripts/checks/judged_layout.py --label "flat timing" --report $(FLAT_RUN_mxu_tile)/report.json \
+		$(patsubst $(PROJECT_ROOT)/%,%,$(TILE_FINAL))/mxu_tile.def
+endif
+ifeq ($(FLAT_TOP_SOURCE),signoff)
+	python3 scripts/checks/judged_layout.py --label "flat timing" --report $(FLAT_RUN_mxu)/report.json \
+		$(patsubst $(PROJECT_ROOT)/%,%,$(TOP_FINAL))/mxu.def
+endif
 	mkdir -p $(CHECKS_FLAT)
 ifeq ($(FLAT_TILE_SOURCE),placed)
 	@test -n "$(CHECK_FLAT_TILE_DEF)" || { echo "flat timing: FAIL no layout of the tile"; exit 1; }
