@@ -2,13 +2,14 @@
 Qena-MXU design review
 =========================
 
-Before design work began, the plan of the unit was given with the requirements
-alone to reviewers who had no part in it. They worked concrete cases through it
-step by step: area and pin counts against the floorplan, timing budgets across
-the level boundary and the corners, the clock and power plans, and the
-design's own hazards. They recomputed its budgets and reported only faults that
-they could show with a failing case. The plan was then fixed, and the
-specification carries every fix. Findings S1 to S3 come from a second reading
+Before design work began, the plan of the unit was read against the
+requirements alone, in independent readings kept apart from its writing. Each
+reading worked concrete cases through the plan step by step: area and pin
+counts against the floorplan, timing budgets across the level boundary and the
+corners, the clock and power plans, and the design's own hazards. The
+readings recomputed the plan's budgets and recorded only faults that a failing
+case could show. The plan was then fixed, and the specification carries every
+fix. Findings S1 to S3 come from a second reading
 of the plan, in which cases were worked on paper and nothing was run. Each was
 then run against the design as built with a directed test, and the design
 needed no change for any of them. The table lists each finding with the test
@@ -153,7 +154,7 @@ or run that covers it. Bench runs are named as the testbench names them.
        required order stays B before A.
      - workload (0.9429 with B before A)
 
-The reviewers also worked through the register mapping and gather, the equal
+The readings also worked through the register mapping and gather, the equal
 3-cycle B path, the 8-step chaining distance with idle steps for fewer C pairs,
 the port counts, the register-to-register hops of the floorplan at 1.0 GHz
 (the longest, read-out to staging, is about 620 ps), the pins on the west edge

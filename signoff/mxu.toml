@@ -14,13 +14,6 @@ lef = "build/mxu_tile/views/mxu_tile.lef"
 gds = "build/mxu_tile/final/mxu_tile.gds"
 lib = { slow = "build/mxu_tile/views/mxu_tile_slow.lib", fast = "build/mxu_tile/views/mxu_tile_fast.lib", typical = "build/mxu_tile/views/mxu_tile_typical.lib" }
 
-# Every pin while shifting, where only the chains carry data
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
 # Reset from the core
 [[timing.port]]
 name = "rst_n"
@@ -38,6 +31,8 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.25]
 
+# Scan chains while shifting. The first entry that matches a port binds, so
+# these come before the shift mode's "*" entry, which binds every other pin
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -46,6 +41,13 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Every other pin while shifting, where only the chains carry data
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # Operation packet bits that no operation reads

@@ -12,13 +12,6 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# Every pin while shifting, where only the chains carry data
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
 # Inputs from the spine registers beside the tile
 [[timing.port]]
 name = "ctl_*"
@@ -57,6 +50,8 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.70]
 
+# Scan chains while shifting. The first entry that matches a port binds, so
+# these come before the shift mode's "*" entry, which binds every other pin
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
@@ -66,6 +61,13 @@ input_ns = [0.0, 5.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+# Every other pin while shifting, where only the chains carry data
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # Functional mode
 [[mode]]
