@@ -373,9 +373,11 @@ These items are open in release 1.1:
   (``runs/top-hold-buffers.rst``). No action is needed on your side.
 * One mutant of the block's RTL survives the testbench, because no port can
   show it; the tile's own testbench catches it (``runs/mutants-closure.rst``).
-* The block's routed netlist holds 48 copies of clock gates, one in each
-  clock region that a gate serves. The paired equivalence check therefore
-  reads the netlist at the end of placement (``runs/equivalence-pairing.rst``).
+* The block's routed netlist holds 47 copies of clock gates, one in each
+  clock region that a gate serves, beside the 57 gates of the RTL. The paired
+  equivalence check reads the routed netlist and lets each copy stand for its
+  gate once the copy is proved to act as it; an equivalence check on your side
+  needs the same allowance (``runs/equivalence-pairing.rst``).
 * The unit has about 306,000 placed cells against the estimate of 430,000,
   with every unit at full size.
 * The lane tile's cell area is 2,679.7 um2, against an aim of 2,617 um2
