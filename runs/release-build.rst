@@ -202,3 +202,125 @@ same machine after release 1.1's runs. The tile's DEF (MD5 ``7d7342bb``) and
 the top's DEF (MD5 ``c695cb31``) equal release 1.0's, so release 1.0.1 still
 builds from its own commit. The run was stopped while it wrote the top's
 views, and sign-off was not run on it again.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 (commit ``6d6ac83``) keeps release 1.1's RTL, constraints and
+layouts. It checks the routed top under paired equivalence
+(``runs/equivalence-pairing.rst``) and makes the repair of the routed top a
+stage of the flow with its own database and stamp (below).
+
+On the machine of 15 cores and 47 GB, ``make signoff`` ran in one command on
+a fresh clone of ``6d6ac83`` with an empty build folder, four threads a flow
+stage, and ended ``make signoff: every step passed`` after 49 minutes 11
+seconds of wall time (``/usr/bin/time``, 806% of a core on average, 10.4 GB
+at most in one process). For about seven minutes at its start the machine
+also ran the working checkout's own checks and hand-off, and for its last
+four minutes the tile's ``--release`` run.
+
+=================================  ===========================================
+Step                               Result
+=================================  ===========================================
+Tile to GDS and views              built; DEF (``e78d9546``), netlist and GDS
+                                   equal release 1.1's byte for byte
+Tile sign-off                      SIGNOFF PASS, 28 checks (the record within
+                                   2%)
+Top to GDS, repair, views          built; the repair stage ran one round; DEF
+                                   (``2357370b``) and netlist equal release
+                                   1.1's byte for byte, and the GDS equals
+                                   release 1.1's with its dates cleared
+Top sign-off                       SIGNOFF PASS, 30 checks (the record within
+                                   2%)
+Stage slack of the tile            spread 36.6 ps, limit 60
+Flop fanout                        pass, synthesized and routed, both levels
+Four-state reset                   pass: top and tile RTL, synthesized tile
+Scan shift                         pass, both levels
+Flat timing                        pass: setup +24.0 ps SS, hold +6.0 ps FF
+                                   (functional); shift mode passes; both
+                                   sign-off runs judged the layouts as built
+Paired equivalence                 pass: tile routed (3,292 pairs), top
+                                   routed (7,536 pairs, 47 copies of clock
+                                   gates each mapped to its gate)
+Floorplan checks                   0 failures at both levels
+SLVT share                         0% at both levels
+Bump feed points                   equal to the committed ones
+=================================  ===========================================
+
+The clone's DEF, netlist and GDS of both levels equal those of the working
+checkout, where the whole sign-off runs with ``--record`` (commit
+``b0ff49b``, the same flow and constraints) gave SIGNOFF PASS at both levels
+(tile in 5 min 35 s, top in 24 min 17 s) and wrote figures equal to release
+1.1's: ``runs/signoff.csv`` did not change. The own checks passed there too,
+and ``make handoff`` passed in 2 min 48 s (76 files; the views within
+0.92 ps of the routed levels at 40 ps and 20 fF, and exactly at the anchor
+point).
+
+The whole sign-off runs with ``--release`` ran in the working checkout on
+the same layouts, after the fresh clone's build:
+
+==================================================  ===========================================
+Run                                                 Verdict
+==================================================  ===========================================
+``signoff run signoff/mxu_tile.toml --release``     SIGNOFF PASS, 28 checks (4 min 40 s); record
+                                                    14 of 14 within 2%
+``signoff run signoff/mxu.toml --release``          SIGNOFF PASS, 30 checks (25 min 12 s, beside
+                                                    the stale hand-off below); record 22 of 22
+==================================================  ===========================================
+
+Hand-off from a stale build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1, detailed routing wrote ``5_2_route.odb`` and a phony target,
+``make eco-top``, repaired that database in place. A change of the flow's
+settings made the route stage run again, and any target that read the
+routed top then rebuilt it from the unrepaired route. The repair is now the
+stage ``eco-top`` with its own output (``build/mxu/eco/5_2_route.odb``) and
+a stamp of its inputs' contents; the router's output is kept apart
+(``build/mxu/route/5_2_route.odb``), and the finish reads the repaired
+database. Every target that reads the routed top goes through the finish,
+so through the repair.
+
+Release 1.1's case, on the fresh clone after its ``make signoff``: one
+comment of ``tools/tools.mk`` changed, which is among the stamped inputs of
+every layout stage of both levels::
+
+   $ sed -i '1s/^# Tool commands$/# Tool commands of the build/' tools/tools.mk
+   $ make handoff
+
+``make handoff`` rebuilt every layout stage of both levels, since each
+stamp holds that file, and ended with its check passing after 21 minutes 57
+seconds (157% of a core on average, beside the top's ``--release`` run).
+On the top it ran detailed routing, then the repair stage: the unrepaired
+route read a slew of 1,350.3 ps against 320 ps at the scan enable of the
+clock-gate copy ``u_store_queue.gate_capture.gate_spine_b2``, one round of
+repair brought the worst slew to 317.9 ps, and the finish, views and
+hand-off followed. The files equal those that the clone's sign-off runs
+judged, byte for byte (SHA-256, first 8 digits):
+
+==========================  ==============  ==============
+File                        Signed off      After the stale ``make handoff``
+==========================  ==============  ==============
+``mxu_tile/final`` DEF      ``e78d9546``    ``e78d9546``
+``mxu_tile/final`` netlist  ``7729a1ff``    ``7729a1ff``
+``mxu_tile/final`` GDS      ``d280ed15``    ``d280ed15``
+``mxu/final`` DEF           ``2357370b``    ``2357370b``
+``mxu/final`` netlist       ``a81fa254``    ``a81fa254``
+``mxu/final`` GDS           ``f5072386``    ``f5072386``
+==========================  ==============  ==============
+
+The hand-off then passed: both sign-off runs' layout, view and constraint
+files equal the copies, 76 files, and the views within 0.92 ps of the routed
+levels. In release 1.1 the same case stopped at the hand-off's check, and
+the top it had built failed sign-off's slew check on the scan enable.
+
+Release 1.1 from its commit
+---------------------------
+
+A fresh clone checked out at ``186da60`` (release 1.1), with an empty build
+folder, ran ``make final-tile views-tile synth-top final-top eco-top`` in 18
+minutes 26 seconds beside release 1.1.1's sign-off runs. The tile's DEF
+(``e78d9546``) and the top's DEF (``2357370b``) equal release 1.1's, so
+release 1.1 still builds from its own commit. That flow copies the top's
+GDS with its dates; cleared of them it equals release 1.1.1's GDS
+(``f5072386``) byte for byte. Sign-off was not run on that clone.

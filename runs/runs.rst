@@ -57,6 +57,14 @@ fresh clone 186da60, tile    mxu_tile  sign-off        +109.1    0         +13.1
 fresh clone 186da60, top     mxu       sign-off        +32.5     0         +6.0                 0    5,953       release-build.rst
 tile --release, 186da60      mxu_tile  sign-off        +109.1    0         +13.1      0         0    2,680       release-build.rst
 top --release, 186da60       mxu       sign-off        +32.5     0         +6.0                 0    5,953       release-build.rst
+clone 186da60, top           mxu       final           +31.1     0         +6.0                 0    5,953       release-build.rst
+tile sign-off, b0ff49b       mxu_tile  sign-off        +109.1    0         +13.1      0         0    2,680       release-build.rst
+top sign-off, b0ff49b        mxu       sign-off        +32.5     0         +6.0                 0    5,953       release-build.rst
+fresh clone 6d6ac83, tile    mxu_tile  sign-off        +109.1    0         +13.1      0         0    2,680       release-build.rst
+fresh clone 6d6ac83, top     mxu       sign-off        +32.5     0         +6.0                 0    5,953       release-build.rst
+stale hand-off, 6d6ac83      mxu       final           +31.1     0         +6.0                 0    5,953       release-build.rst
+tile --release, 6d6ac83      mxu_tile  sign-off        +109.1    0         +13.1      0         0    2,680       release-build.rst
+top --release, 6d6ac83       mxu       sign-off        +32.5     0         +6.0                 0    5,953       release-build.rst
 ===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
 
 (1) Gcell edges over the capacity that the router keeps after its layer

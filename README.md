@@ -9,6 +9,47 @@ four-term BF16 dot-product units with FP32 accumulation, so the unit does 128
 multiply-accumulates a cycle at 1.0 GHz. It is built in ASAP7 from standard
 cells alone, and the tile is hardened once and placed sixteen times.
 
+## Release 1.1.1
+
+Release 1.1.1 is commit `6d6ac83`. It keeps release 1.1's RTL, constraints and
+layouts: both levels' DEF and netlists are release 1.1's byte for byte, and
+the top's GDS differs from release 1.1's only in its cleared dates. It
+changes how the top is checked and built:
+
+- The paired equivalence check reads the top's routed netlist. The clock
+  tree copies 8 of the top's 57 clock gates into the regions they serve (47
+  copies, 104 gates in all), so the check runs with the equivalence checker's
+  setting that allows copies of clock gates: each copy is proved to act as
+  its gate and mapped to it by name, and all 7,536 registers and gates of the
+  RTL pair one to one, with the 1,184 broadcast, 77 stall and 136 select
+  copies among them. Two bad netlists, a copy on another gate's enable and a
+  register on another gate's copy, fail it (`runs/equivalence-pairing.rst`).
+- The repair of the routed top is a stage of its own, with its own database
+  and stamp, between detailed routing and the finish. Every target that reads
+  the routed top (views, hand-off, pictures, the own checks and the files
+  that sign-off reads) depends on it, so a stale build can no longer hand off
+  an unrepaired top. After a comment change in `tools/tools.mk`, `make
+  handoff` alone rebuilt both levels and gave the signed-off DEF, netlist and
+  GDS byte for byte (`runs/release-build.rst`).
+- The top's GDS has its dates cleared, as the tile's had, so a rebuild gives
+  the file that sign-off judged.
+- Sign-off's shift-mode port entries are ordered so that each binds, and the
+  design review states its readings of the plan in impersonal terms.
+
+Both levels are signed off on this commit: the installed `signoff` command
+gives SIGNOFF PASS for the tile and the top with `--release` (tile 28 checks,
+top 30, nothing pending, the record within 2%). `make signoff` in a fresh
+clone of `6d6ac83` builds both levels from the RTL, signs them off and runs
+the own checks in 49 minutes 11 seconds on a 15-core machine, four threads a
+stage, and gives the signed-off layouts byte for byte
+(`runs/release-build.rst`). Release 1.1 still builds from its commit: a fresh
+clone of `186da60` rebuilt its DEF files byte for byte.
+
+Open in this release (details under Status): the tile's area aim; the top's
+2,672 hold cells against an aim of a few hundred; the top's equivalence pass
+rests on the checker's setting for copies of clock gates; one mutant of the
+top that cannot show at a port.
+
 ## Release 1.1
 
 Release 1.1 is commit `186da60`, on the RTL of `b8d57b7`. It recovers
@@ -49,11 +90,14 @@ cannot show at a port.
 
 | Release | Commit | Tile power (mW, TT) | Tile cell area (um2) | Top cell area (um2) | Placed cells, tile / top | Tile setup / hold (ps) | Top setup / hold (ps) |
 |---|---|---|---|---|---|---|---|
+| 1.1.1 | `6d6ac83` | 2.658 | 2,679.7 | 5,952.6 | 16,767 / 37,382 | +109.1 / +13.1 | +32.5 / +6.0 |
 | 1.1 | `186da60` | 2.658 | 2,679.7 | 5,952.6 | 16,767 / 37,382 | +109.1 / +13.1 | +32.5 / +6.0 |
 | 1.0.1 | `b1b4ba5` | 3.030 | 2,844.9 | 5,817.7 | 18,118 / 37,486 | +109.2 / +13.4 | +22.2 / +7.0 |
 | 1.0 | `c972e4c` | 3.030 | 2,844.9 | 5,817.7 | 18,118 / 37,486 | +109.2 / +13.4 | +22.2 / +7.0 |
 
-Release 1.0.1 keeps release 1.0's layouts byte for byte and ships timing
+Release 1.1.1 keeps release 1.1's layouts byte for byte; it checks the
+routed top under paired equivalence and makes the repair of the routed top a
+stage of the flow. Release 1.0.1 keeps release 1.0's layouts byte for byte and ships timing
 views for each corner and mode, with every output arc indexed by the load
 outside the block and every arc anchored to the sign-off timer's figure for
 the routed block (`runs/handoff-views.rst`). Release 1.0 is the first signed-off
@@ -62,7 +106,7 @@ release. Each release builds from its own commit with `make signoff`
 
 ![Routed top](doc/images/mxu_routed.png)
 
-The routed top of release 1.1 (420.768 x 221.4 um): the sixteen tiles, the
+The routed top of releases 1.1 and 1.1.1 (420.768 x 221.4 um): the sixteen tiles, the
 port register strip and control logic along the west edge, spines A and B, and
 the fabric bus over the east column. Signal wiring is shown, the supply mesh is
 not. The picture comes from the release layout (`make pictures`).
@@ -71,11 +115,12 @@ not. The picture comes from the release layout (`make pictures`).
 
 `signoff` is the installed sign-off command, and a level is signed off only
 when it reports SIGNOFF PASS. Unless a row says otherwise, a figure of release
-1.1 comes from the layouts that `make signoff` builds at `186da60`, and
-a figure of release 1.0.1 from those it builds at `b1b4ba5`. Runs are listed in
+1.1.1 comes from the layouts that `make signoff` builds at `6d6ac83`, which are
+release 1.1's byte for byte, and a figure of release 1.0.1 from those it
+builds at `b1b4ba5`. Runs are listed in
 `runs/runs.rst` and their records in `runs/`.
 
-| Target | Limit | Release 1.1 (`186da60`) | Release 1.0.1 (`b1b4ba5`) | Run |
+| Target | Limit | Release 1.1.1 (`6d6ac83`) | Release 1.0.1 (`b1b4ba5`) | Run |
 |---|---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks with `--release` | SIGNOFF PASS, 28 checks with `--release` | `signoff run signoff/mxu_tile.toml --record`, `--release` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 30 checks with `--release` | `signoff run signoff/mxu.toml --record`, `--release` |
@@ -94,7 +139,7 @@ a figure of release 1.0.1 from those it builds at `b1b4ba5`. Runs are listed in
 | Staging register to multiplier inputs | 3 cycles, every lane | 3 | 3 | pipeline, `doc/specification.rst` |
 | DPU stage slack spread after routing | <= 60 ps | 36.6 ps (slowest stage D4 at 108.4 ps) | 40.9 ps | `make stage-slack-tile` |
 | Flop fanout, broadcast, stall, select | <= 32 sinks | tile 25, top 18, routed | tile 25, top 23, routed | `make check-fanout` |
-| Duplicate registers paired in equivalence | every one | tile 3,292 of 3,292 (routed), top 7,536 of 7,536 (placed) | tile 3,292 of 3,292 (routed), top 7,536 of 7,536 (placed) | `make check-equivalence` |
+| Duplicate registers paired in equivalence | every one | tile 3,292 of 3,292 (routed); top 7,536 of 7,536 (routed), with the checker's setting that allows copies of clock gates: 47 copies, each mapped to its gate | tile 3,292 of 3,292 (routed), top 7,536 of 7,536 (placed) | `make check-equivalence` |
 | Scan chains, shifted through the routed netlists | every chain | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top | `make check-scan` |
 | Control outputs known after reset, four-state | no unknown | pass: top and tile RTL, synthesized tile | pass: top and tile RTL, synthesized tile | `make check-reset-sim` |
 | SLVT share | <= 35% | tile 0%, top 0% | tile 0%, top 0% | `make check-slvt-tile check-slvt-top` |
@@ -132,10 +177,14 @@ Closed:
   slew. The flow's final report now reads slew and slack within a few
   picoseconds of sign-off's, and the repair of the routed top runs on it
   (`runs/flow-vs-signoff-timing.rst`).
-- The equivalence check pairs every register one to one: the routed tile and
-  the top's netlist at the end of placement, with every copy of the
-  broadcast, stall and select registers among the pairs
-  (`runs/equivalence-pairing.rst`).
+- The equivalence check pairs every register one to one in the routed
+  netlists of both levels, with every copy of the broadcast, stall and select
+  registers among the pairs. At the top, each of the clock tree's 47 copies
+  of clock gates is proved to act as its gate under the checker's setting
+  that allows such copies, which a pass names (`runs/equivalence-pairing.rst`).
+- The repair of the routed top is a stage with its own database and stamp,
+  and every target that reads the routed top depends on it, so a stale build
+  rebuilds through it (`runs/release-build.rst`).
 - The top's hold cells fell from 11,591 to 2,715 in release 1.0: scan chains run through one
   clock gate's flops before the next, clock gates are copied into each clock
   region they serve, the control region's clock branch is built like the
@@ -168,15 +217,9 @@ Open:
 - The top's layout is sensitive to small changes of its inputs, so it reads
   the tile's models as the layout tool writes them, while sign-off, the top's
   views and the hand-off read the anchored views (`runs/handoff-views.rst`).
-- After a change of the flow's settings, `make views-top` or `make handoff`
-  alone rebuilds the top without the repair of the routed top, which only
-  `make eco-top` runs (as `make signoff` does). The hand-off then stops,
-  because the top's DEF differs from the one that sign-off judged, and the
-  top fails sign-off's slew check. Run `make eco-top` first.
-- The top's routed netlist holds 104 clock gates where the RTL has 57, since
-  the clock tree copies gates into each region they serve. The copies have no
-  partner in the RTL, so the paired equivalence check reads the top's netlist
-  at the end of placement, before the clock tree.
+- The top's equivalence pass rests on the checker's setting that allows
+  copies of clock gates: a copy is taken to power up as its gate does. With
+  copies refused the checker gives no answer on the routed top.
 - One top mutant survives: a lane's read-out leaf valid stuck at 1 shows only
   in the tile bench, whose `regfile` run catches it.
 - The unit is about 306,000 placed cells against the 430,000 estimate, with
@@ -197,7 +240,7 @@ ASAP7 platform, and Python 3.
 | `make ci` | the test command: model tests, generated cases, both benches with coverage and mutants, the tile through global placement with its checks and equivalence, early sign-off runs of both levels |
 | `make synth-tile place-tile final-tile views-tile` | the tile to GDS and its hand-off views |
 | `make synth-top place-top cts-top route-top final-top` | the top to GDS (see `flow/mxu/rules.mk`) |
-| `make eco-top views-top` | the repair of the routed top on its extraction, then its hand-off views |
+| `make eco-top views-top` | the repair of the routed top on its extraction (a stage that `final-top` also runs), then its hand-off views |
 | `make stage-slack-tile check-own` | the stage-slack report and the own checks: flop fanout, four-state reset, scan shift, flat timing and paired equivalence (for flat timing on a tile run kept in its own folder, add `FLAT_RUN_mxu_tile=FOLDER`) |
 | `make handoff` | both levels' hand-off files with a manifest in `build/handoff`, and the cross-check of the views |
 | `make pictures` | the README's layout pictures from the routed levels |
@@ -215,6 +258,7 @@ with other work, the table says so.
 
 | Commit | Wall time | Machine | Run |
 |---|---|---|---|
+| `6d6ac83` (release 1.1.1) | 49 min 11 s | 15 cores, 47 GB, shared for about 11 minutes with other runs | `runs/release-build.rst` |
 | `186da60` (release 1.1) | 60 min 31 s | 15 cores, 47 GB, shared with both `--release` runs | `runs/release-build.rst` |
 | `b1b4ba5` (release 1.0.1) | 52 min 9 s | 15 cores, 47 GB, shared for 11 minutes with a sign-off run | `runs/release-build.rst` |
 | `79f9e65` | 38 min 9 s | 15 cores, 47 GB, shared with one other layout build | `runs/release-build.rst` |
