@@ -314,6 +314,10 @@ files equal the copies, 76 files, and the views within 0.92 ps of the routed
 levels. In release 1.1 the same case stopped at the hand-off's check, and
 the top it had built failed sign-off's slew check on the scan enable.
 
+``.ci/run`` on a clean clone of ``119a835`` (this release's records on
+``6d6ac83``), with an empty ``HOME``, ended ``ci: 10 passed, 0 failed`` in 15
+minutes 57 seconds.
+
 Release 1.1 from its commit
 ---------------------------
 

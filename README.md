@@ -139,7 +139,7 @@ builds at `b1b4ba5`. Runs are listed in
 | Staging register to multiplier inputs | 3 cycles, every lane | 3 | 3 | pipeline, `doc/specification.rst` |
 | DPU stage slack spread after routing | <= 60 ps | 36.6 ps (slowest stage D4 at 108.4 ps) | 40.9 ps | `make stage-slack-tile` |
 | Flop fanout, broadcast, stall, select | <= 32 sinks | tile 25, top 18, routed | tile 25, top 23, routed | `make check-fanout` |
-| Duplicate registers paired in equivalence | every one | tile 3,292 of 3,292 (routed); top 7,536 of 7,536 (routed), with the checker's setting that allows copies of clock gates: 47 copies, each mapped to its gate | tile 3,292 of 3,292 (routed), top 7,536 of 7,536 (placed) | `make check-equivalence` |
+| Duplicate registers paired in equivalence | every one | tile 3,292 of 3,292 (routed); top 7,536 of 7,536 (routed), with the checker's setting that allows copies of clock gates (its key is in `tools/README.rst`): 47 copies, each mapped to its gate | tile 3,292 of 3,292 (routed), top 7,536 of 7,536 (placed) | `make check-equivalence` |
 | Scan chains, shifted through the routed netlists | every chain | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top | `make check-scan` |
 | Control outputs known after reset, four-state | no unknown | pass: top and tile RTL, synthesized tile | pass: top and tile RTL, synthesized tile | `make check-reset-sim` |
 | SLVT share | <= 35% | tile 0%, top 0% | tile 0%, top 0% | `make check-slvt-tile check-slvt-top` |
