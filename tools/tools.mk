@@ -36,6 +36,12 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* 
 # 0.45 mW at TT against 0.53 mW at 50 ps.
 export TILE_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_slew 60
 
+# Clock trees of the top, below its taps and clock gates. At the tree
+# builder's default aim of 37.5 ps at the registers, the leaves were 383
+# BUFx12 and the tree took 3.8 mW of the top's own 23.2 mW at TT. The top's
+# trees aim at 60 ps at the slow corner, as the tile's do.
+export TOP_CTS_ARGS := -max_slew 60
+
 # Cells that layout must not pick; scan flops of the H kind may be resized
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHLx* DLLx*
 
