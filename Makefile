@@ -49,10 +49,10 @@ TOP_SYNTH := $(PROJECT_ROOT)/build/synth/mxu
 TOP_SDC := constraints/mxu.func.sdc
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
 
-# The routed tile's slow timing model gives the tile's port timing, once it
-# exists; without it synthesis guesses times at the black box. The top's
-# layout reads the models as the layout tool writes them (flow/mxu/config.mk).
-TOP_TILE_VIEW = $(wildcard $(TILE_BUILD)/views/model/mxu_tile_slow.lib)
+# The routed tile's slow timing view gives the tile's port timing, once it
+# exists; without it synthesis guesses times at the black box. Synthesis, the
+# top's layout, sign-off and the hand-off read the same views.
+TOP_TILE_VIEW = $(wildcard $(TILE_BUILD)/views/mxu_tile_slow.lib)
 
 .PHONY: synth-top
 synth-top: $(TOP_SYNTH)/mxu.v

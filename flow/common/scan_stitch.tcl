@@ -63,7 +63,8 @@ if {$chain_count == 0 || [llength $flops] == 0} {
 # needs hold buffers. Within a group the flops go by columns, up and down in
 # turn. Where the level defines clock regions, each with a tap of its own
 # (SCAN_CLOCK_REGIONS), a group is split by region as the clock tree will
-# split it; elsewhere ungated flops are split into bands 100 um wide so that
+# split it, and the port registers that it clocks apart (sink_region) form groups
+# of their own; elsewhere ungated flops are split into bands 100 um wide so that
 # their groups stay local too. By place (SCAN_ORDER place): cut the flops
 # into chains by x, and wind each chain through its columns.
 set by_place [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "place"}]
@@ -78,6 +79,8 @@ foreach flop $flops {
     set key [expr {$clock_net eq "NULL" ? "none" : [$clock_net getName]}]
     if {$by_place} {
         set key all
+    } elseif {[info procs sink_region] ne ""} {
+        append key "/" [sink_region $inst [expr {$x / double($units)}] [expr {$y / double($units)}]]
     } elseif {[info procs clock_region] ne ""} {
         append key "/" [clock_region [expr {$x / double($units)}] [expr {$y / double($units)}]]
     } elseif {$key eq "clk" || $key eq "none"} {

@@ -23,9 +23,22 @@ proc driving_tap {iterm} {
     return other
 }
 
+# Late arrival of the rising clock edge at a pin: the worst over the
+# corners, or at one corner
+proc late_arrival {pin corner} {
+    if {$corner eq ""} {
+        return [get_property $pin arrival_max_rise]
+    }
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return INF
+    }
+    return $late
+}
+
 # Collect the latest arrival at every register clock pin and tile clk pin,
-# keyed by tap and kind
-proc clock_arrivals {} {
+# keyed by tap and kind, at the worst corner or at the one given
+proc clock_arrivals {{corner ""}} {
     set arrivals {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
@@ -41,7 +54,7 @@ proc clock_arrivals {} {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             continue
         }
-        set time [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        set time [late_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $corner]
         if {$time eq "INF" || abs($time) > 1e20} {
             continue
         }
@@ -56,9 +69,9 @@ proc mean {values} {
 
 # Print the arrivals by tap. A tile's own registers see its pin arrival plus
 # the insertion delay of its timing view.
-proc clock_report {} {
-    set arrivals [clock_arrivals]
-    puts "clock report: tap, sinks, latest arrival min / mean / max in ps"
+proc clock_report {{corner ""}} {
+    set arrivals [clock_arrivals $corner]
+    puts "clock report: tap, sinks, latest arrival min / mean / max in ps [expr {$corner eq "" ? "" : "at $corner"}]"
     foreach key [lsort [dict keys $arrivals]] {
         set times [dict get $arrivals $key]
         puts [format "  %-22s %5d %7.1f %7.1f %7.1f" $key [llength $times] \

@@ -110,7 +110,7 @@ set tile_pins {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     lassign [pin_center $iterm] x y
-    set group [clock_region $x $y]
+    set group [sink_region $inst $x $y]
     if {[string match spine_* $group] && [$inst isBlock]} {
         dict lappend tile_pins $group [list $x $y]
         dict lappend tile_sinks $group [pin_name $iterm]
@@ -149,6 +149,24 @@ dict for {group pins} $sinks {
     }
     dict set taps $group [list $inputs $x $y [[$tap findITerm Y] getNet]]
     puts "clock trunk: tap $group at [format "%.1f %.1f" $x $y] drives [llength $pins] registers and clock gates"
+}
+
+# A region's taps for its port registers join the region's branch: the
+# trunk drives them from the same repeater as the region's own tap, and the
+# tap balance then clocks them earlier or later. Where a region has no other
+# registers, such a tap stands for the region.
+set ::clock_tap_nets [lmap tap [dict values $taps] {[lindex $tap 3] getName}]
+foreach group [dict keys $taps] {
+    if {![regexp {^(.*)_(in|out)$} $group -> region]} {
+        continue
+    }
+    if {[dict exists $taps $region]} {
+        lassign [dict get $taps $region] inputs x y net
+        dict set taps $region [list [concat $inputs [lindex [dict get $taps $group] 0]] $x $y $net]
+    } else {
+        dict set taps $region [dict get $taps $group]
+    }
+    dict unset taps $group
 }
 
 # Root beside the clock pin, at the east edge of the control region
@@ -245,10 +263,6 @@ foreach inst $clock_buffers {
     }
 }
 source $::env(ROUTER_HOOKS)/trunk_layers.tcl
-set ::clock_tap_nets {}
-foreach tap [dict values $taps] {
-    lappend ::clock_tap_nets [[lindex $tap 3] getName]
-}
 set ::clock_gate_nets {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {

@@ -13,21 +13,17 @@ export WORK_HOME = $(MXU_BUILD)/orfs
 export FLOW_COMMON = $(MXU_ROOT)/flow/common
 export SDC_FILE = $(MXU_ROOT)/constraints/mxu.func.sdc
 
-# Libraries: low and regular threshold cells, and the tile's timing models, at
-# the slow and fast corners. The layout reads the tile's models as the layout
-# tool writes them (views/model/); sign-off, the top's own views and the
-# hand-off read the tile's views, which are the same models anchored to the
-# sign-off timer and differ from them by at most 0.4 ps at the tile's ports
-# (runs/handoff-views.rst). The layout keeps the models so that the top stays
-# the layout that was signed off: rebuilt on the views, it came out with
-# 4,686 hold cells in place of 2,715, from differences too small to matter.
+# Libraries: low and regular threshold cells, and the tile's timing views, at
+# the slow and fast corners. These are the views that sign-off, the top's own
+# views and the hand-off read: the tile's models as the layout tool writes
+# them, anchored to the sign-off timer (runs/handoff-views.rst).
 export ASAP7_USE_VT = LVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(MXU_TILE_VIEWS)/mxu_tile.lef
-export ADDITIONAL_LIBS = $(MXU_TILE_VIEWS)/model/mxu_tile_slow.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MXU_TILE_VIEWS)/model/mxu_tile_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MXU_TILE_VIEWS)/model/mxu_tile_fast.lib
+export ADDITIONAL_LIBS = $(MXU_TILE_VIEWS)/mxu_tile_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MXU_TILE_VIEWS)/mxu_tile_fast.lib
 
 # Floorplan: outline, tile slots, fences, pin spans and grid numbers come from floorplan.py
 include $(MXU_BUILD)/floorplan/floorplan.mk
@@ -62,6 +58,8 @@ export LAYER_PARASITICS_FILE = $(MXU_FLOW)/parasitics.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(ROUTER_HOOKS)/repair_settings.tcl
+export PRE_RESIZE_TCL = $(ROUTER_HOOKS)/repair_settings.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export SCAN_CLOCK_REGIONS = $(MXU_FLOW)/clock_regions.tcl
 export SCAN_CHAINS = 4
@@ -69,14 +67,24 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MXU_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree: a trunk from the west clock pin to a tap at each spine column,
-# the control region, the middle channel and the fabric stage, with trees
-# below the taps and clock gates. Each tap clocks its tiles' pins earlier than
-# its registers by the tiles' insertion delay. Hold is repaired to 5 ps at
+# the control region, the middle channel and the fabric stage, and taps of
+# their own for the registers at the data ports, with trees below the taps
+# and clock gates. Each tap clocks its tiles' pins earlier than its registers
+# by the tiles' insertion delay; the taps are balanced again on the global
+# routes (flow/mxu/clock_balance.tcl). Hold is repaired to 5 ps at
 # the fast corner. The tiles' inputs, which flat timing reads some 5 ps worse
 # than the timing view, keep 50 ps of hold slack from their clocks alone, and
 # the last repair works on parasitics equal to sign-off's.
 export MXU_SDC_FILE = $(SDC_FILE)
 export MXU_CLOCK_SKEW = 40
+# The taps are balanced at the fast corner (flow/mxu/clock_balance.tcl).
+# Those of port input registers aim this much earlier than the mean of all
+# registers and those of port output registers this much later, at the
+# slow corner, where the offsets are largest; sign-off holds every port
+# register within 50 ps of the mean at every corner
+export MXU_BALANCE_CORNER = fast
+export MXU_PORT_EARLY = 36
+export MXU_PORT_LATE = 20
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 

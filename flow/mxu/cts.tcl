@@ -18,21 +18,24 @@ set_wire_rc -clock -layer M5
 # behind its gates and its tiles' insertion delay from their timing view, and
 # clocks the tile pins that much earlier than its registers.
 source $::env(MXU_FLOW)/clock_trunk.tcl
-clock_tree_synthesis -clk_nets $::clock_gate_nets -max_skew $::env(MXU_CLOCK_SKEW)
-clock_tree_synthesis -clk_nets $::clock_tap_nets -max_skew $::env(MXU_CLOCK_SKEW)
+clock_tree_synthesis -clk_nets $::clock_gate_nets -max_skew $::env(MXU_CLOCK_SKEW) {*}$::env(TOP_CTS_ARGS)
+clock_tree_synthesis -clk_nets $::clock_tap_nets -max_skew $::env(MXU_CLOCK_SKEW) {*}$::env(TOP_CTS_ARGS)
 estimate_parasitics -placement
 
-# Pad the taps nearer the root to the latest one
+# Balance each tap to its tiles, and the port registers' taps to the mean
+# of all registers (flow/mxu/clock_balance.tcl)
 source $::env(MXU_FLOW)/clock_balance.tcl
 detailed_placement
 estimate_parasitics -placement
 clock_report
+clock_report fast
 
 # Read the constraints again now that the tree is built: the port budgets
 # then count from the mean clock arrival at the registers
 set ::clock_tree_built 1
 read_sdc $::env(MXU_SDC_FILE)
 set_propagated_clock [all_clocks]
+source $::env(ROUTER_HOOKS)/repair_settings.tcl
 estimate_parasitics -placement
 
 # Repair the scan enable's branches for slew and load. The functional
@@ -49,6 +52,9 @@ estimate_parasitics -placement
 # routes it unbalanced the taps, and the repair was taken back after two
 # minutes.
 source $::env(MXU_FLOW)/hold_cells.tcl
+# The data inputs' port buffers become delay cells where their registers
+# need it (flow/mxu/port_delays.tcl)
+source $::env(MXU_FLOW)/port_delays.tcl
 set ::env(SKIP_LAST_GASP) 1
 repair_timing_helper
 detailed_placement

@@ -7,7 +7,28 @@
 # setup repair, which may change the clock tree.
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# Balance the clock's taps again on the global routes' parasitics
+# (flow/mxu/clock_balance.tcl), before hold is repaired against them
+set ::balance_estimate -global_routing
+source $::env(MXU_FLOW)/clock_balance.tcl
+
+# Read the constraints again, so that the port budgets count from the
+# register nearest the mean clock arrival on these parasitics and not from
+# the one picked on the placement's estimates
+set ::clock_tree_built 1
+read_sdc $::env(MXU_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# On global routes the wires are known, and setup repair gives the slack
+# beyond its target to area and power (tools/repair_settings.tcl)
+set ::spend_slack 1
+source $::env(ROUTER_HOOKS)/repair_settings.tcl
+estimate_parasitics -global_routing
+clock_report
+clock_report fast
 source $::env(MXU_FLOW)/hold_cells.tcl
+source $::env(MXU_FLOW)/port_delays.tcl
 set ::env(SKIP_LAST_GASP) 1
 repair_timing_helper
 detailed_placement

@@ -25,6 +25,14 @@ if {[info exists ::env(ECO_SPEF)]} {
     estimate_parasitics -placement
 }
 
+# Read the constraints again, so that the port budgets count from the
+# register nearest the mean clock arrival on these parasitics, as sign-off
+# picks it on the extracted wires
+set ::clock_tree_built 1
+read_sdc $::env(MXU_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(ROUTER_HOOKS)/repair_settings.tcl
+
 # Note every cell's place and master before the repairs
 proc cell_states {} {
     set states {}

@@ -5,7 +5,7 @@ TOP_BUILD := $(PROJECT_ROOT)/build/mxu
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/mxu/base
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_NETLIST ?= $(TOP_SYNTH)/mxu.v
-TOP_FLOW_SETTINGS = $(TOP_CONFIG) tools/tools.mk "$(PNR_DONT_USE)"
+TOP_FLOW_SETTINGS = $(TOP_CONFIG) tools/tools.mk tools/repair_settings.tcl "$(PNR_DONT_USE)"
 # Databases of the detailed route and of its repair, each the output of a stage
 TOP_ROUTED := $(TOP_BUILD)/route/5_2_route.odb
 TOP_REPAIRED := $(TOP_BUILD)/eco/5_2_route.odb
@@ -18,10 +18,10 @@ export MXU_TILE_VIEWS := $(abspath $(TOP_TILE_VIEWS))
 # The tile's routed GDS, placed in the top's GDS at each of its instances
 TOP_TILE_GDS ?= $(PROJECT_ROOT)/build/mxu_tile/final/mxu_tile.gds
 export MXU_TILE_GDS := $(abspath $(TOP_TILE_GDS))
-TILE_VIEW_FILES = $(MXU_TILE_VIEWS)/mxu_tile.lef $(MXU_TILE_VIEWS)/model/mxu_tile_slow.lib $(MXU_TILE_VIEWS)/model/mxu_tile_fast.lib
-TOP_TIMING_LIBS = $(SYNTH_LIBS) $(MXU_TILE_VIEWS)/model/mxu_tile_slow.lib
+TILE_VIEW_FILES = $(MXU_TILE_VIEWS)/mxu_tile.lef $(MXU_TILE_VIEWS)/mxu_tile_slow.lib $(MXU_TILE_VIEWS)/mxu_tile_fast.lib
+TOP_TIMING_LIBS = $(SYNTH_LIBS) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib
 TOP_LEFS = $(ASAP7_LEFS) $(MXU_TILE_VIEWS)/mxu_tile.lef
-TOP_POWER_LIBS = $(subst _SS_,_TT_,$(SYNTH_LIBS)) $(MXU_TILE_VIEWS)/model/mxu_tile_slow.lib
+TOP_POWER_LIBS = $(subst _SS_,_TT_,$(SYNTH_LIBS)) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib
 
 # Power of one tile for the drop estimate: its placed cells at the typical
 # corner with a fifth of the inputs switching, until sign-off gives the real one
@@ -36,7 +36,7 @@ place-top: $(TOP_BUILD)/reports/global_place.txt $(TOP_BUILD)/reports/congestion
 	$(TOP_BUILD)/place.png
 
 # Outline, tile slots, fences, pin spans and grid numbers
-$(TOP_STAMPS)/outline.in: $(TOP_NETLIST) $(MXU_TILE_VIEWS)/model/mxu_tile_slow.lib FORCE
+$(TOP_STAMPS)/outline.in: $(TOP_NETLIST) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib FORCE
 	@flow/common/stamp.sh $@ $(TOP_NETLIST) $(MXU_TILE_VIEWS)/mxu_tile.lef flow/mxu/floorplan.py
 
 $(TOP_BUILD)/floorplan/floorplan.mk: $(TOP_STAMPS)/outline.in
@@ -46,7 +46,7 @@ $(TOP_BUILD)/floorplan/floorplan.mk: $(TOP_STAMPS)/outline.in
 		--netlist $(TOP_NETLIST) --out $(TOP_BUILD)/floorplan | tee $(TOP_BUILD)/floorplan/summary.txt
 
 # Netlist into the flow's database
-$(TOP_STAMPS)/synth-odb.in: $(TOP_NETLIST) $(MXU_TILE_VIEWS)/model/mxu_tile_slow.lib $(MXU_TILE_VIEWS)/model/mxu_tile_fast.lib FORCE
+$(TOP_STAMPS)/synth-odb.in: $(TOP_NETLIST) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib $(MXU_TILE_VIEWS)/mxu_tile_fast.lib FORCE
 	@flow/common/stamp.sh $@ $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEW_FILES) $(TOP_FLOW_SETTINGS)
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth-odb.in $(TOP_BUILD)/floorplan/floorplan.mk
@@ -151,7 +151,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/reports/cts.txt
 $(TOP_STAMPS)/cts.in: $(TOP_RESULTS)/3_6_place_repair_timing.odb FORCE
 	@flow/common/stamp.sh $@ $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_SDC) flow/mxu/cts.tcl \
 		flow/mxu/clock_trunk.tcl flow/mxu/clock_regions.tcl flow/mxu/clock_balance.tcl flow/mxu/clock_report.tcl \
-		flow/mxu/bus_band.tcl flow/mxu/bus_buffers.tcl tools/trunk_layers.tcl $(TOP_FLOW_SETTINGS)
+		flow/mxu/bus_band.tcl flow/mxu/bus_buffers.tcl flow/mxu/port_delays.tcl tools/trunk_layers.tcl $(TOP_FLOW_SETTINGS)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.in
 	$(call orfs,$(TOP_CONFIG),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mxu/cts.tcl RUN_LOG_NAME_STEM=4_1_cts)
@@ -163,6 +163,7 @@ route-top: $(TOP_ROUTED) $(TOP_BUILD)/reports/global_route.txt
 
 $(TOP_STAMPS)/global-route.in: $(TOP_RESULTS)/4_cts.odb FORCE
 	@flow/common/stamp.sh $@ $(TOP_RESULTS)/4_cts.odb flow/mxu/fastroute.tcl flow/mxu/global_route_repair.tcl \
+		flow/mxu/clock_balance.tcl flow/mxu/clock_report.tcl flow/mxu/clock_regions.tcl flow/mxu/port_delays.tcl \
 		$(TOP_FLOW_SETTINGS)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/global-route.in
@@ -259,7 +260,7 @@ $(TOP_FINAL)/mxu.gds: $(TOP_RESULTS)/6_final.gds flow/common/gds_dates.py
 	python3 flow/common/gds_dates.py $< $@
 
 # Timing after each back-end stage: both corners, setup, hold and clock arrival
-TOP_FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(MXU_TILE_VIEWS)/model/mxu_tile_fast.lib
+TOP_FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(MXU_TILE_VIEWS)/mxu_tile_fast.lib
 
 $(TOP_BUILD)/reports/cts.txt: $(TOP_RESULTS)/4_cts.odb flow/common/route_timing.tcl
 	mkdir -p $(TOP_BUILD)/reports
@@ -365,3 +366,28 @@ check-power-sources: $(TOP_BUILD)/floorplan/power_sources.toml
 $(TOP_BUILD)/final.png: $(TOP_FINAL)/mxu.def flow/mxu/picture.tcl
 	MXU_PICTURE_DEF=$(TOP_FINAL)/mxu.def MXU_PICTURE=$@ MXU_PICTURE_LEFS="$(TOP_LEFS)" \
 		$(call picture,flow/mxu/picture.tcl,$(TOP_BUILD)/final_picture.log)
+
+# Readings of the routed top for runs/top-power-hold.rst: its own cells' power
+# by group from a sign-off run's power table (TOP_POWER_RUN), its hold cells
+# by the source and by the end of the paths they delay, and the clock's
+# insertion delay by tap at the slow and fast corners, each corner read alone
+TOP_POWER_RUN ?= $(PROJECT_ROOT)/build/signoff/mxu
+TOP_ANALYSIS := $(TOP_BUILD)/analysis
+.PHONY: analysis-top
+analysis-top: $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/mxu.v $(TOP_FINAL)/mxu.spef
+	mkdir -p $(TOP_ANALYSIS)
+	python3 scripts/analysis/top_power_groups.py --netlist $(TOP_FINAL)/mxu.v \
+		--power $(TOP_POWER_RUN)/power/instances.tsv --lef $(wordlist 2,3,$(ASAP7_LEFS)) \
+		--label "$(TOP_POWER_RUN)" --csv $(TOP_ANALYSIS)/power_groups.csv | tee $(TOP_ANALYSIS)/power_groups.txt
+	HOLD_ODB=$(TOP_RESULTS)/6_final.odb $(call pnr_script,scripts/analysis/hold_sources.tcl,$(TOP_ANALYSIS)/hold_sources.log)
+	grep "^hold sources" $(TOP_ANALYSIS)/hold_sources.log | tee $(TOP_ANALYSIS)/hold_sources.txt
+	HOLD_ODB=$(TOP_RESULTS)/6_final.odb $(call pnr_script,scripts/analysis/hold_cells.tcl,$(TOP_ANALYSIS)/hold_cells.log)
+	grep "^hold cells" $(TOP_ANALYSIS)/hold_cells.log | tee $(TOP_ANALYSIS)/hold_cells.txt
+	for corner in slow fast; do \
+		libs="$(SYNTH_LIBS) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib"; \
+		if [ $$corner = fast ]; then libs="$(TOP_FAST_LIBS)"; fi; \
+		PLAN_CORNER=$$corner PLAN_LIBS="$$libs" PLAN_ODB=$(TOP_RESULTS)/6_final.odb PLAN_SPEF=$(TOP_FINAL)/mxu.spef \
+		PLAN_SDC=$(TOP_SDC) MXU_FLOW=$(PROJECT_ROOT)/flow/mxu \
+		$(call pnr_script,scripts/analysis/clock_plan.tcl,$(TOP_ANALYSIS)/clock_plan_$$corner.log) || exit 1; \
+		grep "^clock plan" $(TOP_ANALYSIS)/clock_plan_$$corner.log | tee $(TOP_ANALYSIS)/clock_plan_$$corner.txt; \
+	done
