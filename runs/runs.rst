@@ -65,6 +65,11 @@ fresh clone 6d6ac83, top     mxu       sign-off        +32.5     0         +6.0 
 stale hand-off, 6d6ac83      mxu       final           +31.1     0         +6.0                 0    5,953       release-build.rst
 tile --release, 6d6ac83      mxu_tile  sign-off        +109.1    0         +13.1      0         0    2,680       release-build.rst
 top --release, 6d6ac83       mxu       sign-off        +32.5     0         +6.0                 0    5,953       release-build.rst
+top attempts A to P2         mxu       global route                                                              top-power-hold.rst
+top route, release 1.2 flow  mxu       final           +39.2     0         +8.4                 0    5,965       top-power-hold.rst
+top route, raw tile models   mxu       final           +16.5     0         +9.2                 0    5,705       top-power-hold.rst
+tile sign-off, 10212f1       mxu_tile  sign-off        +109.1    0         +13.1      0         0    2,680       top-power-hold.rst
+top sign-off, 10212f1        mxu       sign-off        +45.2     0         +7.6                 0    5,965       top-power-hold.rst
 ===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
 
 (1) Gcell edges over the capacity that the router keeps after its layer

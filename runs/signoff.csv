@@ -6,19 +6,19 @@ mxu,bench_workload_ab_macs,262144
 mxu,bench_workload_cycles,2172
 mxu,bench_workload_efficiency,0.9429
 mxu,bench_workload_macs,262144
-mxu,cell_area_um2,5952.65
+mxu,cell_area_um2,5964.69
 mxu,core_area_um2,93158
 mxu,die_area_um2,93158
 mxu,excepted_endpoints,0
 mxu,exceptions,2
-mxu,hold_slack_ns,0.006008
+mxu,hold_slack_ns,0.007569
 mxu,mac_efficiency,0.94291
 mxu,period_ns,1
-mxu,power_mw,65.6911
-mxu,setup_slack_ns,0.032522
+mxu,power_mw,64.8929
+mxu,setup_slack_ns,0.045174
 mxu,synth_cells,18461
-mxu,timed_endpoints,37772
-mxu,wire_length_um,770230
+mxu,timed_endpoints,37770
+mxu,wire_length_um,750878
 mxu_tile,cell_area_um2,2679.72
 mxu_tile,core_area_um2,4273.22
 mxu_tile,die_area_um2,4555.96
