@@ -64,15 +64,15 @@ Total                   37,382  5,952.6   23.158            35,166  5,964.7   22
 ======================  ======  ========  ========  ======  ======  ========  ========
 
 In release 1.1, 13,623 of the top's 37,382 cells were buffers that the
-placement's and repairs' own names mark as timing buffers (12,177 of them
-"rebuffer"), taking 10.1 mW. Their input sources: the staging registers of the gather,
+placement's and repairs' own names mark as timing buffers, taking 10.13 mW. By the source that drives them (``scripts/analysis/buffer_sources.tcl``):
+the staging registers of the gather,
 whose 128 bits run to the eight spine groups (2,220 buffers, 3.7 mW), the
 load unit's 512 input registers, whose bits run to one spine column each
 (2,848 buffers, 2.0 mW), the tiles' read-out outputs back to the control
 region (1,606 buffers, 2.2 mW) and the fabric bus (887, 0.9 mW). Most of
 them came from the timing-driven global placement, which buffered and sized
 the netlist while the cells were still spread (1,146 um2, 46% of the cells'
-area then), and every repair kept buffering long nets and nets over the
+area then, by the global placement's log), and every repair kept buffering long nets and nets over the
 tiles for the crosstalk that the layout tool foretells by default. Sign-off
 times by the kit's tables alone and counts no crosstalk.
 
@@ -80,11 +80,11 @@ Release 1.2 has the tool time as sign-off does (tables alone, no coupling
 factor, port delays fixed; its key is in ``tools/README.rst``), so that its
 repairs buffer only what the limits and the clock ask for; the estimate at
 global route fell from 21.87 to 20.30 mW with it (attempts I and J below).
-At sign-off the gain is smaller: the timing buffers (the repairs' own
-names) take 9.10 mW against 10.13 mW in release 1.1, in 12,231 cells against
-13,623, but the registers take 6.27 against 5.95 mW, sized up to drive the
-longer stretches between repeaters, and the rest of the logic and the port
-buffers 3.15 against 2.90 mW. The estimate read the new netlist 1.6 mW low
+At sign-off the gain is smaller: the timing buffers and inverters (by the
+repairs' own names, ``buffer_sources.tcl``) take 8.84 mW against 10.13 mW in
+release 1.1, in 11,956 cells against 13,623, but the flops take 6.27 against
+5.95 mW (the sum of sign-off's power table over them), sized up to drive the
+longer stretches between repeaters, and the rest of the logic grew too. The estimate read the new netlist 1.6 mW low
 (see the attempts). The clock tree's leaves aim at 60 ps of slew at the
 slow corner, as the tile's do (about 48 ps at TT against sign-off's limit
 of 60): the tree and gates take 3.53 mW against 3.89 mW. Setup repair gives
@@ -206,14 +206,14 @@ rebuilt release 1.1's top on the views (the only change): 2,890 hold cells
 at global route against 2,595, and by source 712 against 142 on ``fab_in``,
 1,338 against 1,550 on ``ld_data`` and 435 against 529 on the tiles'
 outputs. The fabric stage's tap had ended 15 ps later at SS (507.6 against
-492.2 ps): its padding took one pad more.
+492.2 ps): it started 10 ps earlier and took one pad more.
 
 The cause is in the clock balance, which had three faults:
 
 1. It balanced the taps on the placement's estimates. On global routes the
-   clock wires came out about 30% heavier (per net, 18.3 against 23.5 fF and
-   36.7 against 48.5 fF on the spine trunk, 28 against 35.5 fF below a
-   tap), so a tap whose branch is mostly trunk wire came out much later than
+   clock wires came out about 30% heavier (read by the timer on attempt C's
+   database: per net, 18.3 against 23.5 fF and 36.7 against 48.5 fF on the
+   spine trunk, 28 against 35.5 fF below a tap), so a tap whose branch is mostly trunk wire came out much later than
    one that is mostly pads: on attempt C's global routes spine A's column 0
    was 66 ps later than the control region at SS (582.5 against 516.5 ps).
    The hold repair at global route then filled whatever imbalance the
@@ -222,9 +222,10 @@ The cause is in the clock balance, which had three faults:
    from its goal, and a change far below a picosecond could add or drop a
    pad and move a whole tap by 25 ps. That is what happened to the fabric
    stage in attempt A: its 288 ``fab_in`` inputs took 570 more hold cells.
-3. It aimed every tap at the latest tile pin. On global routes the tile
-   pins spread over 203 to 247 ps at FF where the estimate had said 181 to
-   185 ps, and one late tile pin then padded every tap.
+3. It aimed every tap at the latest tile pin. On the global routes of
+   attempts L and M the tile pins spread over 203 to 247 ps at FF where the
+   clock tree stage had estimated 181 to 185 ps, and one late tile pin then
+   padded every tap.
 
 And the port budgets in the flow counted from the register that was at the
 mean on the placement's estimates, a reference that sign-off picks again on
@@ -261,7 +262,7 @@ Setup SS / hold FF, flow (ps)       +39.2 / +8.4   +16.5 / +9.2
 The counts lie 54% apart, not within 10%: this aim is not met. The two
 layouts part at the timing-driven global placement, which weights nets by
 slack and so takes a 0.4 ps change as a different placement; everything
-after it differs. A third and fourth pair with the placement not driven by
+after it differs. A second pair with the placement not driven by
 timing (attempts P and P2) gave 2,802 and 2,344 at global route, 19% apart.
 What the flow fixed is the clock's own share of the swing: each layout's
 taps now end within a few picoseconds of their goals on the global routes
@@ -284,7 +285,7 @@ Each attempt was built from placement to global route on this machine, four
 threads a stage. Hold cells are counted after the clock tree (CTS) and after
 global route (GRT); power is the estimate at global route; setup and hold
 are the flow's worst slacks at global route; area is the design area with
-the tiles. Runs that share a letter share their placement.
+the tiles.
 
 Hold cells at the clock tree and at global route (CTS / GRT), the estimate
 of the top's own power at global route (mW), the flow's setup and hold
@@ -360,8 +361,8 @@ layouts):
   which the floorplan sets: the B block runs from the control region to
   every tile column, 850 um of wire a bit. The repeaters that remain are
   what those wires need for the slew limits. Timing by the tables alone
-  took the timing buffers from 10.13 to 9.10 mW, but registers and logic
-  grew by 0.57 mW, and the estimate that showed 20.3 mW could not see the
+  took the timing buffers from 10.13 to 8.84 mW, but the flops and the rest
+  of the logic grew, and the estimate that showed 20.3 mW could not see the
   new netlist's activity.
 - **Hold cells, at most 800: not met, 2,520** (2,672). Best figure at
   global route 1,884 (run N). What limits it: the latency of about 300 ps
