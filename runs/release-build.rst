@@ -318,6 +318,87 @@ the top it had built failed sign-off's slew check on the scan enable.
 ``6d6ac83``), with an empty ``HOME``, ended ``ci: 10 passed, 0 failed`` in 15
 minutes 57 seconds.
 
+Release 1.2
+-----------
+
+Release 1.2 (commit ``524c6d6``) keeps release 1.1's RTL, constraints and
+tile, and rebuilds the top on the tile's anchored views with the clock
+balanced again on global routes (``runs/top-power-hold.rst``).
+
+On the machine of 15 cores and 47 GB, ``make signoff`` ran in one command on
+a fresh clone of ``524c6d6`` with an empty build folder, four threads a flow
+stage, and ended ``make signoff: every step passed`` after 1 hour 1 minute 31
+seconds of wall time (``/usr/bin/time``, 652% of a core on average, 10.2 GB
+at most in one process). The machine also ran
+both ``--release`` runs below for its first 34 minutes, the working
+checkout's hand-off for 8 minutes, and a rebuild of release 1.1.1 (below) at
+low priority.
+
+=================================  ===========================================
+Step                               Result
+=================================  ===========================================
+Tile to GDS and views              built; DEF, netlist and GDS equal release
+                                   1.1's byte for byte
+Tile sign-off                      SIGNOFF PASS, 28 checks (the record within
+                                   2%)
+Top to GDS, repair, views          built; the repair stage ran two rounds;
+                                   DEF, netlist and GDS equal the working
+                                   checkout's byte for byte
+Top sign-off                       SIGNOFF PASS, 30 checks (the record within
+                                   2%)
+Stage slack of the tile            spread 36.6 ps, limit 60
+Flop fanout                        pass, synthesized and routed, both levels
+Four-state reset                   pass: top and tile RTL, synthesized tile
+Scan shift                         pass, both levels
+Flat timing                        pass: setup +34.9 ps SS, hold +8.3 ps FF
+                                   (functional); shift mode passes; both
+                                   sign-off runs judged the layouts as built
+Paired equivalence                 pass: tile routed (3,292 pairs), top
+                                   routed (7,536 pairs, 46 copies of clock
+                                   gates each mapped to its gate)
+Floorplan checks                   0 failures at both levels
+SLVT share                         0% at both levels
+Bump feed points                   equal to the committed ones
+=================================  ===========================================
+
+The clone's DEF, netlist and GDS of both levels equal those of the working
+checkout (SHA-256, first 8 digits: tile DEF ``e78d9546``, netlist
+``7729a1ff``, GDS ``d280ed15``, release 1.1's; top DEF ``c07eeb86``, netlist
+``ece68b9a``, GDS ``fe393137``). There the whole sign-off runs with
+``--record`` (on the layouts of ``10212f1``'s flow, which ``524c6d6`` does not
+change) gave SIGNOFF PASS at both levels (tile 27 checks in 5 min 23 s, top
+29 in 24 min 49 s); ``runs/signoff.csv`` took the top's new figures and kept
+the tile's. The own checks passed there too, and ``make handoff`` passed in 8
+min 11 s (77 files; the views within 0.87 ps of the routed levels at 40 ps
+and 20 fF, and exactly at the anchor point).
+
+The whole sign-off runs with ``--release`` ran in the working checkout on
+the same layouts, beside the fresh clone's build:
+
+==================================================  ===========================================
+Run                                                 Verdict
+==================================================  ===========================================
+``signoff run signoff/mxu_tile.toml --release``     SIGNOFF PASS, 28 checks (4 min 55 s); record
+                                                    14 of 14 within 2%
+``signoff run signoff/mxu.toml --release``          SIGNOFF PASS, 30 checks (28 min 23 s); record
+                                                    22 of 22 within 2%
+==================================================  ===========================================
+
+Release 1.1.1 from its commit
+-----------------------------
+
+A fresh clone checked out at ``6d6ac83`` (release 1.1.1), with an empty build
+folder, ran ``make final-tile final-top`` and then ``make final-top`` again,
+at low priority beside release 1.2's runs (33 min 44 s and 23 min 22 s). The tile's DEF (``e78d9546``), and
+after the second call the top's DEF (``2357370b``), netlist and GDS
+(``a81fa254``, ``f5072386``), equal release 1.1.1's, so release 1.1.1 still builds from its
+own commit. The first call gave another top: make reads the tile's timing
+view for the top's synthesis when it starts, and on a fresh clone the view
+did not exist yet, so synthesis timed the tile's ports by its guess (18,837
+cells in place of 18,461). ``make signoff`` builds the tile and the top in
+calls of their own and is not affected; a single ``make`` call for both
+levels on a fresh clone is.
+
 Release 1.1 from its commit
 ---------------------------
 

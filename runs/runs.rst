@@ -70,6 +70,11 @@ top route, release 1.2 flow  mxu       final           +39.2     0         +8.4 
 top route, raw tile models   mxu       final           +16.5     0         +9.2                 0    5,705       top-power-hold.rst
 tile sign-off, 10212f1       mxu_tile  sign-off        +109.1    0         +13.1      0         0    2,680       top-power-hold.rst
 top sign-off, 10212f1        mxu       sign-off        +45.2     0         +7.6                 0    5,965       top-power-hold.rst
+fresh clone 524c6d6, tile    mxu_tile  sign-off        +109.1    0         +13.1      0         0    2,680       release-build.rst
+fresh clone 524c6d6, top     mxu       sign-off        +45.2     0         +7.6                 0    5,965       release-build.rst
+tile --release, 524c6d6      mxu_tile  sign-off        +109.1    0         +13.1      0         0    2,680       release-build.rst
+top --release, 524c6d6       mxu       sign-off        +45.2     0         +7.6                 0    5,965       release-build.rst
+clone 6d6ac83, top           mxu       final           +31.1     0         +6.0                 0    5,953       release-build.rst
 ===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
 
 (1) Gcell edges over the capacity that the router keeps after its layer

@@ -9,6 +9,54 @@ four-term BF16 dot-product units with FP32 accumulation, so the unit does 128
 multiply-accumulates a cycle at 1.0 GHz. It is built in ASAP7 from standard
 cells alone, and the tile is hardened once and placed sixteen times.
 
+## Release 1.2
+
+Release 1.2 is commit `524c6d6`. It keeps release 1.1's RTL, constraints, port
+budgets, clock, uncertainty and OCV, and the tile's layout byte for byte,
+and rebuilds the top:
+
+- The top is laid out on the tile's anchored views, the same views that
+  synthesis, sign-off and the hand-off read, in place of the raw models.
+- The cause of the top's swinging hold repair was found in its clock
+  balance: it balanced the taps on the placement's estimates in whole pads
+  of about 25 ps and aimed them at the latest tile pin, while the global
+  routes made the clock wires some 30% heavier and left taps that are
+  mostly trunk wire up to 66 ps later than those that are mostly pads. The
+  flow now balances the taps again on the global routes, at the fast
+  corner, each spine tap to its own tiles, with the last pad sized to its
+  goal, and reads the constraints again there and on the routed repair's
+  extraction, so that the port budgets count from the register at the mean.
+- The registers at the data inputs and outputs have taps of their own,
+  clocked before and after the mean within sign-off's 50 ps (44.8 ps at
+  SS), and the data inputs' port buffers are delay cells where their
+  registers need it.
+- The placement and repairs time by the kit's tables alone, as sign-off
+  does, the top's clock trees aim at 60 ps of slew, and setup repair gives
+  spare slack to area and power on global routes.
+- The top's own power at TT on the workload is 22.36 mW against 23.16 mW,
+  with 2,520 hold cells against 2,672 and 35,166 placed cells against
+  37,382; setup is +45.2 ps at SS and hold +7.6 ps at FF.
+
+`runs/top-power-hold.rst` gives the top's power by group and its hold cells
+by cause before and after, the clock's insertion delay by tap at SS and FF,
+the cause of the swings, and the table of attempts.
+
+Four aims of this release are not met (details under Status): the top's own
+power (22.36 mW against 20.9 mW), its hold cells (2,520 against 800), its cell
+area (5,964.7 um2 against 5,952.6 um2, 0.2% over) and a steady hold repair
+(two layouts whose tile views differ by 0.4 ps came out with 2,520 and 3,873
+hold cells).
+
+Both levels are signed off on this commit: the installed `signoff` command
+gives SIGNOFF PASS for the tile and the top with `--release` (tile 28 checks,
+top 30, nothing pending, the record within 2%). `make signoff` in a fresh
+clone of `524c6d6` builds both levels from the RTL, signs them off and runs
+the own checks in 1 hour 1 minute 31 seconds on a 15-core machine, four
+threads a stage, while both `--release` runs shared the machine, and gives
+the signed-off layouts byte for byte (`runs/release-build.rst`). Release
+1.1.1 still builds from its commit: a fresh clone of `6d6ac83` rebuilt its
+DEF, netlist and GDS files byte for byte.
+
 ## Release 1.1.1
 
 Release 1.1.1 is commit `6d6ac83`. It keeps release 1.1's RTL, constraints and
@@ -88,13 +136,18 @@ cannot show at a port.
 
 ## Releases
 
-| Release | Commit | Tile power (mW, TT) | Tile cell area (um2) | Top cell area (um2) | Placed cells, tile / top | Tile setup / hold (ps) | Top setup / hold (ps) |
-|---|---|---|---|---|---|---|---|
-| 1.1.1 | `6d6ac83` | 2.658 | 2,679.7 | 5,952.6 | 16,767 / 37,382 | +109.1 / +13.1 | +32.5 / +6.0 |
-| 1.1 | `186da60` | 2.658 | 2,679.7 | 5,952.6 | 16,767 / 37,382 | +109.1 / +13.1 | +32.5 / +6.0 |
-| 1.0.1 | `b1b4ba5` | 3.030 | 2,844.9 | 5,817.7 | 18,118 / 37,486 | +109.2 / +13.4 | +22.2 / +7.0 |
-| 1.0 | `c972e4c` | 3.030 | 2,844.9 | 5,817.7 | 18,118 / 37,486 | +109.2 / +13.4 | +22.2 / +7.0 |
+| Release | Commit | Tile power (mW, TT) | Top's own power (mW, TT) | Tile cell area (um2) | Top cell area (um2) | Placed cells, tile / top | Top hold cells | Tile setup / hold (ps) | Top setup / hold (ps) |
+|---|---|---|---|---|---|---|---|---|---|
+| 1.2 | `524c6d6` | 2.658 | 22.36 | 2,679.7 | 5,964.7 | 16,767 / 35,166 | 2,520 | +109.1 / +13.1 | +45.2 / +7.6 |
+| 1.1.1 | `6d6ac83` | 2.658 | 23.16 | 2,679.7 | 5,952.6 | 16,767 / 37,382 | 2,672 | +109.1 / +13.1 | +32.5 / +6.0 |
+| 1.1 | `186da60` | 2.658 | 23.16 | 2,679.7 | 5,952.6 | 16,767 / 37,382 | 2,672 | +109.1 / +13.1 | +32.5 / +6.0 |
+| 1.0.1 | `b1b4ba5` | 3.030 | 22.4 | 2,844.9 | 5,817.7 | 18,118 / 37,486 | 2,715 | +109.2 / +13.4 | +22.2 / +7.0 |
+| 1.0 | `c972e4c` | 3.030 | 22.4 | 2,844.9 | 5,817.7 | 18,118 / 37,486 | 2,715 | +109.2 / +13.4 | +22.2 / +7.0 |
 
+Release 1.2 keeps the tile of release 1.1 and rebuilds the top on the tile's
+anchored views, with the clock balanced again on global routes and the port
+registers clocked apart. The top's own power is sign-off's power at TT on the
+workload less the sixteen tiles (1.0 and 1.0.1: 70.9 mW less 48.5 mW).
 Release 1.1.1 keeps release 1.1's layouts byte for byte; it checks the
 routed top under paired equivalence and makes the repair of the routed top a
 stage of the flow. Release 1.0.1 keeps release 1.0's layouts byte for byte and ships timing
@@ -106,7 +159,7 @@ release. Each release builds from its own commit with `make signoff`
 
 ![Routed top](doc/images/mxu_routed.png)
 
-The routed top of releases 1.1 and 1.1.1 (420.768 x 221.4 um): the sixteen tiles, the
+The routed top of release 1.2 (420.768 x 221.4 um): the sixteen tiles, the
 port register strip and control logic along the west edge, spines A and B, and
 the fabric bus over the east column. Signal wiring is shown, the supply mesh is
 not. The picture comes from the release layout (`make pictures`).
@@ -115,40 +168,44 @@ not. The picture comes from the release layout (`make pictures`).
 
 `signoff` is the installed sign-off command, and a level is signed off only
 when it reports SIGNOFF PASS. Unless a row says otherwise, a figure of release
-1.1.1 comes from the layouts that `make signoff` builds at `6d6ac83`, which are
-release 1.1's byte for byte, and a figure of release 1.0.1 from those it
-builds at `b1b4ba5`. Runs are listed in
-`runs/runs.rst` and their records in `runs/`.
+1.2 comes from the layouts that `make signoff` builds at `524c6d6`, and a
+figure of release 1.1.1 from those it builds at `6d6ac83`, which are release
+1.1's byte for byte. Runs are listed in `runs/runs.rst` and their records in
+`runs/`.
 
-| Target | Limit | Release 1.1.1 (`6d6ac83`) | Release 1.0.1 (`b1b4ba5`) | Run |
+| Target | Limit | Release 1.2 (`524c6d6`) | Release 1.1.1 (`6d6ac83`) | Run |
 |---|---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks with `--release` | SIGNOFF PASS, 28 checks with `--release` | `signoff run signoff/mxu_tile.toml --record`, `--release` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 30 checks with `--release` | `signoff run signoff/mxu.toml --record`, `--release` |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | tile +109.1 ps, top +32.5 ps | tile +109.2 ps, top +22.2 ps | sign-off `slack` |
-| Hold at FF, 8 ps | >= 0 | tile +13.1 ps, top +6.0 ps | tile +13.4 ps, top +7.0 ps | sign-off `slack` |
-| Tile power, workload at TT | aim 2.73 mW (10% below 1.0) | 2.658 mW | 3.030 mW | sign-off `power`, `runs/tile-power-area.rst` |
-| Tile cell area | aim 2,617 um2 (8% below 1.0) | 2,679.7 um2 (not met) | 2,844.9 um2 | sign-off, `runs/tile-power-area.rst` |
-| Hold cells a tile | aim 550 | 477 | 1,099 | `runs/tile-power-area.rst` |
-| Port registers near the mean clock arrival | 50 ps | tile 36.8 ps, top 14.7 ps | tile 9.4 ps, top 18.9 ps | sign-off `clocks` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | tile +109.1 ps, top +45.2 ps | tile +109.1 ps, top +32.5 ps | sign-off `slack` |
+| Hold at FF, 8 ps | >= 0 | tile +13.1 ps, top +7.6 ps | tile +13.1 ps, top +6.0 ps | sign-off `slack` |
+| Top's own power, workload at TT | aim 20.9 mW (10% below 1.1) | 22.36 mW (not met) | 23.16 mW | sign-off `power` less the tiles, `runs/top-power-hold.rst` |
+| Hold cells in the top | aim 800 | 2,520 (not met) | 2,672 | `runs/top-power-hold.rst` |
+| Top cell area | aim: no more than 1.1's 5,952.6 um2 | 5,964.7 um2 (not met, 0.2% over) | 5,952.6 um2 | sign-off, `runs/top-power-hold.rst` |
+| Top laid out on the views that sign-off reads | one set | met: synthesis, layout, sign-off and hand-off read the anchored views | the layout read the raw models | `flow/mxu/config.mk` |
+| Steady hold repair: two layouts with tile views 0.4 ps apart | within 10% | 2,520 and 3,873 (not met) | 2,715 and 4,686 (earlier record) | `runs/top-power-hold.rst` |
+| Tile power, workload at TT | aim 2.73 mW (10% below 1.0) | 2.658 mW | 2.658 mW | sign-off `power`, `runs/tile-power-area.rst` |
+| Tile cell area | aim 2,617 um2 (8% below 1.0) | 2,679.7 um2 (not met) | 2,679.7 um2 | sign-off, `runs/tile-power-area.rst` |
+| Hold cells a tile | aim 550 | 477 | 477 | `runs/tile-power-area.rst` |
+| Port registers near the mean clock arrival | 50 ps | tile 36.8 ps, top 44.8 ps | tile 36.8 ps, top 14.7 ps | sign-off `clocks` |
 | Port budgets (op 450, ld 500, st 500, cpl 400, fab 550 ps) | as written | met in the constraints | met in the constraints | sign-off `sdc` |
-| Outline | tile 4,675 um2, top 95,100 um2 | 4,556.0 um2, 93,158 um2 | 4,670.3 um2, 95,033 um2 | sign-off `goals` |
-| Timing views against the routed levels: every port, both modes, SS, TT and FF | 2 ps | pass: largest 0.92 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | pass: largest 0.90 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | `make check-handoff` |
-| Flat timing of both levels, every mode, SS and FF | >= 0 | setup +24.0 ps SS, hold +6.0 ps FF, functional mode; shift mode passes | setup +16.2 ps SS, hold +6.5 ps FF, functional mode; shift mode passes | `make check-flat-timing` on both sign-off runs |
+| Outline | tile 4,675 um2, top 95,100 um2 | 4,556.0 um2, 93,158 um2 | 4,556.0 um2, 93,158 um2 | sign-off `goals` |
+| Timing views against the routed levels: every port, both modes, SS, TT and FF | 2 ps | pass: largest 0.87 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | pass: largest 0.92 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | `make check-handoff` |
+| Flat timing of both levels, every mode, SS and FF | >= 0 | setup +34.9 ps SS, hold +8.3 ps FF, functional mode; shift mode passes | setup +24.0 ps SS, hold +6.0 ps FF, functional mode; shift mode passes | `make check-flat-timing` on both sign-off runs |
 | Throughput, sustained workload | >= 0.90 | 0.943 | 0.943 | bench `+test=workload`, sign-off `bench` |
 | C read to C write-back | <= 8 cycles | 7 | 7 | pipeline, `doc/specification.rst` |
 | Staging register to multiplier inputs | 3 cycles, every lane | 3 | 3 | pipeline, `doc/specification.rst` |
-| DPU stage slack spread after routing | <= 60 ps | 36.6 ps (slowest stage D4 at 108.4 ps) | 40.9 ps | `make stage-slack-tile` |
-| Flop fanout, broadcast, stall, select | <= 32 sinks | tile 25, top 18, routed | tile 25, top 23, routed | `make check-fanout` |
-| Duplicate registers paired in equivalence | every one | tile 3,292 of 3,292 (routed); top 7,536 of 7,536 (routed), with the checker's setting that allows copies of clock gates (its key is in `tools/README.rst`): 47 copies, each mapped to its gate | tile 3,292 of 3,292 (routed), top 7,536 of 7,536 (placed) | `make check-equivalence` |
+| DPU stage slack spread after routing | <= 60 ps | 36.6 ps (slowest stage D4 at 108.4 ps) | 36.6 ps | `make stage-slack-tile` |
+| Flop fanout, broadcast, stall, select | <= 32 sinks | tile 25, top 18, routed | tile 25, top 18, routed | `make check-fanout` |
+| Duplicate registers paired in equivalence | every one | tile 3,292 of 3,292 (routed); top 7,536 of 7,536 (routed), 46 copies of clock gates, each mapped to its gate, with the checker's setting that allows copies of clock gates (its key is in `tools/README.rst`) | tile 3,292 of 3,292 (routed); top 7,536 of 7,536 (routed), 47 copies of clock gates, each mapped to its gate | `make check-equivalence` |
 | Scan chains, shifted through the routed netlists | every chain | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top | `make check-scan` |
 | Control outputs known after reset, four-state | no unknown | pass: top and tile RTL, synthesized tile | pass: top and tile RTL, synthesized tile | `make check-reset-sim` |
 | SLVT share | <= 35% | tile 0%, top 0% | tile 0%, top 0% | `make check-slvt-tile check-slvt-top` |
-| Tile utilization | 60% at start | 60% floorplan, 63% routed | 60% floorplan, 65% routed | `make check-floorplan-tile`, sign-off |
+| Tile utilization | 60% at start | 60% floorplan, 63% routed | 60% floorplan, 63% routed | `make check-floorplan-tile`, sign-off |
 | Plain channels | <= 12 um | 5.4 um | 5.4 um | `make check-floorplan-top` |
-| Static IR drop | 1% tile, 2% top | tile 0.31%, top 0.85% | tile 0.12%, top 0.67% | sign-off `ir` |
-| Placed cells | about 430,000 | 305,654 (16 x 16,767 in the tiles, 37,382 in the top) | 327,374 (16 x 18,118 in the tiles, 37,486 in the top) | sign-off `placement` |
-| Hold cells in the top | a few hundred (aim) | 2,672 | 2,715 (11,591 at `6a8e964`) | `runs/top-hold-buffers.rst`, `runs/tile-power-area.rst` |
-| Power, workload at TT | recorded | top 65.7 mW, of it 42.5 in the tiles; tile 2.658 mW | top 70.9 mW, of it 48.5 in the tiles; tile 3.030 mW | sign-off `power` |
+| Static IR drop | 1% tile, 2% top | tile 0.31%, top 0.70% | tile 0.31%, top 0.85% | sign-off `ir` |
+| Placed cells | about 430,000 | 303,438 (16 x 16,767 in the tiles, 35,166 in the top) | 305,654 (16 x 16,767 in the tiles, 37,382 in the top) | sign-off `placement` |
+| Power, workload at TT | recorded | top 64.9 mW, of it 42.5 in the tiles; tile 2.658 mW | top 65.7 mW, of it 42.5 in the tiles; tile 2.658 mW | sign-off `power` |
 | Line and branch coverage | >= 90% | tile 100/100%, top 100/99.6% | tile 100/100%, top 100/99.6% | sign-off `coverage` |
 | Mutants caught | 85% and 70% | tile 30/30, 20/20; top 29/30, 20/20 | tile 30/30, 20/20; top 29/30, 20/20 | sign-off `mutants` |
 
@@ -196,6 +253,11 @@ Closed:
   checks it on both levels (`runs/handoff-views.rst`).
 - Every reStructuredText file under `doc/` and `runs/` parses without a
   warning, and `make ci` checks it (`runs/checks-docs.rst`).
+- The top is laid out on the tile's anchored views, which synthesis, sign-off
+  and the hand-off read too, and its clock taps are balanced again on the
+  global routes at the fast corner; the port registers have taps of their
+  own within sign-off's 50 ps, and the data inputs' port buffers are delay
+  cells where their registers need it (`runs/top-power-hold.rst`).
 - The tile's power at TT on the workload fell by 12.3% and its hold cells
   from 1,099 to 477: hold repair uses delay cells, the scan chains run by
   clock gate, the clock tree's leaves aim at 60 ps of slew, synthesis runs at
@@ -209,21 +271,41 @@ Open:
   the scan flops and port buffers bring the tile to 2,558 um2 before
   placement, which leaves 59 um2 for the clock tree, hold cells and repairs
   (`runs/tile-power-area.rst`).
-- The top keeps 2,672 hold cells, most of them on the inputs of the load unit
-  and the fabric stage. Sign-off times an input's budget from the early clock
-  of a register at the mean arrival and its capture from the late clock, with
-  no common path, so each input needs 25 to 40 ps of data delay at the fast
-  corner (`runs/top-hold-buffers.rst`).
-- The top's layout is sensitive to small changes of its inputs, so it reads
-  the tile's models as the layout tool writes them, while sign-off, the top's
-  views and the hand-off read the anchored views (`runs/handoff-views.rst`).
+- The top's own power at TT on the workload is 22.36 mW against the aim of
+  20.9 mW (10% below release 1.1's 23.16 mW). 16.9 mW of it are the buses
+  that cross the die at the workload's activity (the B broadcast to the
+  eight spine groups, the load and store units, the fabric stage, the
+  read-out), mostly the switching of wires whose length the floorplan sets
+  (`runs/top-power-hold.rst`).
+- The top keeps 2,520 hold cells against the aim of 800, most of them on the
+  load unit's inputs and the paths between the tiles and the store queue.
+  Sign-off times an input's budget from the early clock of a register at the
+  mean arrival and its capture from the late clock, with no common path, and
+  every path between the tiles and the control region has clocks that part
+  at the root, so the 5% derates take about 30 ps of the 300 ps latency at
+  the fast corner from each; the port registers may stand only 50 ps from
+  the mean (`runs/top-power-hold.rst`).
+- The top's cell area is 5,964.7 um2, 12.1 um2 (0.2%) over release 1.1's
+  5,952.6 um2: the clock tree and hold cells shrank, the repairs that time by
+  the tables chose larger repeaters and registers (`runs/top-power-hold.rst`).
+- The top's hold repair is not steady within 10%: rebuilt on the tile's raw
+  models, 0.4 ps from the views, the top came out with 3,873 hold cells
+  against 2,520. The clock's share of the swing was found and fixed (the taps
+  are balanced again on global routes, in pads sized to their goals, each to
+  its own tiles); the rest comes from the timing-driven placement, which
+  takes such a change as a different placement, and from paths that need a
+  hold cell or not by a few picoseconds (`runs/top-power-hold.rst`).
 - The top's equivalence pass rests on the checker's setting that allows
   copies of clock gates: a copy is taken to power up as its gate does. With
   copies refused the checker gives no answer on the routed top.
 - One top mutant survives: a lane's read-out leaf valid stuck at 1 shows only
   in the tile bench, whose `regfile` run catches it.
-- The unit is about 306,000 placed cells against the 430,000 estimate, with
+- The unit is about 303,000 placed cells against the 430,000 estimate, with
   every unit at full size and nothing added.
+- The top's synthesis reads the tile's timing view if it exists when make
+  starts. `make signoff` builds the tile and the top in calls of their own;
+  a single `make` call for both levels on a fresh clone synthesizes the top
+  without the view and builds another top (`runs/release-build.rst`).
 - Sign-off times the top's shift mode with the tile's functional views, since
   its `[[macro]]` entry takes one Liberty file a corner. Flat timing covers
   shift mode across the levels.
@@ -241,6 +323,7 @@ ASAP7 platform, and Python 3.
 | `make synth-tile place-tile final-tile views-tile` | the tile to GDS and its hand-off views |
 | `make synth-top place-top cts-top route-top final-top` | the top to GDS (see `flow/mxu/rules.mk`) |
 | `make eco-top views-top` | the repair of the routed top on its extraction (a stage that `final-top` also runs), then its hand-off views |
+| `make analysis-top` | the routed top's power by group (from a sign-off run, `TOP_POWER_RUN`), hold cells by cause and clock insertion by tap, for `runs/top-power-hold.rst` |
 | `make stage-slack-tile check-own` | the stage-slack report and the own checks: flop fanout, four-state reset, scan shift, flat timing and paired equivalence (for flat timing on a tile run kept in its own folder, add `FLAT_RUN_mxu_tile=FOLDER`) |
 | `make handoff` | both levels' hand-off files with a manifest in `build/handoff`, and the cross-check of the views |
 | `make pictures` | the README's layout pictures from the routed levels |
@@ -253,11 +336,12 @@ ASAP7 platform, and Python 3.
 (wall time by `/usr/bin/time`). In every run the flow's stages ran four
 threads each (`NUM_CORES` and the tools' `-threads`), and the sign-off
 command ran its own tools beside one another: the runs on the 15-core
-machine used 7.1 to 9.2 cores on average. Where a run shared the machine
+machine used 6.5 to 9.2 cores on average. Where a run shared the machine
 with other work, the table says so.
 
 | Commit | Wall time | Machine | Run |
 |---|---|---|---|
+| `524c6d6` (release 1.2) | 61 min 31 s | 15 cores, 47 GB, shared with both `--release` runs, a hand-off and a rebuild of release 1.1.1 | `runs/release-build.rst` |
 | `6d6ac83` (release 1.1.1) | 49 min 11 s | 15 cores, 47 GB, shared for about 11 minutes with other runs | `runs/release-build.rst` |
 | `186da60` (release 1.1) | 60 min 31 s | 15 cores, 47 GB, shared with both `--release` runs | `runs/release-build.rst` |
 | `b1b4ba5` (release 1.0.1) | 52 min 9 s | 15 cores, 47 GB, shared for 11 minutes with a sign-off run | `runs/release-build.rst` |
