@@ -384,6 +384,10 @@ Run                                                 Verdict
                                                     22 of 22 within 2%
 ==================================================  ===========================================
 
+``.ci/run`` on a clean clone of ``0080974`` (this release's records on
+``524c6d6``), with an empty ``HOME``, ended ``ci: 10 passed, 0 failed`` in 13
+minutes 51 seconds.
+
 Release 1.1.1 from its commit
 -----------------------------
 
