@@ -38,6 +38,30 @@ def main():
             raise SystemExit(f"strip_ports: no output declaration of {port}")
         print(f"strip_ports: {port} is a wire now")
 
+    # Leave out the spare cells that drive nothing, and the tie cells that
+    # then hold no input, and list them beside the copy. A spare that an ECO
+    # has put to use drives a net and stays.
+    spares = []
+    statement = r"^\s*(\w+)\s+(spare_c\d+_\w+)\s*\(([^;]*)\);[ \t]*\n"
+
+    def unused(match):
+        if match.group(2).endswith("_tielo") or re.search(r"\.(Y|QN|GCLK|H)\s*\(\s*\S", match.group(3)):
+            return match.group(0)
+        spares.append(f"{match.group(2)} {match.group(1)}")
+        return ""
+
+    def idle_tie(match):
+        net = re.search(r"\.L\s*\(\s*(\S+?)\s*\)", match.group(3))
+        if not match.group(2).endswith("_tielo") or (net and len(re.findall(rf"\({re.escape(net.group(1))}\)", body)) > 1):
+            return match.group(0)
+        spares.append(f"{match.group(2)} {match.group(1)}")
+        return ""
+
+    body = re.sub(statement, unused, body, flags=re.M)
+    body = re.sub(statement, idle_tie, body, flags=re.M)
+    Path(args.output + ".spares").write_text("".join(f"{line}\n" for line in spares))
+    print(f"strip_ports: {len(spares)} unused spare cells left out")
+
     # Tie the named cell pins low
     for pin in args.tie_low:
         body, count = re.subn(rf"\.{re.escape(pin)}\s*\([^()]*\)", f".{pin}(1'b0)", body)

@@ -47,6 +47,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
     set by_region {}
     foreach iterm [$gated getITerms] {
         if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -265,8 +268,12 @@ foreach inst $clock_buffers {
 source $::env(ROUTER_HOOKS)/trunk_layers.tcl
 set ::clock_gate_nets {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend ::clock_gate_nets [[[$inst findITerm GCLK] getNet] getName]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+        lappend ::clock_gate_nets [$gated getName]
     }
 }
 puts "clock trunk: [dict size $taps] taps and [llength $::clock_gate_nets] clock gates for the tree builder"

@@ -60,11 +60,19 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(ROUTER_HOOKS)/repair_settings.tcl
 export PRE_RESIZE_TCL = $(ROUTER_HOOKS)/repair_settings.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/global_place_hook.tcl
 export SCAN_CLOCK_REGIONS = $(MXU_FLOW)/clock_regions.tcl
 export SCAN_CHAINS = 4
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(MXU_FLOW)/place_repair.tcl
 export TNS_END_PERCENT = 100
+
+# Spare cells by clock region, added after global placement (flow/mxu/spares.mk)
+include $(MXU_FLOW)/spares.mk
+export SPARE_MIX = $(TOP_SPARE_MIX)
+export SPARE_PITCH = $(TOP_SPARE_PITCH)
+export SPARE_COVER = $(TOP_SPARE_COVER)
+export SPARE_CLOCK = clk
+export SPARE_REGIONS = 1
 
 # Clock tree: a trunk from the west clock pin to a tap at each spine column,
 # the control region, the middle channel and the fabric stage, and taps of

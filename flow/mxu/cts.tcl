@@ -10,6 +10,9 @@ source $::env(MXU_FLOW)/bus_band.tcl
 source $::env(MXU_FLOW)/bus_buffers.tcl
 detailed_placement
 
+# Fix the spares in place
+source $::env(FLOW_COMMON)/spares_lock.tcl
+
 # Estimate clock wires as M5, where the trees are routed
 set_wire_rc -clock -layer M5
 
@@ -33,6 +36,7 @@ clock_report fast
 # Read the constraints again now that the tree is built: the port budgets
 # then count from the mean clock arrival at the registers
 set ::clock_tree_built 1
+source $::env(FLOW_COMMON)/spares_lock.tcl
 read_sdc $::env(MXU_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(ROUTER_HOOKS)/repair_settings.tcl

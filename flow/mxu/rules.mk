@@ -5,7 +5,8 @@ TOP_BUILD := $(PROJECT_ROOT)/build/mxu
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/mxu/base
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_NETLIST ?= $(TOP_SYNTH)/mxu.v
-TOP_FLOW_SETTINGS = $(TOP_CONFIG) tools/tools.mk tools/repair_settings.tcl "$(PNR_DONT_USE)"
+include flow/mxu/spares.mk
+TOP_FLOW_SETTINGS = $(TOP_CONFIG) flow/mxu/spares.mk tools/tools.mk tools/repair_settings.tcl "$(PNR_DONT_USE)"
 # Databases of the detailed route and of its repair, each the output of a stage
 TOP_ROUTED := $(TOP_BUILD)/route/5_2_route.odb
 TOP_REPAIRED := $(TOP_BUILD)/eco/5_2_route.odb
@@ -97,7 +98,8 @@ $(TOP_BUILD)/floorplan.png: $(TOP_RESULTS)/2_floorplan.odb flow/mxu/picture.tcl
 # Global placement and scan chains
 $(TOP_STAMPS)/global-place.in: $(TOP_RESULTS)/2_floorplan.odb FORCE
 	@flow/common/stamp.sh $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
-		flow/common/scan_stitch.tcl flow/mxu/clock_regions.tcl $(TOP_FLOW_SETTINGS)
+		flow/common/scan_stitch.tcl flow/common/global_place_hook.tcl flow/common/spares.tcl flow/mxu/clock_regions.tcl \
+		$(TOP_FLOW_SETTINGS)
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_STAMPS)/global-place.in
 	$(call orfs,$(TOP_CONFIG),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
@@ -151,7 +153,8 @@ cts-top: $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/reports/cts.txt
 $(TOP_STAMPS)/cts.in: $(TOP_RESULTS)/3_6_place_repair_timing.odb FORCE
 	@flow/common/stamp.sh $@ $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_SDC) flow/mxu/cts.tcl \
 		flow/mxu/clock_trunk.tcl flow/mxu/clock_regions.tcl flow/mxu/clock_balance.tcl flow/mxu/clock_report.tcl \
-		flow/mxu/bus_band.tcl flow/mxu/bus_buffers.tcl flow/mxu/port_delays.tcl tools/trunk_layers.tcl $(TOP_FLOW_SETTINGS)
+		flow/mxu/bus_band.tcl flow/mxu/bus_buffers.tcl flow/mxu/port_delays.tcl flow/common/spares_lock.tcl \
+		tools/trunk_layers.tcl $(TOP_FLOW_SETTINGS)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.in
 	$(call orfs,$(TOP_CONFIG),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mxu/cts.tcl RUN_LOG_NAME_STEM=4_1_cts)

@@ -3,6 +3,7 @@
 # Read the constraints again now that the tree is built: the port budgets
 # then count from the mean clock arrival at the registers
 set ::clock_tree_built 1
+source $::env(FLOW_COMMON)/spares_lock.tcl
 read_sdc $::env(TILE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

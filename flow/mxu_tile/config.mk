@@ -39,7 +39,14 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/global_place_hook.tcl
+
+# Spare cells, added after global placement (flow/mxu_tile/spares.mk)
+include $(TILE_FLOW)/spares.mk
+export SPARE_MIX = $(TILE_SPARE_MIX)
+export SPARE_PITCH = $(TILE_SPARE_PITCH)
+export SPARE_COVER = $(TILE_SPARE_COVER)
+export SPARE_CLOCK = clk
 
 # Scan chains by clock gate, as in the top: each chain links the flops of one
 # gate's branch, so few links cross between branches of the tree, and hold

@@ -82,6 +82,34 @@ def read_cells(report):
     return cells, area, flops
 
 
+def read_widths(lefs):
+    """Cell widths in um from the kit's cell LEFs."""
+    widths = {}
+    for lef in lefs:
+        name = None
+        for line in Path(lef).read_text().splitlines():
+            fields = line.split()
+            if len(fields) == 2 and fields[0] == "MACRO":
+                name = fields[1]
+            elif name and len(fields) >= 4 and fields[0] == "SIZE":
+                widths[name] = float(fields[1])
+                name = None
+    return widths
+
+
+def cluster_area(mix, widths):
+    """Area of one spare cluster: the mix and its tie cell."""
+    fields = mix.split()
+    if len(fields) % 3:
+        raise SystemExit(f"floorplan: spare mix is not type, cell and count: {mix}")
+    cells = [("tielo", "TIELOx1_ASAP7_75t_R", 1)] + [
+        (fields[i], fields[i + 1], int(fields[i + 2])) for i in range(0, len(fields), 3)]
+    missing = [cell for _, cell, _ in cells if cell not in widths]
+    if missing:
+        raise SystemExit(f"floorplan: no LEF size for {missing}")
+    return sum(widths[cell] * ROW_HEIGHT * count for _, cell, count in cells)
+
+
 def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
 
@@ -92,24 +120,32 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="mxu_tile")
     parser.add_argument("--out", required=True, help="folder for floorplan.mk and floorplan.tcl")
+    parser.add_argument("--spare-mix", required=True, help="spare cluster: type, cell and count for each kind")
+    parser.add_argument("--spare-pitch", type=float, required=True, help="largest cell of the spare grid, um")
+    parser.add_argument("--cell-lef", nargs="+", required=True)
     args = parser.parse_args()
 
-    # Size the core from the scanned cell area and the taps
+    # Size the core from the scanned cell area, the spares and the taps. The
+    # spares stand on a grid over the registers, which fill the whole core.
     cells, area, flops = read_cells(args.cells)
     scanned_area = area + flops * SCAN_SWAP_WIDTH * ROW_HEIGHT
+    spare_cluster = cluster_area(args.spare_mix, read_widths(args.cell_lef))
     core_area = scanned_area / UTILIZATION
-    for _ in range(3):
+    for _ in range(4):
         height = snap_up(math.sqrt(core_area / ASPECT), HEIGHT_GRID)
         width = snap_up(core_area / height, WIDTH_GRID)
         rows = round(height / ROW_HEIGHT)
         taps = rows * (math.ceil(width / TAP_DISTANCE) + 2)
-        core_area = (scanned_area + taps * TAP_AREA) / UTILIZATION
+        clusters = math.ceil(width / args.spare_pitch) * math.ceil(height / args.spare_pitch)
+        spare_area = clusters * spare_cluster
+        core_area = (scanned_area + spare_area + taps * TAP_AREA) / UTILIZATION
     die_width = width + 2 * MARGIN_X
     die_height = height + 2 * MARGIN_Y
-    utilization = (scanned_area + taps * TAP_AREA) / (width * height)
+    utilization = (scanned_area + spare_area + taps * TAP_AREA) / (width * height)
     print(f"floorplan: {cells} cells, {area:.1f} um2, {flops} flops, {scanned_area:.1f} um2 with scan")
+    print(f"floorplan: {clusters} spare clusters of {spare_cluster:.2f} um2, {spare_area:.1f} um2")
     print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, core {width:.3f} x {height:.3f} um "
-          f"in {rows} rows, utilization {100 * utilization:.1f}%")
+          f"in {rows} rows, utilization {100 * utilization:.1f}% with the spares")
 
     # Spread the pins evenly along the south edge, group by group
     ports = read_ports(args.netlist, args.top)

@@ -10,7 +10,8 @@ TILE_SDC := constraints/mxu_tile.func.sdc
 TILE_SHIFT_SDC := constraints/mxu_tile.shift.sdc
 TILE_RTL = $(wildcard rtl/mxu_pkg.sv) rtl/mxu_clock_gate.sv $(wildcard rtl/mxu_booth*.sv) \
 	$(wildcard rtl/mxu_dpu*.sv) rtl/mxu_regfile.sv rtl/mxu_tile_ctrl.sv rtl/mxu_tile.sv
-TILE_FLOW_SETTINGS = $(TILE_CONFIG) tools/tools.mk "$(PNR_DONT_USE)" "$(SCAN_ORDER)" "$(TILE_STAGE_BAND)" "$(TILE_CTS_ARGS)"
+include flow/mxu_tile/spares.mk
+TILE_FLOW_SETTINGS = $(TILE_CONFIG) flow/mxu_tile/spares.mk tools/tools.mk "$(PNR_DONT_USE)" "$(SCAN_ORDER)" "$(TILE_STAGE_BAND)" "$(TILE_CTS_ARGS)"
 
 # Pipeline stages of the dot-product units, each named by the registers that
 # end it: RD ends in the D1 registers and so on, and WB in the register file.
@@ -52,11 +53,13 @@ $(TILE_SYNTH)/mxu_tile.v: $(TILE_STAMPS)/synth.in
 
 # Outline and pin places
 $(TILE_STAMPS)/outline.in: $(TILE_SYNTH)/mxu_tile.v FORCE
-	@flow/common/stamp.sh $@ $(TILE_SYNTH)/mxu_tile.v $(TILE_SYNTH)/cells.txt flow/mxu_tile/floorplan.py
+	@flow/common/stamp.sh $@ $(TILE_SYNTH)/mxu_tile.v $(TILE_SYNTH)/cells.txt flow/mxu_tile/floorplan.py \
+		flow/mxu_tile/spares.mk
 
 $(TILE_BUILD)/floorplan/floorplan.mk: $(TILE_STAMPS)/outline.in
 	mkdir -p $(TILE_BUILD)/floorplan
 	python3 flow/mxu_tile/floorplan.py --cells $(TILE_SYNTH)/cells.txt --netlist $(TILE_SYNTH)/mxu_tile.v \
+		--spare-mix "$(TILE_SPARE_MIX)" --spare-pitch $(TILE_SPARE_PITCH) --cell-lef $(wordlist 2,3,$(ASAP7_LEFS)) \
 		--out $(TILE_BUILD)/floorplan | tee $(TILE_BUILD)/floorplan/summary.txt
 
 # Netlist into the flow's database
@@ -81,7 +84,7 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.in
 # Global placement and scan chains
 $(TILE_STAMPS)/global-place.in: $(TILE_RESULTS)/2_floorplan.odb FORCE
 	@flow/common/stamp.sh $@ $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc \
-		flow/common/scan_stitch.tcl $(TILE_FLOW_SETTINGS)
+		flow/common/scan_stitch.tcl flow/common/global_place_hook.tcl flow/common/spares.tcl $(TILE_FLOW_SETTINGS)
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_STAMPS)/global-place.in
 	$(call orfs,$(TILE_CONFIG),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
@@ -147,7 +150,7 @@ $(TILE_BUILD)/ci/equivalence.txt: $(TILE_STAMPS)/equivalence.in
 
 # Clock tree, then setup and hold repair with the constraints read again
 $(TILE_STAMPS)/cts.in: $(TILE_RESULTS)/3_place.odb FORCE
-	@flow/common/stamp.sh $@ $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/mxu_tile/clock_tree.tcl \
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/mxu_tile/clock_tree.tcl flow/common/spares_lock.tcl \
 		flow/mxu_tile/clock_tree_repair.tcl flow/mxu_tile/hold_cells.tcl $(TILE_FLOW_SETTINGS)
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.in

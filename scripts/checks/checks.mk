@@ -247,3 +247,27 @@ endif
 .PHONY: check-own
 check-own:
 	$(MAKE) --no-print-directory -k check-fanout check-reset-sim check-scan check-flat-timing check-equivalence
+
+# Spares of each routed level: every cluster whole, every register within
+# 25 um of a whole cluster, the spares at 1.5 to 3% of the cell area, and at
+# the top a spare clock gate in each clock region
+.PHONY: check-spares check-spares-tile check-spares-top
+SPARES_REACH ?= 25
+check-spares: check-spares-tile check-spares-top
+
+check-spares-tile: $(TILE_FINAL)/mxu_tile.def scripts/checks/spares.tcl
+	mkdir -p $(CHECKS_BUILD)/spares
+	SPARES_LEVEL=mxu_tile SPARES_ODB=$(TILE_RESULTS)/6_final.odb SPARES_MIX="$(TILE_SPARE_MIX)" \
+	SPARES_REACH=$(SPARES_REACH) SPARES_SHARE="1.5 3" \
+		$(call pnr_script,scripts/checks/spares.tcl,$(CHECKS_BUILD)/spares/mxu_tile.log) || true
+	grep -E "^spares|^FIGURE" $(CHECKS_BUILD)/spares/mxu_tile.log
+	grep -q "^spares check: 0 failures" $(CHECKS_BUILD)/spares/mxu_tile.log
+
+check-spares-top: $(TOP_FINAL)/mxu.def scripts/checks/spares.tcl
+	mkdir -p $(CHECKS_BUILD)/spares
+	SPARES_LEVEL=mxu SPARES_ODB=$(TOP_RESULTS)/6_final.odb SPARES_MIX="$(TOP_SPARE_MIX)" \
+	SPARES_REACH=$(SPARES_REACH) SPARES_SHARE="1.5 3" SPARES_REGIONS=1 MXU_FLOW=$(PROJECT_ROOT)/flow/mxu \
+	MXU_FLOORPLAN_TCL=$(TOP_BUILD)/floorplan/floorplan.tcl \
+		$(call pnr_script,scripts/checks/spares.tcl,$(CHECKS_BUILD)/spares/mxu.log) || true
+	grep -E "^spares|^FIGURE" $(CHECKS_BUILD)/spares/mxu.log
+	grep -q "^spares check: 0 failures" $(CHECKS_BUILD)/spares/mxu.log
