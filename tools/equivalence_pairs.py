@@ -83,6 +83,21 @@ def main():
     except (OSError, ValueError, KeyError, NetlistError) as error:
         print(f"{label}: FAIL cannot read the run: {error}")
         return 1
+    # Spare cells that drive nothing were left out of the netlist's copy
+    try:
+        with open(args.netlist + ".spares") as handle:
+            spares = [line.split() for line in handle if line.strip()]
+    except OSError as error:
+        print(f"{label}: FAIL no list of the spare cells left out: {error}")
+        return 1
+    odd = [fields for fields in spares if len(fields) != 2 or not re.match(r"spare_c\d+_", fields[0])]
+    if odd:
+        print(f"{label}: FAIL the list of spares holds {' '.join(odd[0])}, which is no spare")
+        return 1
+    spare_flops = sum(1 for _, master in spares if FLOP.match(master))
+    spare_gates = sum(1 for _, master in spares if master.startswith("ICG"))
+    print(f"{label}: spares left out as unused: {len(spares)} cells, {spare_flops} of them flops and "
+          f"{spare_gates} clock gates")
     names = {f"{cell}[{index}]": bit for cell, bits in cells.items() for index, bit in enumerate(bits)}
     flops = {base_name_of(instance) for instance, (master, _) in netlist.instances.items() if FLOP.match(master)}
     gates = {instance for instance, (master, _) in netlist.instances.items() if master.startswith("ICG")}
