@@ -49,22 +49,25 @@ TOP_SYNTH := $(PROJECT_ROOT)/build/synth/mxu
 TOP_SDC := constraints/mxu.func.sdc
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
 
-# The routed tile's slow timing view gives the tile's port timing, once it
-# exists; without it synthesis guesses times at the black box. Synthesis, the
-# top's layout, sign-off and the hand-off read the same views.
-TOP_TILE_VIEW = $(wildcard $(TILE_BUILD)/views/mxu_tile_slow.lib)
+# The routed tile's slow timing view gives the tile's port timing. It is a
+# prerequisite of synthesis, so that one make call that builds the tile and
+# the top synthesizes the same top as separate calls. Synthesis, the top's
+# layout, sign-off and the hand-off read the same views.
+TOP_TILE_VIEW := $(TILE_VIEWS)/mxu_tile_slow.lib
 
 .PHONY: synth-top
 synth-top: $(TOP_SYNTH)/mxu.v
 
-$(PROJECT_ROOT)/build/stamps/synth-top.in: FORCE
-	@flow/common/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) $(TOP_TILE_VIEW) tools/synth.tcl "$(SYNTH_LIBS)" "$(SYNTH_DONT_USE)"
+$(PROJECT_ROOT)/build/stamps/synth-top.in: $(TOP_TILE_VIEW) FORCE
+	@flow/common/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) $(TOP_TILE_VIEW) tools/synth.tcl tools/tools.mk \
+		flow/common/cell_summary.py "$(SYNTH_LIBS)" "$(SYNTH_DONT_USE)"
 
-$(TOP_SYNTH)/mxu.v: $(PROJECT_ROOT)/build/stamps/synth-top.in
+# Netlist, cell report and the copy that sign-off reads, written together
+$(TOP_SYNTH)/mxu.v $(TOP_SYNTH)/cells.txt $(PROJECT_ROOT)/build/mxu/synth/mxu.v &: $(PROJECT_ROOT)/build/stamps/synth-top.in
 	$(call synthesize,$(TOP_SYNTH),mxu,$(TOP_RTL),mxu_tile,$(TOP_SDC),$(TOP_TILE_VIEW))
 	python3 flow/common/cell_summary.py $(TOP_SYNTH)/cells.txt | tee $(TOP_SYNTH)/counts.txt
 	mkdir -p $(PROJECT_ROOT)/build/mxu/synth
-	cp $@ $(PROJECT_ROOT)/build/mxu/synth/mxu.v
+	cp $(TOP_SYNTH)/mxu.v $(PROJECT_ROOT)/build/mxu/synth/mxu.v
 
 # Top level floorplan and placement
 -include flow/mxu/rules.mk
