@@ -10,6 +10,10 @@ ASAP7_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 
+# Remove a target whose recipe failed, so that the next call runs it again
+# instead of taking a partly written file for a newer one than its stamp
+.DELETE_ON_ERROR:
+
 .PHONY: help FORCE
 help:
 	@echo "make synth-tile      synthesize the lane tile"
