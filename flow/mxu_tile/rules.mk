@@ -38,23 +38,24 @@ TILE_SYNTH_PERIOD := 850
 # Band above the slowest stage's slack that the stage balance leaves to the
 # other stages, against the specification's 60 ps
 TILE_STAGE_BAND := 35
+TILE_BALANCE := BALANCE_BAND=$(TILE_STAGE_BAND) BALANCE_GUARD=10 BALANCE_BATCH=64
 
 # Synthesis
 $(TILE_STAMPS)/synth.in: FORCE
-	@flow/common/stamp.sh $@ $(TILE_RTL) $(TILE_SDC) tools/synth.tcl "$(SYNTH_LIBS)" "$(SYNTH_DONT_USE)" \
-		"$(TILE_SYNTH_PERIOD)"
+	@flow/common/stamp.sh $@ $(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk flow/common/cell_summary.py \
+		"$(SYNTH_LIBS)" "$(SYNTH_DONT_USE)" "$(TILE_SYNTH_PERIOD)"
 
-$(TILE_SYNTH)/mxu_tile.v: $(TILE_STAMPS)/synth.in
+$(TILE_SYNTH)/mxu_tile.v $(TILE_SYNTH)/cells.txt $(TILE_BUILD)/synth/mxu_tile.v &: $(TILE_STAMPS)/synth.in
 	$(call synthesize,$(TILE_SYNTH),mxu_tile,$(TILE_RTL),,$(TILE_SDC),,$(TILE_SYNTH_PERIOD))
 	python3 flow/common/cell_summary.py $(TILE_SYNTH)/cells.txt | tee $(TILE_SYNTH)/counts.txt
 	mkdir -p $(TILE_BUILD)/synth
-	cp $@ $(TILE_BUILD)/synth/mxu_tile.v
+	cp $(TILE_SYNTH)/mxu_tile.v $(TILE_BUILD)/synth/mxu_tile.v
 
 # Outline and pin places
 $(TILE_STAMPS)/outline.in: $(TILE_SYNTH)/mxu_tile.v FORCE
 	@flow/common/stamp.sh $@ $(TILE_SYNTH)/mxu_tile.v $(TILE_SYNTH)/cells.txt flow/mxu_tile/floorplan.py
 
-$(TILE_BUILD)/floorplan/floorplan.mk: $(TILE_STAMPS)/outline.in
+$(TILE_BUILD)/floorplan/floorplan.mk $(TILE_BUILD)/floorplan/floorplan.tcl &: $(TILE_STAMPS)/outline.in
 	mkdir -p $(TILE_BUILD)/floorplan
 	python3 flow/mxu_tile/floorplan.py --cells $(TILE_SYNTH)/cells.txt --netlist $(TILE_SYNTH)/mxu_tile.v \
 		--out $(TILE_BUILD)/floorplan | tee $(TILE_BUILD)/floorplan/summary.txt
@@ -75,7 +76,7 @@ $(TILE_STAMPS)/floorplan.in: $(TILE_RESULTS)/1_synth.odb FORCE
 		$(TILE_BUILD)/floorplan/floorplan.tcl flow/mxu_tile/floorplan.tcl flow/mxu_tile/tapcell.tcl \
 		flow/mxu_tile/pdn.tcl flow/common/pins.tcl flow/common/scan_swap.tcl $(TILE_FLOW_SETTINGS)
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.in
+$(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/2_floorplan.sdc &: $(TILE_STAMPS)/floorplan.in
 	$(call orfs,$(TILE_CONFIG),do-floorplan)
 
 # Global placement and scan chains
@@ -95,7 +96,8 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/detail-place.in
 
 # Timing of each placed stage at the slow corner
 $(TILE_STAMPS)/global-place-timing.in: $(TILE_RESULTS)/3_3_place_gp.odb FORCE
-	@flow/common/stamp.sh $@ $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_SDC) flow/common/stage_timing.tcl "$(TILE_STAGES)"
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_SDC) flow/common/stage_timing.tcl "$(TILE_STAGES)" \
+		"$(SYNTH_LIBS)"
 
 $(TILE_BUILD)/reports/global_place.txt: $(TILE_STAMPS)/global-place-timing.in
 	mkdir -p $(TILE_BUILD)/reports
@@ -105,18 +107,19 @@ $(TILE_BUILD)/reports/global_place.txt: $(TILE_STAMPS)/global-place-timing.in
 	head -16 $@
 
 $(TILE_STAMPS)/place-timing.in: $(TILE_RESULTS)/3_place.odb FORCE
-	@flow/common/stamp.sh $@ $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/common/stage_timing.tcl "$(TILE_STAGES)"
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/common/stage_timing.tcl "$(TILE_STAGES)" \
+		"$(SYNTH_LIBS)"
 
-$(TILE_BUILD)/reports/place.txt: $(TILE_STAMPS)/place-timing.in
+$(TILE_BUILD)/reports/place.txt $(TILE_BUILD)/place.def &: $(TILE_STAMPS)/place-timing.in
 	mkdir -p $(TILE_BUILD)/reports
 	STAGE_ODB=$(TILE_RESULTS)/3_place.odb STAGE_SDC=$(TILE_SDC) STAGE_LIBS="$(SYNTH_LIBS)" \
-	STAGE_MAP="$(TILE_STAGES)" STAGE_REPORT=$@ STAGE_DEF=$(TILE_BUILD)/place.def \
+	STAGE_MAP="$(TILE_STAGES)" STAGE_REPORT=$(TILE_BUILD)/reports/place.txt STAGE_DEF=$(TILE_BUILD)/place.def \
 		$(call pnr_script,flow/common/stage_timing.tcl,$(TILE_BUILD)/reports/place.log)
-	head -16 $@
+	head -16 $(TILE_BUILD)/reports/place.txt
 
 # Picture of the placed tile
-$(TILE_STAMPS)/picture.in: $(TILE_BUILD)/reports/place.txt FORCE
-	@flow/common/stamp.sh $@ $(TILE_BUILD)/place.def flow/common/picture.tcl
+$(TILE_STAMPS)/picture.in: $(TILE_BUILD)/place.def FORCE
+	@flow/common/stamp.sh $@ $(TILE_BUILD)/place.def flow/common/picture.tcl "$(ASAP7_LEFS)"
 
 $(TILE_BUILD)/place.png: $(TILE_STAMPS)/picture.in
 	PICTURE_DEF=$(TILE_BUILD)/place.def PICTURE_PNG=$@ PICTURE_LEFS="$(ASAP7_LEFS)" \
@@ -125,21 +128,22 @@ $(TILE_BUILD)/place.png: $(TILE_STAMPS)/picture.in
 # Checks through global placement in both modes, and the equivalence of that netlist
 $(TILE_STAMPS)/checks.in: $(TILE_RESULTS)/3_3_place_gp.odb FORCE
 	@flow/common/stamp.sh $@ $(TILE_RESULTS)/3_3_place_gp.odb $(TILE_SDC) $(TILE_SHIFT_SDC) \
-		flow/common/flow_checks.tcl flow/common/flow_checks.sh
+		flow/common/flow_checks.tcl flow/common/flow_checks.sh "$(SYNTH_LIBS)"
 
-$(TILE_BUILD)/ci/checks.txt: $(TILE_STAMPS)/checks.in
+$(TILE_BUILD)/ci/checks.txt $(TILE_BUILD)/ci/global_place.v &: $(TILE_STAMPS)/checks.in
 	mkdir -p $(TILE_BUILD)/ci
 	CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(TILE_SDC) CHECK_LIBS="$(SYNTH_LIBS)" \
 	CHECK_NETLIST=$(TILE_BUILD)/ci/global_place.v \
 		$(call pnr_script,flow/common/flow_checks.tcl,$(TILE_BUILD)/ci/func.log)
 	CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(TILE_SHIFT_SDC) CHECK_LIBS="$(SYNTH_LIBS)" \
 		$(call pnr_script,flow/common/flow_checks.tcl,$(TILE_BUILD)/ci/shift.log)
-	flow/common/flow_checks.sh $(TILE_BUILD)/ci/func.log $(TILE_BUILD)/ci/shift.log > $@ || (cat $@; rm $@; exit 1)
-	cat $@
+	flow/common/flow_checks.sh $(TILE_BUILD)/ci/func.log $(TILE_BUILD)/ci/shift.log > $(TILE_BUILD)/ci/checks.txt \
+		|| (cat $(TILE_BUILD)/ci/checks.txt; rm $(TILE_BUILD)/ci/checks.txt; exit 1)
+	cat $(TILE_BUILD)/ci/checks.txt
 
-$(TILE_STAMPS)/equivalence.in: $(TILE_BUILD)/ci/checks.txt FORCE
+$(TILE_STAMPS)/equivalence.in: $(TILE_BUILD)/ci/global_place.v FORCE
 	@flow/common/stamp.sh $@ $(TILE_BUILD)/ci/global_place.v $(TILE_RTL) tools/tools.mk flow/common/strip_ports.py \
-		tools/equivalence_pairs.py scripts/checks/flop_fanout.py
+		tools/equivalence_pairs.py scripts/checks/flop_fanout.py $(sort $(wildcard $(TILE_SYNTH)/stages/*))
 
 $(TILE_BUILD)/ci/equivalence.txt: $(TILE_STAMPS)/equivalence.in
 	$(call equivalence,$(TILE_BUILD)/equivalence,mxu_tile,$(TILE_RTL),$(TILE_BUILD)/ci/global_place.v,$(TILE_SYNTH)/stages)
@@ -167,7 +171,7 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/global-route.in
 # cells keep their outlines and pins, so the wires stay as routed.
 $(TILE_STAMPS)/detail-route.in: $(TILE_RESULTS)/5_1_grt.odb FORCE
 	@flow/common/stamp.sh $@ $(TILE_RESULTS)/5_1_grt.odb flow/mxu_tile/stage_balance.tcl flow/common/extract.tcl \
-		$(TILE_SDC) $(TILE_FLOW_SETTINGS)
+		flow/common/write_def.tcl $(TILE_SDC) "$(TILE_BALANCE)" "$(SYNTH_LIBS)" "$(ASAP7_LEFS)" $(TILE_FLOW_SETTINGS)
 
 $(TILE_RESULTS)/5_2_route.odb: $(TILE_STAMPS)/detail-route.in
 	$(call orfs,$(TILE_CONFIG),do-5_2_route)
@@ -179,7 +183,7 @@ $(TILE_RESULTS)/5_2_route.odb: $(TILE_STAMPS)/detail-route.in
 	EXTRACT_SPEF=$(TILE_BUILD)/balance/route.spef \
 		$(call extraction,flow/common/extract.tcl,$(TILE_BUILD)/balance/extract.log)
 	BALANCE_LIBS="$(SYNTH_LIBS)" BALANCE_ODB=$(TILE_RESULTS)/5_2_route_unbalanced.odb BALANCE_SDC=$(TILE_SDC) \
-	BALANCE_SPEF=$(TILE_BUILD)/balance/route.spef BALANCE_BAND=$(TILE_STAGE_BAND) BALANCE_GUARD=10 BALANCE_BATCH=64 \
+	BALANCE_SPEF=$(TILE_BUILD)/balance/route.spef $(TILE_BALANCE) \
 	BALANCE_OUT=$@ $(call pnr_script,flow/mxu_tile/stage_balance.tcl,$(TILE_BUILD)/balance/balance.log)
 	grep "stage balance:" $(TILE_BUILD)/balance/balance.log
 
@@ -187,45 +191,65 @@ $(TILE_RESULTS)/5_2_route.odb: $(TILE_STAMPS)/detail-route.in
 $(TILE_STAMPS)/finish.in: $(TILE_RESULTS)/5_2_route.odb FORCE
 	@flow/common/stamp.sh $@ $(TILE_RESULTS)/5_2_route.odb $(TILE_FLOW_SETTINGS)
 
-$(TILE_RESULTS)/6_final.odb: $(TILE_STAMPS)/finish.in
+$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v &: $(TILE_STAMPS)/finish.in
 	$(call orfs,$(TILE_CONFIG),do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 
 # Merge the cells' layout into the GDS
-$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+$(TILE_STAMPS)/gds.in: $(TILE_RESULTS)/6_final.def FORCE
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/6_final.def $(TILE_CONFIG)
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/gds.in
 	$(call orfs,$(TILE_CONFIG),do-gds)
 
 # Routed files for sign-off and the top, with parasitics extracted from the DEF
-$(TILE_FINAL)/mxu_tile.def: $(TILE_RESULTS)/6_final.odb flow/common/extract.tcl
+$(TILE_STAMPS)/extract.in: $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v FORCE
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v flow/common/extract.tcl \
+		"$(ASAP7_LEFS)" "$(SYNTH_LIBS)"
+
+$(TILE_FINAL)/mxu_tile.def $(TILE_FINAL)/mxu_tile.v $(TILE_FINAL)/mxu_tile.spef &: $(TILE_STAMPS)/extract.in
 	mkdir -p $(TILE_FINAL)
-	cp $(TILE_RESULTS)/6_final.def $@
+	cp $(TILE_RESULTS)/6_final.def $(TILE_FINAL)/mxu_tile.def
 	cp $(TILE_RESULTS)/6_final.v $(TILE_FINAL)/mxu_tile.v
-	EXTRACT_DEF=$@ EXTRACT_LEFS="$(ASAP7_LEFS)" EXTRACT_LIBS="$(SYNTH_LIBS)" EXTRACT_SPEF=$(TILE_FINAL)/mxu_tile.spef \
-		$(call extraction,flow/common/extract.tcl,$(TILE_FINAL)/extract.log)
+	EXTRACT_DEF=$(TILE_FINAL)/mxu_tile.def EXTRACT_LEFS="$(ASAP7_LEFS)" EXTRACT_LIBS="$(SYNTH_LIBS)" \
+	EXTRACT_SPEF=$(TILE_FINAL)/mxu_tile.spef $(call extraction,flow/common/extract.tcl,$(TILE_FINAL)/extract.log)
 
 # Clear the GDS dates, so that a rebuild of the same layout gives the same file,
 # which the top's sign-off holds to the tile's own sign-off run
-$(TILE_FINAL)/mxu_tile.gds: $(TILE_RESULTS)/6_final.gds flow/common/gds_dates.py
+$(TILE_STAMPS)/gds-dates.in: $(TILE_RESULTS)/6_final.gds FORCE
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/6_final.gds flow/common/gds_dates.py
+
+$(TILE_FINAL)/mxu_tile.gds: $(TILE_STAMPS)/gds-dates.in
 	mkdir -p $(TILE_FINAL)
-	python3 flow/common/gds_dates.py $< $@
+	python3 flow/common/gds_dates.py $(TILE_RESULTS)/6_final.gds $@
 
 # Timing after each back-end stage: both corners, setup, hold and clock skew
 TILE_FAST_LIBS := $(subst _SS_,_FF_,$(SYNTH_LIBS))
 
-$(TILE_BUILD)/reports/cts.txt: $(TILE_RESULTS)/4_cts.odb flow/common/route_timing.tcl
+$(TILE_STAMPS)/cts-timing.in: $(TILE_RESULTS)/4_cts.odb FORCE
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/4_cts.odb $(TILE_SDC) flow/common/route_timing.tcl "$(SYNTH_LIBS)"
+
+$(TILE_BUILD)/reports/cts.txt: $(TILE_STAMPS)/cts-timing.in
 	mkdir -p $(TILE_BUILD)/reports
-	TIMING_ODB=$< TIMING_SDC=$(TILE_SDC) TIMING_SLOW_LIBS="$(SYNTH_LIBS)" TIMING_FAST_LIBS="$(TILE_FAST_LIBS)" \
-	TIMING_PARASITICS=placement TIMING_REPORT=$@ \
+	TIMING_ODB=$(TILE_RESULTS)/4_cts.odb TIMING_SDC=$(TILE_SDC) TIMING_SLOW_LIBS="$(SYNTH_LIBS)" \
+	TIMING_FAST_LIBS="$(TILE_FAST_LIBS)" TIMING_PARASITICS=placement TIMING_REPORT=$@ \
 		$(call pnr_script,flow/common/route_timing.tcl,$(TILE_BUILD)/reports/cts.log)
 	cat $@
 
-$(TILE_BUILD)/reports/global_route.txt: $(TILE_RESULTS)/5_1_grt.odb flow/common/route_timing.tcl
+$(TILE_STAMPS)/global-route-timing.in: $(TILE_RESULTS)/5_1_grt.odb FORCE
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/5_1_grt.odb $(TILE_SDC) flow/common/route_timing.tcl "$(SYNTH_LIBS)"
+
+$(TILE_BUILD)/reports/global_route.txt: $(TILE_STAMPS)/global-route-timing.in
 	mkdir -p $(TILE_BUILD)/reports
-	TIMING_ODB=$< TIMING_SDC=$(TILE_SDC) TIMING_SLOW_LIBS="$(SYNTH_LIBS)" TIMING_FAST_LIBS="$(TILE_FAST_LIBS)" \
-	TIMING_PARASITICS=global_routing TIMING_REPORT=$@ \
+	TIMING_ODB=$(TILE_RESULTS)/5_1_grt.odb TIMING_SDC=$(TILE_SDC) TIMING_SLOW_LIBS="$(SYNTH_LIBS)" \
+	TIMING_FAST_LIBS="$(TILE_FAST_LIBS)" TIMING_PARASITICS=global_routing TIMING_REPORT=$@ \
 		$(call pnr_script,flow/common/route_timing.tcl,$(TILE_BUILD)/reports/global_route.log)
 	cat $@
 
-$(TILE_BUILD)/reports/final.txt: $(TILE_FINAL)/mxu_tile.def flow/common/route_timing.tcl
+$(TILE_STAMPS)/final-timing.in: $(TILE_RESULTS)/6_final.odb $(TILE_FINAL)/mxu_tile.spef FORCE
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/6_final.odb $(TILE_FINAL)/mxu_tile.spef $(TILE_SDC) \
+		flow/common/route_timing.tcl "$(SYNTH_LIBS)"
+
+$(TILE_BUILD)/reports/final.txt: $(TILE_STAMPS)/final-timing.in
 	mkdir -p $(TILE_BUILD)/reports
 	TIMING_ODB=$(TILE_RESULTS)/6_final.odb TIMING_SDC=$(TILE_SDC) TIMING_SLOW_LIBS="$(SYNTH_LIBS)" \
 	TIMING_FAST_LIBS="$(TILE_FAST_LIBS)" TIMING_PARASITICS=$(TILE_FINAL)/mxu_tile.spef TIMING_REPORT=$@ \
@@ -233,7 +257,10 @@ $(TILE_BUILD)/reports/final.txt: $(TILE_FINAL)/mxu_tile.def flow/common/route_ti
 	cat $@
 
 # Picture of the routed tile
-$(TILE_BUILD)/final.png: $(TILE_FINAL)/mxu_tile.def flow/common/picture.tcl
+$(TILE_STAMPS)/final-picture.in: $(TILE_FINAL)/mxu_tile.def FORCE
+	@flow/common/stamp.sh $@ $(TILE_FINAL)/mxu_tile.def flow/common/picture.tcl "$(ASAP7_LEFS)"
+
+$(TILE_BUILD)/final.png: $(TILE_STAMPS)/final-picture.in
 	PICTURE_DEF=$(TILE_FINAL)/mxu_tile.def PICTURE_PNG=$@ PICTURE_LEFS="$(ASAP7_LEFS)" \
 		$(call picture,flow/common/picture.tcl,$(TILE_BUILD)/final_picture.log)
 
@@ -257,9 +284,10 @@ TILE_VIEW_FILES := $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/mxu_tile_
 
 views-tile: $(TILE_VIEW_FILES)
 
-$(TILE_STAMPS)/views.in: $(TILE_FINAL)/mxu_tile.def FORCE
-	@flow/common/stamp.sh $@ $(TILE_RESULTS)/6_final.odb $(TILE_FINAL)/mxu_tile.spef $(TILE_SDC) $(TILE_SHIFT_SDC) \
-		flow/common/write_views.tcl flow/common/port_timing.tcl flow/common/view_anchor.py
+$(TILE_STAMPS)/views.in: $(TILE_RESULTS)/6_final.odb $(TILE_FINAL)/mxu_tile.spef FORCE
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/6_final.odb $(TILE_FINAL)/mxu_tile.v $(TILE_FINAL)/mxu_tile.spef \
+		$(TILE_SDC) $(TILE_SHIFT_SDC) flow/common/write_views.tcl flow/common/port_timing.tcl flow/common/view_anchor.py \
+		"$(SYNTH_LIBS)" "$(SIGNOFF_TIMER)"
 
 $(TILE_VIEWS)/mxu_tile.sdc: $(TILE_STAMPS)/views.in
 	mkdir -p $(TILE_VIEWS)
@@ -269,21 +297,26 @@ $(TILE_VIEWS)/mxu_tile.shift.sdc: $(TILE_STAMPS)/views.in
 	mkdir -p $(TILE_VIEWS)
 	grep -v set_driving_cell $(TILE_SHIFT_SDC) > $@
 
-# Timing models by the layout tool, functional and shift mode
+# Timing models by the layout tool, functional and shift mode: $(1) corner,
+# $(2) more settings. The slow corner's session also writes the abstract.
+define tile_model
+	mkdir -p $(TILE_VIEWS)/model
+	VIEW_ODB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_FINAL)/mxu_tile.spef VIEW_SDC=$(TILE_VIEWS)/mxu_tile.sdc \
+	VIEW_LIBS="$(TILE_VIEW_LIBS_$(1))" VIEW_CORNER=$(1) VIEW_LIB=$(TILE_VIEWS)/model/mxu_tile_$(1).lib $(2) \
+		$(call pnr_script,flow/common/write_views.tcl,$(TILE_VIEWS)/model/$(1).log)
+endef
+
+$(TILE_VIEWS)/model/mxu_tile_slow.lib $(TILE_VIEWS)/mxu_tile.lef &: $(TILE_VIEWS)/mxu_tile.sdc
+	$(call tile_model,slow,VIEW_LEF=$(TILE_VIEWS)/mxu_tile.lef)
+
 $(TILE_VIEWS)/model/mxu_tile_%.lib: $(TILE_VIEWS)/mxu_tile.sdc
-	mkdir -p $(@D)
-	VIEW_ODB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_FINAL)/mxu_tile.spef VIEW_SDC=$< \
-	VIEW_LIBS="$(TILE_VIEW_LIBS_$*)" VIEW_CORNER=$* VIEW_LIB=$@ \
-		$(if $(filter slow,$*),VIEW_LEF=$(TILE_VIEWS)/mxu_tile.lef,) \
-		$(call pnr_script,flow/common/write_views.tcl,$(@D)/$*.log)
+	$(call tile_model,$*)
 
 $(TILE_VIEWS)/model/mxu_tile_shift_%.lib: $(TILE_VIEWS)/mxu_tile.shift.sdc
 	mkdir -p $(@D)
 	VIEW_ODB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_FINAL)/mxu_tile.spef VIEW_SDC=$< \
 	VIEW_LIBS="$(TILE_VIEW_LIBS_$*)" VIEW_CORNER=shift_$* VIEW_LIB=$@ \
 		$(call pnr_script,flow/common/write_views.tcl,$(@D)/shift_$*.log)
-
-$(TILE_VIEWS)/mxu_tile.lef: $(TILE_VIEWS)/model/mxu_tile_slow.lib
 
 # The models and port timings stay for the hand-off check and for reading
 .SECONDARY: $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/model/mxu_tile_$(corner).lib \
@@ -306,11 +339,15 @@ $(TILE_VIEWS)/mxu_tile_shift_%.lib: $(TILE_VIEWS)/model/mxu_tile_shift_%.lib $(T
 	python3 flow/common/view_anchor.py --model $< --ports $(word 2,$^) --sdc $(TILE_VIEWS)/mxu_tile.shift.sdc \
 		--label "mxu_tile, $* corner, shift mode" --out $@
 
-$(TILE_VIEWS)/mxu_tile.gds: $(TILE_FINAL)/mxu_tile.gds
-	mkdir -p $(TILE_VIEWS)
-	cp $< $@
+$(TILE_STAMPS)/views-gds.in: $(TILE_FINAL)/mxu_tile.gds FORCE
+	@flow/common/stamp.sh $@ $(TILE_FINAL)/mxu_tile.gds
 
-$(TILE_VIEWS)/mxu_tile.v $(TILE_VIEWS)/mxu_tile.spef: $(TILE_VIEWS)/mxu_tile.%: $(TILE_FINAL)/mxu_tile.def
+$(TILE_VIEWS)/mxu_tile.gds: $(TILE_STAMPS)/views-gds.in
+	mkdir -p $(TILE_VIEWS)
+	cp $(TILE_FINAL)/mxu_tile.gds $@
+
+# The views stamp holds both files, so that a new extraction date alone copies nothing
+$(TILE_VIEWS)/mxu_tile.v $(TILE_VIEWS)/mxu_tile.spef: $(TILE_VIEWS)/mxu_tile.%: $(TILE_STAMPS)/views.in
 	mkdir -p $(TILE_VIEWS)
 	cp $(TILE_FINAL)/mxu_tile.$* $@
 
@@ -319,10 +356,16 @@ $(TILE_VIEWS)/mxu_tile.v $(TILE_VIEWS)/mxu_tile.spef: $(TILE_VIEWS)/mxu_tile.%: 
 .PHONY: stage-slack-tile
 stage-slack-tile: $(TILE_BUILD)/reports/stage_slack.txt
 
-$(TILE_BUILD)/reports/stage_slack.txt: $(TILE_FINAL)/mxu_tile.def scripts/checks/stage_slack.tcl
+TILE_SLACK_LIMIT := 60
+
+$(TILE_STAMPS)/stage-slack.in: $(TILE_RESULTS)/6_final.odb $(TILE_FINAL)/mxu_tile.spef FORCE
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/6_final.odb $(TILE_FINAL)/mxu_tile.spef $(TILE_SDC) \
+		scripts/checks/stage_slack.tcl "$(SYNTH_LIBS)" "$(TILE_STAGES)" "$(TILE_SLACK_LIMIT)"
+
+$(TILE_BUILD)/reports/stage_slack.txt: $(TILE_STAMPS)/stage-slack.in
 	mkdir -p $(TILE_BUILD)/reports
 	SLACK_LIBS="$(SYNTH_LIBS)" SLACK_ODB=$(TILE_RESULTS)/6_final.odb SLACK_SPEF=$(TILE_FINAL)/mxu_tile.spef \
-	SLACK_SDC=$(TILE_SDC) SLACK_STAGES="$(TILE_STAGES)" SLACK_LIMIT=60 SLACK_REPORT=$@.new \
+	SLACK_SDC=$(TILE_SDC) SLACK_STAGES="$(TILE_STAGES)" SLACK_LIMIT=$(TILE_SLACK_LIMIT) SLACK_REPORT=$@.new \
 		$(call pnr_script,scripts/checks/stage_slack.tcl,$(TILE_BUILD)/reports/stage_slack.log)
 	mv $@.new $@
 	cat $@
