@@ -5,7 +5,10 @@ TOP_BUILD := $(PROJECT_ROOT)/build/mxu
 TOP_RESULTS := $(TOP_BUILD)/orfs/results/asap7/mxu/base
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_NETLIST ?= $(TOP_SYNTH)/mxu.v
-TOP_FLOW_SETTINGS = $(TOP_CONFIG) tools/tools.mk tools/repair_settings.tcl "$(PNR_DONT_USE)"
+# Settings that every stage of the top reads: the flow's, the floorplan's
+# numbers, the wire estimates and the tile's views
+TOP_FLOW_SETTINGS = $(TOP_CONFIG) tools/tools.mk tools/repair_settings.tcl "$(PNR_DONT_USE)" \
+	$(TOP_BUILD)/floorplan/floorplan.tcl flow/mxu/parasitics.tcl $(TILE_VIEW_FILES)
 # Databases of the detailed route and of its repair, each the output of a stage
 TOP_ROUTED := $(TOP_BUILD)/route/5_2_route.odb
 TOP_REPAIRED := $(TOP_BUILD)/eco/5_2_route.odb
@@ -36,20 +39,22 @@ place-top: $(TOP_BUILD)/reports/global_place.txt $(TOP_BUILD)/reports/congestion
 	$(TOP_BUILD)/place.png
 
 # Outline, tile slots, fences, pin spans and grid numbers
-$(TOP_STAMPS)/outline.in: $(TOP_NETLIST) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib FORCE
-	@flow/common/stamp.sh $@ $(TOP_NETLIST) $(MXU_TILE_VIEWS)/mxu_tile.lef flow/mxu/floorplan.py
+$(TOP_STAMPS)/outline.in: $(TOP_NETLIST) $(MXU_TILE_VIEWS)/mxu_tile.lef FORCE
+	@flow/common/stamp.sh $@ $(TOP_NETLIST) $(MXU_TILE_VIEWS)/mxu_tile.lef flow/mxu/floorplan.py "$(ASAP7_LEFS)"
 
-$(TOP_BUILD)/floorplan/floorplan.mk: $(TOP_STAMPS)/outline.in
+TOP_PLAN_FILES := $(addprefix $(TOP_BUILD)/floorplan/,floorplan.mk floorplan.tcl floorplan.json)
+
+$(TOP_PLAN_FILES) &: $(TOP_STAMPS)/outline.in
 	mkdir -p $(TOP_BUILD)/floorplan
 	python3 flow/mxu/floorplan.py --tech-lef $(word 1,$(ASAP7_LEFS)) --cell-lef $(wordlist 2,9,$(ASAP7_LEFS)) \
 		--tracks $(ASAP7_DIR)/openRoad/make_tracks.tcl --block-lef $(MXU_TILE_VIEWS)/mxu_tile.lef \
 		--netlist $(TOP_NETLIST) --out $(TOP_BUILD)/floorplan | tee $(TOP_BUILD)/floorplan/summary.txt
 
 # Netlist into the flow's database
-$(TOP_STAMPS)/synth-odb.in: $(TOP_NETLIST) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib $(MXU_TILE_VIEWS)/mxu_tile_fast.lib FORCE
-	@flow/common/stamp.sh $@ $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEW_FILES) $(TOP_FLOW_SETTINGS)
+$(TOP_STAMPS)/synth-odb.in: $(TOP_NETLIST) $(TILE_VIEW_FILES) $(TOP_PLAN_FILES) FORCE
+	@flow/common/stamp.sh $@ $(TOP_NETLIST) $(TOP_SDC) $(TOP_FLOW_SETTINGS)
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth-odb.in $(TOP_BUILD)/floorplan/floorplan.mk
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth-odb.in
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -62,35 +67,58 @@ $(TOP_STAMPS)/floorplan.in: $(TOP_RESULTS)/1_synth.odb FORCE
 		flow/mxu/lanes.tcl flow/mxu/macros.tcl flow/mxu/regions.tcl flow/mxu/pdn.tcl flow/mxu/bus_band.tcl \
 		flow/mxu/fastroute.tcl flow/mxu/parasitics.tcl $(TOP_FLOW_SETTINGS)
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.in
+$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_RESULTS)/2_floorplan.def &: \
+		$(TOP_STAMPS)/floorplan.in
 	$(call orfs,$(TOP_CONFIG),do-floorplan)
 	$(call orfs,$(TOP_CONFIG),run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mxu/export.tcl MXU_STAGE=2_floorplan)
 
 # Feed points of the bumps on the M9 straps, for the sign-off's drop analysis
-$(TOP_BUILD)/floorplan/power_sources.toml: $(TOP_RESULTS)/2_floorplan.odb flow/mxu/sources.py
-	python3 flow/mxu/sources.py --floorplan $(TOP_BUILD)/floorplan/floorplan.json \
-		--def $(TOP_RESULTS)/2_floorplan.def --out $@ --bumps $(TOP_BUILD)/floorplan
+TOP_BUMPS := $(TOP_BUILD)/floorplan/bumps_VDD.txt $(TOP_BUILD)/floorplan/bumps_VSS.txt
 
-$(TOP_BUILD)/reports/grid.txt: $(TOP_RESULTS)/2_floorplan.odb flow/mxu/grid_check.tcl
+$(TOP_STAMPS)/power-sources.in: $(TOP_BUILD)/floorplan/floorplan.json $(TOP_RESULTS)/2_floorplan.def FORCE
+	@flow/common/stamp.sh $@ $(TOP_BUILD)/floorplan/floorplan.json $(TOP_RESULTS)/2_floorplan.def flow/mxu/sources.py
+
+$(TOP_BUILD)/floorplan/power_sources.toml $(TOP_BUMPS) &: $(TOP_STAMPS)/power-sources.in
+	python3 flow/mxu/sources.py --floorplan $(TOP_BUILD)/floorplan/floorplan.json \
+		--def $(TOP_RESULTS)/2_floorplan.def --out $(TOP_BUILD)/floorplan/power_sources.toml --bumps $(TOP_BUILD)/floorplan
+
+$(TOP_STAMPS)/grid.in: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/2_floorplan.odb flow/mxu/grid_check.tcl
+
+$(TOP_BUILD)/reports/grid.txt: $(TOP_STAMPS)/grid.in
 	mkdir -p $(TOP_BUILD)/reports
-	GRID_ODB=$< GRID_REPORT=$@ $(call pnr_script,flow/mxu/grid_check.tcl,$(TOP_BUILD)/reports/grid.log)
+	GRID_ODB=$(TOP_RESULTS)/2_floorplan.odb GRID_REPORT=$@ \
+		$(call pnr_script,flow/mxu/grid_check.tcl,$(TOP_BUILD)/reports/grid.log)
 	cat $@
 	! grep -q open $@
 
 # Static drop of the grid: the tiles alone at the floorplan, with the top's cells once placed
-$(TOP_BUILD)/reports/floorplan_ir.txt: $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan/power_sources.toml flow/mxu/ir.tcl
-	IR_ODB=$< IR_REPORT=$@ IR_LIBS="$(TOP_POWER_LIBS)" IR_SDC=$(TOP_SDC) IR_TILE_POWER=$(TOP_TILE_POWER) \
-		IR_BUMPS=$(TOP_BUILD)/floorplan MXU_FLOW=$(PROJECT_ROOT)/flow/mxu \
+TOP_IR_INPUTS = $(TOP_BUILD)/floorplan/power_sources.toml $(TOP_BUMPS) flow/mxu/ir.tcl flow/mxu/parasitics.tcl \
+	$(TOP_SDC) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib "$(SYNTH_LIBS)" "$(TOP_TILE_POWER)"
+
+$(TOP_STAMPS)/floorplan-ir.in: $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/floorplan/power_sources.toml FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/2_floorplan.odb $(TOP_IR_INPUTS)
+
+$(TOP_BUILD)/reports/floorplan_ir.txt: $(TOP_STAMPS)/floorplan-ir.in
+	IR_ODB=$(TOP_RESULTS)/2_floorplan.odb IR_REPORT=$@ IR_LIBS="$(TOP_POWER_LIBS)" IR_SDC=$(TOP_SDC) \
+		IR_TILE_POWER=$(TOP_TILE_POWER) IR_BUMPS=$(TOP_BUILD)/floorplan MXU_FLOW=$(PROJECT_ROOT)/flow/mxu \
 		$(call pnr_script,flow/mxu/ir.tcl,$(TOP_BUILD)/reports/floorplan_ir.log)
 	cat $@
 
-$(TOP_BUILD)/reports/place_ir.txt: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_BUILD)/floorplan/power_sources.toml flow/mxu/ir.tcl
-	IR_ODB=$< IR_REPORT=$@ IR_LIBS="$(TOP_POWER_LIBS)" IR_SDC=$(TOP_SDC) IR_TILE_POWER=$(TOP_TILE_POWER) \
-		IR_BUMPS=$(TOP_BUILD)/floorplan MXU_FLOW=$(PROJECT_ROOT)/flow/mxu \
+$(TOP_STAMPS)/place-ir.in: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_BUILD)/floorplan/power_sources.toml FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_IR_INPUTS)
+
+$(TOP_BUILD)/reports/place_ir.txt: $(TOP_STAMPS)/place-ir.in
+	IR_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb IR_REPORT=$@ IR_LIBS="$(TOP_POWER_LIBS)" IR_SDC=$(TOP_SDC) \
+		IR_TILE_POWER=$(TOP_TILE_POWER) IR_BUMPS=$(TOP_BUILD)/floorplan MXU_FLOW=$(PROJECT_ROOT)/flow/mxu \
 		$(call pnr_script,flow/mxu/ir.tcl,$(TOP_BUILD)/reports/place_ir.log)
 	cat $@
 
-$(TOP_BUILD)/floorplan.png: $(TOP_RESULTS)/2_floorplan.odb flow/mxu/picture.tcl
+$(TOP_STAMPS)/floorplan-picture.in: $(TOP_RESULTS)/2_floorplan.def FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/2_floorplan.def flow/mxu/picture.tcl $(MXU_TILE_VIEWS)/mxu_tile.lef \
+		"$(ASAP7_LEFS)"
+
+$(TOP_BUILD)/floorplan.png: $(TOP_STAMPS)/floorplan-picture.in
 	MXU_PICTURE_DEF=$(TOP_RESULTS)/2_floorplan.def MXU_PICTURE=$@ MXU_PICTURE_LEFS="$(TOP_LEFS)" \
 		$(call picture,flow/mxu/picture.tcl,$(TOP_BUILD)/floorplan_picture.log)
 
@@ -110,36 +138,62 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/detail-place.in
 	$(call orfs,$(TOP_CONFIG),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 # Setup repair of the placement, with ideal clocks
-$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/3_place.odb flow/mxu/place_repair.tcl
+$(TOP_STAMPS)/place-repair.in: $(TOP_RESULTS)/3_place.odb FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/3_place.odb $(TOP_SDC) flow/mxu/place_repair.tcl $(TOP_FLOW_SETTINGS)
+
+$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_STAMPS)/place-repair.in
 	$(call orfs,$(TOP_CONFIG),do-3_6_place_repair_timing)
 
 # Timing of each placed stage at the slow corner, and the congestion of a trial global route
-$(TOP_BUILD)/reports/global_place.txt: $(TOP_RESULTS)/3_3_place_gp.odb flow/common/stage_timing.tcl
+TOP_STAGE_TIMING_INPUTS = $(TOP_SDC) flow/common/stage_timing.tcl flow/mxu/parasitics.tcl \
+	$(MXU_TILE_VIEWS)/mxu_tile_slow.lib "$(SYNTH_LIBS)"
+
+$(TOP_STAMPS)/global-place-timing.in: $(TOP_RESULTS)/3_3_place_gp.odb FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_STAGE_TIMING_INPUTS)
+
+$(TOP_BUILD)/reports/global_place.txt: $(TOP_STAMPS)/global-place-timing.in
 	mkdir -p $(TOP_BUILD)/reports
-	STAGE_ODB=$< STAGE_SDC=$(TOP_SDC) STAGE_LIBS="$(TOP_TIMING_LIBS)" STAGE_RC=flow/mxu/parasitics.tcl STAGE_REPORT=$@ \
+	STAGE_ODB=$(TOP_RESULTS)/3_3_place_gp.odb STAGE_SDC=$(TOP_SDC) STAGE_LIBS="$(TOP_TIMING_LIBS)" \
+	STAGE_RC=flow/mxu/parasitics.tcl STAGE_REPORT=$@ \
 		$(call pnr_script,flow/common/stage_timing.tcl,$(TOP_BUILD)/reports/global_place.log)
 	head -30 $@
 
-$(TOP_BUILD)/reports/congestion.txt: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow/mxu/congestion.tcl flow/mxu/fastroute.tcl
+$(TOP_STAMPS)/congestion.in: $(TOP_RESULTS)/3_6_place_repair_timing.odb FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/3_6_place_repair_timing.odb flow/mxu/congestion.tcl flow/mxu/fastroute.tcl \
+		$(TOP_BUILD)/floorplan/floorplan.tcl $(TOP_SDC) $(MXU_TILE_VIEWS)/mxu_tile_slow.lib "$(SYNTH_LIBS)"
+
+$(TOP_BUILD)/reports/congestion.txt: $(TOP_STAMPS)/congestion.in
 	mkdir -p $(TOP_BUILD)/reports
-	MXU_FLOORPLAN_TCL=$(TOP_BUILD)/floorplan/floorplan.tcl CONGESTION_ODB=$< CONGESTION_REPORT=$@ \
-		CONGESTION_LIBS="$(TOP_TIMING_LIBS)" CONGESTION_SDC=$(TOP_SDC) MXU_FLOW=$(PROJECT_ROOT)/flow/mxu \
+	MXU_FLOORPLAN_TCL=$(TOP_BUILD)/floorplan/floorplan.tcl CONGESTION_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb \
+		CONGESTION_REPORT=$@ CONGESTION_LIBS="$(TOP_TIMING_LIBS)" CONGESTION_SDC=$(TOP_SDC) \
+		MXU_FLOW=$(PROJECT_ROOT)/flow/mxu \
 		$(call pnr_script,flow/mxu/congestion.tcl,$(TOP_BUILD)/reports/congestion.log)
 	cat $@
 
-$(TOP_BUILD)/reports/place.txt: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow/common/stage_timing.tcl
+$(TOP_STAMPS)/place-timing.in: $(TOP_RESULTS)/3_6_place_repair_timing.odb FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_STAGE_TIMING_INPUTS)
+
+$(TOP_BUILD)/reports/place.txt $(TOP_BUILD)/place.def &: $(TOP_STAMPS)/place-timing.in
 	mkdir -p $(TOP_BUILD)/reports
-	STAGE_ODB=$< STAGE_SDC=$(TOP_SDC) STAGE_LIBS="$(TOP_TIMING_LIBS)" STAGE_RC=flow/mxu/parasitics.tcl STAGE_REPORT=$@ STAGE_DEF=$(TOP_BUILD)/place.def \
+	STAGE_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb STAGE_SDC=$(TOP_SDC) STAGE_LIBS="$(TOP_TIMING_LIBS)" \
+	STAGE_RC=flow/mxu/parasitics.tcl STAGE_REPORT=$(TOP_BUILD)/reports/place.txt STAGE_DEF=$(TOP_BUILD)/place.def \
 		$(call pnr_script,flow/common/stage_timing.tcl,$(TOP_BUILD)/reports/place.log)
-	head -30 $@
+	head -30 $(TOP_BUILD)/reports/place.txt
 
 # Cell density of the control region, the spines, the middle channel and the fences
-$(TOP_BUILD)/reports/density.txt: $(TOP_BUILD)/reports/place.txt flow/mxu/density.py
+$(TOP_STAMPS)/density.in: $(TOP_BUILD)/place.def $(TOP_BUILD)/floorplan/floorplan.json FORCE
+	@flow/common/stamp.sh $@ $(TOP_BUILD)/place.def $(TOP_BUILD)/floorplan/floorplan.json flow/mxu/density.py \
+		$(MXU_TILE_VIEWS)/mxu_tile.lef "$(ASAP7_LEFS)"
+
+$(TOP_BUILD)/reports/density.txt: $(TOP_STAMPS)/density.in
 	python3 flow/mxu/density.py --floorplan $(TOP_BUILD)/floorplan/floorplan.json --def $(TOP_BUILD)/place.def \
 		--lef $(wordlist 2,9,$(TOP_LEFS)) --out $@
 
 # Picture of the placed top
-$(TOP_BUILD)/place.png: $(TOP_BUILD)/reports/place.txt flow/mxu/picture.tcl
+$(TOP_STAMPS)/place-picture.in: $(TOP_BUILD)/place.def FORCE
+	@flow/common/stamp.sh $@ $(TOP_BUILD)/place.def flow/mxu/picture.tcl $(MXU_TILE_VIEWS)/mxu_tile.lef "$(ASAP7_LEFS)"
+
+$(TOP_BUILD)/place.png: $(TOP_STAMPS)/place-picture.in
 	MXU_PICTURE_DEF=$(TOP_BUILD)/place.def MXU_PICTURE=$@ MXU_PICTURE_LEFS="$(TOP_LEFS)" \
 		$(call picture,flow/mxu/picture.tcl,$(TOP_BUILD)/picture.log)
 
@@ -194,8 +248,8 @@ eco-top: $(TOP_REPAIRED)
 
 $(TOP_STAMPS)/eco.in: $(TOP_ROUTED) FORCE
 	@flow/common/stamp.sh $@ $(TOP_ROUTED) $(TOP_RESULTS)/5_1_grt.sdc flow/mxu/eco.tcl flow/mxu/route_eco.tcl \
-		flow/mxu/final_report.tcl flow/common/extract.tcl flow/common/route_timing.tcl $(TILE_VIEW_FILES) \
-		$(TOP_FLOW_SETTINGS)
+		flow/mxu/final_report.tcl flow/common/extract.tcl flow/common/route_timing.tcl "$(SYNTH_LIBS)" \
+		"$(ASAP7_LEFS)" $(TOP_FLOW_SETTINGS)
 
 $(TOP_REPAIRED): $(TOP_STAMPS)/eco.in
 	rm -f $@
@@ -242,37 +296,51 @@ top-finish-steps:
 
 $(TOP_STAMPS)/finish.in: $(TOP_REPAIRED) FORCE
 	@flow/common/stamp.sh $@ $(TOP_REPAIRED) flow/mxu/final_report.tcl flow/common/extract.tcl \
-		flow/common/route_timing.tcl $(TILE_VIEW_FILES) $(TOP_FLOW_SETTINGS)
+		flow/common/route_timing.tcl "$(SYNTH_LIBS)" "$(ASAP7_LEFS)" $(TOP_FLOW_SETTINGS)
 
-$(TOP_FINAL)/mxu.def: $(TOP_STAMPS)/finish.in
+$(TOP_FINAL)/mxu.def $(TOP_FINAL)/mxu.v $(TOP_FINAL)/mxu.spef $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def \
+		$(TOP_BUILD)/reports/final.txt &: $(TOP_STAMPS)/finish.in
 	cp $(TOP_REPAIRED) $(TOP_RESULTS)/5_2_route.odb
 	$(top_finish_steps)
 
-$(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/mxu.v $(TOP_FINAL)/mxu.spef $(TOP_BUILD)/reports/final.txt: $(TOP_FINAL)/mxu.def ;
+$(TOP_STAMPS)/gds.in: $(TOP_RESULTS)/6_final.def $(MXU_TILE_GDS) FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/6_final.def $(MXU_TILE_GDS) $(TOP_CONFIG)
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_FINAL)/mxu.def $(MXU_TILE_GDS)
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.in
 	$(call orfs,$(TOP_CONFIG),do-gds)
 
 # Clear the GDS dates, as the tile's, so that a rebuild of the same layout
 # gives the file that sign-off judged
-$(TOP_FINAL)/mxu.gds: $(TOP_RESULTS)/6_final.gds flow/common/gds_dates.py
+$(TOP_STAMPS)/gds-dates.in: $(TOP_RESULTS)/6_final.gds FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/6_final.gds flow/common/gds_dates.py
+
+$(TOP_FINAL)/mxu.gds: $(TOP_STAMPS)/gds-dates.in
 	mkdir -p $(TOP_FINAL)
-	python3 flow/common/gds_dates.py $< $@
+	python3 flow/common/gds_dates.py $(TOP_RESULTS)/6_final.gds $@
 
 # Timing after each back-end stage: both corners, setup, hold and clock arrival
 TOP_FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(MXU_TILE_VIEWS)/mxu_tile_fast.lib
 
-$(TOP_BUILD)/reports/cts.txt: $(TOP_RESULTS)/4_cts.odb flow/common/route_timing.tcl
+TOP_ROUTE_TIMING_INPUTS = $(TOP_SDC) flow/common/route_timing.tcl flow/mxu/parasitics.tcl \
+	$(MXU_TILE_VIEWS)/mxu_tile_slow.lib $(MXU_TILE_VIEWS)/mxu_tile_fast.lib "$(SYNTH_LIBS)"
+
+$(TOP_STAMPS)/cts-timing.in: $(TOP_RESULTS)/4_cts.odb FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_TIMING_INPUTS)
+
+$(TOP_BUILD)/reports/cts.txt: $(TOP_STAMPS)/cts-timing.in
 	mkdir -p $(TOP_BUILD)/reports
-	TIMING_ODB=$< TIMING_SDC=$(TOP_SDC) TIMING_SLOW_LIBS="$(TOP_TIMING_LIBS)" TIMING_FAST_LIBS="$(TOP_FAST_LIBS)" \
-	TIMING_PARASITICS=placement TIMING_REPORT=$@ \
+	TIMING_ODB=$(TOP_RESULTS)/4_cts.odb TIMING_SDC=$(TOP_SDC) TIMING_SLOW_LIBS="$(TOP_TIMING_LIBS)" \
+	TIMING_FAST_LIBS="$(TOP_FAST_LIBS)" TIMING_PARASITICS=placement TIMING_REPORT=$@ \
 		$(call pnr_script,flow/common/route_timing.tcl,$(TOP_BUILD)/reports/cts.log)
 	cat $@
 
-$(TOP_BUILD)/reports/global_route.txt: $(TOP_RESULTS)/5_1_grt.odb flow/common/route_timing.tcl
+$(TOP_STAMPS)/global-route-timing.in: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/5_1_grt.odb $(TOP_ROUTE_TIMING_INPUTS)
+
+$(TOP_BUILD)/reports/global_route.txt: $(TOP_STAMPS)/global-route-timing.in
 	mkdir -p $(TOP_BUILD)/reports
-	TIMING_ODB=$< TIMING_SDC=$(TOP_SDC) TIMING_SLOW_LIBS="$(TOP_TIMING_LIBS)" TIMING_FAST_LIBS="$(TOP_FAST_LIBS)" \
-	TIMING_PARASITICS=global_routing TIMING_REPORT=$@ \
+	TIMING_ODB=$(TOP_RESULTS)/5_1_grt.odb TIMING_SDC=$(TOP_SDC) TIMING_SLOW_LIBS="$(TOP_TIMING_LIBS)" \
+	TIMING_FAST_LIBS="$(TOP_FAST_LIBS)" TIMING_PARASITICS=global_routing TIMING_REPORT=$@ \
 		$(call pnr_script,flow/common/route_timing.tcl,$(TOP_BUILD)/reports/global_route.log)
 	cat $@
 
@@ -297,10 +365,13 @@ TOP_SHIFT_SDC := constraints/mxu.shift.sdc
 .PHONY: views-top
 views-top: $(TOP_VIEW_FILES)
 
-$(TOP_STAMPS)/views.in: $(TOP_FINAL)/mxu.def FORCE
-	@flow/common/stamp.sh $@ $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/mxu.spef $(TOP_SDC) $(TOP_SHIFT_SDC) \
-		flow/common/write_views.tcl flow/common/port_timing.tcl flow/common/view_anchor.py \
-		$(foreach corner,$(TOP_VIEW_CORNERS),$(MXU_TILE_VIEWS)/mxu_tile_$(corner).lib $(MXU_TILE_VIEWS)/mxu_tile_shift_$(corner).lib)
+TOP_TILE_TIMING_VIEWS := $(foreach corner,$(TOP_VIEW_CORNERS),$(MXU_TILE_VIEWS)/mxu_tile_$(corner).lib \
+	$(MXU_TILE_VIEWS)/mxu_tile_shift_$(corner).lib)
+
+$(TOP_STAMPS)/views.in: $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/mxu.spef $(TOP_TILE_TIMING_VIEWS) FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/mxu.v $(TOP_FINAL)/mxu.spef $(TOP_SDC) \
+		$(TOP_SHIFT_SDC) flow/common/write_views.tcl flow/common/port_timing.tcl flow/common/view_anchor.py \
+		$(TOP_TILE_TIMING_VIEWS) "$(SYNTH_LIBS)" "$(SIGNOFF_TIMER)"
 
 $(TOP_VIEWS)/mxu.sdc: $(TOP_STAMPS)/views.in
 	mkdir -p $(TOP_VIEWS)
@@ -310,21 +381,27 @@ $(TOP_VIEWS)/mxu.shift.sdc: $(TOP_STAMPS)/views.in
 	mkdir -p $(TOP_VIEWS)
 	grep -v set_driving_cell $(TOP_SHIFT_SDC) > $@
 
-# Timing models by the layout tool, functional and shift mode
+# Timing models by the layout tool, functional and shift mode: $(1) corner,
+# $(2) more settings. The slow corner's session also writes the abstract.
+define top_model
+	mkdir -p $(TOP_VIEWS)/model
+	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/mxu.spef VIEW_SDC=$(TOP_VIEWS)/mxu.sdc \
+	VIEW_LIBS="$(TOP_CELL_LIBS_$(1)) $(MXU_TILE_VIEWS)/mxu_tile_$(1).lib" VIEW_CORNER=$(1) \
+	VIEW_LIB=$(TOP_VIEWS)/model/mxu_$(1).lib $(2) \
+		$(call pnr_script,flow/common/write_views.tcl,$(TOP_VIEWS)/model/$(1).log)
+endef
+
+$(TOP_VIEWS)/model/mxu_slow.lib $(TOP_VIEWS)/mxu.lef &: $(TOP_VIEWS)/mxu.sdc
+	$(call top_model,slow,VIEW_LEF=$(TOP_VIEWS)/mxu.lef)
+
 $(TOP_VIEWS)/model/mxu_%.lib: $(TOP_VIEWS)/mxu.sdc
-	mkdir -p $(@D)
-	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/mxu.spef VIEW_SDC=$< \
-	VIEW_LIBS="$(TOP_CELL_LIBS_$*) $(MXU_TILE_VIEWS)/mxu_tile_$*.lib" VIEW_CORNER=$* VIEW_LIB=$@ \
-		$(if $(filter slow,$*),VIEW_LEF=$(TOP_VIEWS)/mxu.lef,) \
-		$(call pnr_script,flow/common/write_views.tcl,$(@D)/$*.log)
+	$(call top_model,$*)
 
 $(TOP_VIEWS)/model/mxu_shift_%.lib: $(TOP_VIEWS)/mxu.shift.sdc
 	mkdir -p $(@D)
 	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/mxu.spef VIEW_SDC=$< \
 	VIEW_LIBS="$(TOP_CELL_LIBS_$*) $(MXU_TILE_VIEWS)/mxu_tile_shift_$*.lib" VIEW_CORNER=shift_$* VIEW_LIB=$@ \
 		$(call pnr_script,flow/common/write_views.tcl,$(@D)/shift_$*.log)
-
-$(TOP_VIEWS)/mxu.lef: $(TOP_VIEWS)/model/mxu_slow.lib
 
 # The models and port timings stay for the hand-off check and for reading
 .SECONDARY: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/model/mxu_$(corner).lib \
@@ -347,11 +424,15 @@ $(TOP_VIEWS)/mxu_shift_%.lib: $(TOP_VIEWS)/model/mxu_shift_%.lib $(TOP_VIEWS)/po
 	python3 flow/common/view_anchor.py --model $< --ports $(word 2,$^) --sdc $(TOP_VIEWS)/mxu.shift.sdc \
 		--label "mxu, $* corner, shift mode" --out $@
 
-$(TOP_VIEWS)/mxu.gds: $(TOP_FINAL)/mxu.gds
-	mkdir -p $(TOP_VIEWS)
-	cp $< $@
+$(TOP_STAMPS)/views-gds.in: $(TOP_FINAL)/mxu.gds FORCE
+	@flow/common/stamp.sh $@ $(TOP_FINAL)/mxu.gds
 
-$(TOP_VIEWS)/mxu.v $(TOP_VIEWS)/mxu.spef: $(TOP_VIEWS)/mxu.%: $(TOP_FINAL)/mxu.def
+$(TOP_VIEWS)/mxu.gds: $(TOP_STAMPS)/views-gds.in
+	mkdir -p $(TOP_VIEWS)
+	cp $(TOP_FINAL)/mxu.gds $@
+
+# The views stamp holds both files, so that a new extraction date alone copies nothing
+$(TOP_VIEWS)/mxu.v $(TOP_VIEWS)/mxu.spef: $(TOP_VIEWS)/mxu.%: $(TOP_STAMPS)/views.in
 	mkdir -p $(TOP_VIEWS)
 	cp $(TOP_FINAL)/mxu.$* $@
 
@@ -363,7 +444,10 @@ check-power-sources: $(TOP_BUILD)/floorplan/power_sources.toml
 	@echo "signoff/mxu_power.toml equals the feed points of the current floorplan"
 
 # Picture of the routed top
-$(TOP_BUILD)/final.png: $(TOP_FINAL)/mxu.def flow/mxu/picture.tcl
+$(TOP_STAMPS)/final-picture.in: $(TOP_FINAL)/mxu.def FORCE
+	@flow/common/stamp.sh $@ $(TOP_FINAL)/mxu.def flow/mxu/picture.tcl $(MXU_TILE_VIEWS)/mxu_tile.lef "$(ASAP7_LEFS)"
+
+$(TOP_BUILD)/final.png: $(TOP_STAMPS)/final-picture.in
 	MXU_PICTURE_DEF=$(TOP_FINAL)/mxu.def MXU_PICTURE=$@ MXU_PICTURE_LEFS="$(TOP_LEFS)" \
 		$(call picture,flow/mxu/picture.tcl,$(TOP_BUILD)/final_picture.log)
 
