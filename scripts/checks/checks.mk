@@ -30,9 +30,13 @@ check-slvt-tile: $(TILE_BUILD)/ci/checks.txt
 	python3 scripts/checks/slvt_share.py $(TILE_BUILD)/ci/global_place.v --top mxu_tile
 
 # DEF of the globally placed tile for the early sign-off run
-$(TILE_BUILD)/ci/global_place.def: $(TILE_RESULTS)/3_3_place_gp.odb
+$(TILE_STAMPS)/global-place-def.in: $(TILE_RESULTS)/3_3_place_gp.odb FORCE
+	@flow/common/stamp.sh $@ $(TILE_RESULTS)/3_3_place_gp.odb flow/common/write_def.tcl
+
+$(TILE_BUILD)/ci/global_place.def: $(TILE_STAMPS)/global-place-def.in
 	mkdir -p $(TILE_BUILD)/ci
-	DEF_ODB=$< DEF_OUT=$@ $(call pnr_script,flow/common/write_def.tcl,$(TILE_BUILD)/ci/write_def.log)
+	DEF_ODB=$(TILE_RESULTS)/3_3_place_gp.odb DEF_OUT=$@ \
+		$(call pnr_script,flow/common/write_def.tcl,$(TILE_BUILD)/ci/write_def.log)
 
 # Layouts that the own checks read: the newest netlist that each level's flow has written
 CHECKS_BUILD := $(PROJECT_ROOT)/build/checks
