@@ -54,13 +54,18 @@ estimate_parasitics -placement
 # Repair setup at the slow corner and hold at the fast one. The finish of
 # setup repair is left out because it may change the clock tree: on global
 # routes it unbalanced the taps, and the repair was taken back after two
-# minutes.
+# minutes. Setup repair here sizes cells but adds and removes no buffers:
+# timed on the placement's estimates, which run some 30% light on the long
+# nets, it once rebuilt 1,814 buffers of the buses into 3,692 smaller ones,
+# which left the load bus 692 ps short on the global routes and crowded
+# spine B past what the router could finish. The global route's repair,
+# which sees the wires, buffers instead.
 source $::env(MXU_FLOW)/hold_cells.tcl
 # The data inputs' port buffers become delay cells where their registers
 # need it (flow/mxu/port_delays.tcl)
 source $::env(MXU_FLOW)/port_delays.tcl
 set ::env(SKIP_LAST_GASP) 1
-repair_timing_helper
+repair_timing_helper -skip_buffering -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 clock_report

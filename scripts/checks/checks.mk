@@ -38,13 +38,14 @@ $(TILE_BUILD)/ci/global_place.def: $(TILE_STAMPS)/global-place-def.in
 	DEF_ODB=$(TILE_RESULTS)/3_3_place_gp.odb DEF_OUT=$@ \
 		$(call pnr_script,flow/common/write_def.tcl,$(TILE_BUILD)/ci/write_def.log)
 
-# Layouts that the own checks read: the newest netlist that each level's flow has written
+# Layouts that the own checks read: each level's routed layout where it
+# exists, else the latest stage before it
 CHECKS_BUILD := $(PROJECT_ROOT)/build/checks
 CHECKS_LEFS := $(ASAP7_LEFS) $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 CHECKS_CELL_LIB := $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-newest = $(firstword $(shell ls -t $(1) 2>/dev/null))
-CHECK_TILE_LAYOUT ?= $(call newest,$(TILE_BUILD)/final/mxu_tile.def $(TILE_BUILD)/place.def $(TILE_BUILD)/ci/global_place.v)
-CHECK_TOP_LAYOUT ?= $(call newest,$(PROJECT_ROOT)/build/mxu/final/mxu.def $(PROJECT_ROOT)/build/mxu/place.def)
+first_built = $(firstword $(wildcard $(1)))
+CHECK_TILE_LAYOUT ?= $(call first_built,$(TILE_BUILD)/final/mxu_tile.def $(TILE_BUILD)/place.def $(TILE_BUILD)/ci/global_place.v)
+CHECK_TOP_LAYOUT ?= $(call first_built,$(PROJECT_ROOT)/build/mxu/final/mxu.def $(PROJECT_ROOT)/build/mxu/place.def)
 CHECK_TILE_LEF ?= $(TILE_BUILD)/views/mxu_tile.lef
 # Where a check reads a level's routed layout, it depends on the stage that
 # makes it, so that a stale build is brought up to date first: for the top
@@ -132,7 +133,7 @@ check-reset-sim-tile-gates:
 	  echo scripts/checks/reset_x_tile_tb.sv; } > $(CHECKS_BUILD)/reset/tile_gates.f
 	$(call simulate,$(CHECKS_BUILD)/reset/tile_gates.f,reset_x_tile_tb,$(CHECKS_BUILD)/reset/tile_gates.log,$(SIM_GATE_OPTIONS) -DGATE_LEVEL)
 
-# Scan shift through every chain of each level's newest layout. At the top
+# Scan shift through every chain of each level's routed layout. At the top
 # each tile is simulated from its own layout, so the tiles' chains are shifted
 # from the top's ports too.
 .PHONY: check-scan check-scan-tile check-scan-top
@@ -190,8 +191,8 @@ flat_spef = $(if $(filter signoff,$(3)),$(FLAT_RUN_$(1))/parasitics/$(if $(filte
 FLAT_TILE_NETLIST = $(call flat_netlist,mxu_tile,$(TILE_BUILD),$(FLAT_TILE_SOURCE))
 FLAT_TOP_NETLIST = $(call flat_netlist,mxu,$(PROJECT_ROOT)/build/mxu,$(FLAT_TOP_SOURCE))
 FLAT_CLOCKS = $(if $(filter placed,$(FLAT_TILE_SOURCE) $(FLAT_TOP_SOURCE)),ideal,propagated)
-CHECK_FLAT_TILE_DEF ?= $(call newest,$(TILE_BUILD)/final/mxu_tile.def $(TILE_BUILD)/place.def)
-CHECK_FLAT_TOP_DEF ?= $(call newest,$(PROJECT_ROOT)/build/mxu/final/mxu.def $(PROJECT_ROOT)/build/mxu/place.def)
+CHECK_FLAT_TILE_DEF ?= $(call first_built,$(TILE_BUILD)/final/mxu_tile.def $(TILE_BUILD)/place.def)
+CHECK_FLAT_TOP_DEF ?= $(call first_built,$(PROJECT_ROOT)/build/mxu/final/mxu.def $(PROJECT_ROOT)/build/mxu/place.def)
 
 # A level read from a sign-off run or from the flow's final files depends on
 # its routed layout, and a sign-off run must have judged the layout as built
