@@ -30,6 +30,8 @@ help:
 	@echo "make ci              the continuous integration run"
 	@echo "make signoff         every level to GDS, the sign-off runs and the own checks"
 	@echo "make pictures        the README's layout pictures from the routed levels"
+	@echo "make metal-eco-top ECO=NAME, metal-eco-tile ECO=NAME"
+	@echo "                     metal-only ECO of eco/mxu/NAME.eco or eco/mxu_tile/NAME.eco on the routed level"
 
 FORCE:
 
@@ -79,6 +81,7 @@ $(TOP_SYNTH)/mxu.v $(TOP_SYNTH)/cells.txt $(PROJECT_ROOT)/build/mxu/synth/mxu.v 
 # Own checks and continuous integration
 include scripts/checks/checks.mk
 include flow/handoff.mk
+include flow/metal_eco.mk
 
 # Continuous integration: model, cases, the documents' parse, benches with
 # coverage and mutants, the tile through global placement with its checks and
