@@ -1,15 +1,9 @@
 # Metal-only ECO
 
-# An ECO file eco/LEVEL/NAME.eco lists the spares to use and the pins to
-# move (flow/common/metal_eco.tcl). make metal-eco-top ECO=NAME or
-# metal-eco-tile ECO=NAME rewires the level's routed database, routes the
-# changed nets and writes the level's files to build/metal_eco/LEVEL/NAME/.
-# The base is the level's own routed build unless the variables below name
-# another one.
 ECO ?=
 METAL_ECO_BUILD := $(PROJECT_ROOT)/build/metal_eco
 
-# Bases of the top and the tile
+# Routed bases of the top and the tile; another build's files can stand in
 TOP_ECO_BASE_ODB ?= $(TOP_RESULTS)/6_final.odb
 TOP_ECO_BASE_SDC ?= $(TOP_RESULTS)/6_final.sdc
 TOP_ECO_BASE_DEF ?= $(TOP_FINAL)/mxu.def
@@ -77,7 +71,6 @@ metal-eco-top metal-eco-tile:
 	cp $(ECO_FLOORPLAN) $(ECO_OUT)/floorplan/floorplan.mk
 	cp $(ECO_BASE_ODB) $(ECO_RESULTS)/6_0_eco_base.odb
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_0_eco_base.sdc
-	cp $(ECO_BASE_DEF) $(ECO_OUT)/base.def
 	sha256sum $(ECO_BASE_ODB) $(ECO_BASE_SDC) $(ECO_BASE_DEF) $(ECO_BASE_SPEF) > $(ECO_OUT)/base.sha256
 # Rewire the spares and pins, and route the changed nets
 	ECO_FILE=$(abspath $(ECO_FILE)) ECO_FAULT=$(ECO_FAULT) ECO_NETS=$(ECO_OUT)/reports/nets.txt \
