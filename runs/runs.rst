@@ -76,6 +76,7 @@ tile --release, 524c6d6      mxu_tile  sign-off        +109.1    0         +13.1
 top --release, 524c6d6       mxu       sign-off        +45.2     0         +7.6                 0    5,965       release-build.rst
 clone 6d6ac83, top           mxu       final           +31.1     0         +6.0                 0    5,953       release-build.rst
 rebuild, content stamps      mxu       final           +39.2     0         +8.4                 0    5,965       make-order.rst
+metal ECO trial, top         mxu       final           +32.5     0         +11.4                0    6,022       metal-eco-trial.rst
 ===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
 
 (1) Gcell edges over the capacity that the router keeps after its layer
