@@ -361,6 +361,58 @@ must obey" and "Reset". In short:
 * Follow ``op_ready``. The block keeps it low while 16 operations are
   outstanding, so you need no count of your own.
 
+Metal-only ECOs
+===============
+
+Both levels hold spare cells, so that a late logic fix can be made in the
+wiring alone: 52 clusters with 1,196 spares in the top and 8 clusters with 384
+in each tile. They are placed, locked and kept out of every repair. Cluster
+NN holds cells named ``spare_cNN_TYPE_K`` (inverters, buffers, two-input
+gates, AND-OR gates, a TIEHI, scan flops and clock gates) and a TIELO cell,
+``spare_cNN_tielo``, whose net ``spare_cNN_lo`` ties every spare input of the
+cluster, the clock pins of the spare flops and clock gates included. Every
+spare output is open. To clock a spare flop, connect a spare clock gate's
+``CLK`` to a nearby leaf net of the clock tree, its ``ENA`` to the cluster's
+TIEHI or to an enable, and the flop's ``CLK`` to the gate's ``GCLK``.
+
+You write the change as a short file, ``eco/mxu/NAME.eco`` for the top or
+``eco/mxu_tile/NAME.eco`` for the tile, with one action on each line and
+comments after ``#``:
+
+===========================  ==================================================
+Line                         Action
+===========================  ==================================================
+``net NAME``                 names a new net
+``use SPARE PIN=NET ...``    connects pins of an unused spare; an input leaves
+                             the tie net, an output drives a new net
+``move CELL PIN FROM TO``    moves an input pin of a placed cell from net FROM
+                             to net TO
+===========================  ==================================================
+
+For example, these lines put two spare inverters into the branch of net
+``_03184_`` that feeds ``rebuffer3723``::
+
+   net eco_trial_lane9_a
+   net eco_trial_lane9_b
+   use spare_c08_inv_0 A=_03184_ Y=eco_trial_lane9_a
+   use spare_c08_inv_1 A=eco_trial_lane9_a Y=eco_trial_lane9_b
+   move rebuffer3723 A _03184_ eco_trial_lane9_b
+
+``make metal-eco-top ECO=NAME`` (``metal-eco-tile`` for the tile) refuses the
+whole file if a line names a cell other than an unused spare to use, or any
+other action. It then rewires the routed database, routes only the nets whose
+pins changed, and writes the level's DEF, netlist, SPEF, GDS and timing
+report to ``build/metal_eco/LEVEL/NAME/``. There, ``reports/slack.txt`` gives
+the setup and hold slack through each changed net before and after the
+change. No cell is added, removed, moved or resized, so every cell and fill
+cell keeps its place and only wires and vias change. Sign-off's ``frozen``
+check holds the result to the base's DEF (``signoff/mxu_eco_trial.toml``,
+``runs/metal-eco-trial.rst``).
+
+A change in the tile changes all sixteen of its instances. The tile's pins
+and outline stay the same, but the top must take the tile's new GDS in its
+merge and be timed again with the tile's new timing views.
+
 Open items
 ==========
 
