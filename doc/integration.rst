@@ -93,7 +93,7 @@ by more than 2 ps or any path found on one side only
 Outline and placement
 =====================
 
-The block is 420.768 x 221.4 um and is drawn for placement without rotation
+The block is 425.088 x 223.56 um and is drawn for placement without rotation
 (R0): the operation, load, store and completion ports must face the core on
 the west, and the fill bus enters on the south edge and leaves on the north
 edge. It routes signals on M1 to M7 and its supply mesh on M8 and M9, and its
@@ -102,8 +102,8 @@ pins. The LEF's VDD and VSS pins are the straps of that mesh (M1, M2, M6, M8
 and M9), and the M9 straps end 9 nm outside the outline at the north and
 south edges.
 
-Inside, a control region of 40.6 um stands along the west edge, and the
-sixteen tiles (93.744 x 48.6 um each) stand east of it in four rows of four.
+Inside, a control region of 43.2 um stands along the west edge, and the
+sixteen tiles (94.176 x 49.14 um each) stand east of it in four rows of four.
 Row r holds lanes 4r to 4r+3 from west to east, spine A runs between rows 0
 and 1 and spine B between rows 2 and 3, and the fill bus crosses the east
 column.
@@ -283,8 +283,8 @@ Fill bus corridor
 =================
 
 The 288-bit fill bus (256 data bits, 32 ECC and control bits) crosses the
-block on M7 over the east column of tiles, in a corridor from x = 351.648 um
-to x = 396.144 um. Its one register stage is on ``clk`` and stands in the
+block on M7 over the east column of tiles, in a corridor from x = 355.536 um
+to x = 400.032 um. Its one register stage is on ``clk`` and stands in the
 channel between tile rows 1 and 2, at mid-height, so each half of the path
 is about 110 um of M7 with a buffer in the spine that it crosses.
 ``fab_out`` is ``fab_in`` delayed by exactly one cycle, on every edge, with no
@@ -311,7 +311,8 @@ store beat not yet taken, and leaves the register file undefined. Wait for
 Scan
 ====
 
-Every flop is a scan flop, and the block has 36 chains on its ports. Hold
+Every flop of the design is a scan flop, and the block has 36 chains on its
+ports. The spare flops are on no chain. Hold
 ``scan_en`` at 0 in functional mode. In shift mode hold it at 1, which makes
 every scan flop take its scan input and opens every clock gate, and shift at
 100 MHz. A full shift takes one cycle for each flop of the longest chain in
@@ -338,42 +339,41 @@ shifted bit, and a chain of odd length returns the pattern inverted. Every
 chain was shifted through the routed netlists (``make check-scan``,
 ``runs/checks-scan-shift.rst``).
 
-What the core and the load-store unit must do
-=============================================
+Spare cells
+===========
 
-The interface document gives the full rules, in its sections "What the core
-must obey" and "Reset". In short:
+Both levels carry spare cells for a change of function in metal alone. They
+stand in clusters of every spare type near the registers, named
+``spare_cNN_TYPE_K``, and every register of a level lies within 25 um of a
+whole cluster. The tile's spares come with its layout, so one change to the
+tile's spares reaches all sixteen tiles. The mix, the placement rule and the
+tie-off are given in the specification (``doc/specification.rst``, section
+Spare cells).
 
-* Give every accepted LOAD its beat. A missing beat holds back every later
-  LOAD and every later access to its register.
-* After a reset, drop the tags of the discarded operations and withdraw every
-  beat of a LOAD accepted before the reset. Such a beat may still be offered
-  up to the cycle in which the first LOAD after the reset is accepted, and is
-  not taken. From the next cycle on, offer only beats of LOADs accepted after
-  the reset. A load-store unit that keeps an old beat valid longer has it
-  written into the new LOAD's register.
-* Keep the store link moving without waiting for the load link. ``st_ready``
-  must not depend on load beats being taken, or both links can hang.
-* Load the next product's B rows before its A rows. The result is the same,
-  but with A first a product takes about 39 cycles instead of 32.
-* Never issue a tile product whose C group overlaps its A or B group, and keep
-  the tags of outstanding operations distinct.
-* Follow ``op_ready``. The block keeps it low while 16 operations are
-  outstanding, so you need no count of your own.
+============  ========  ===========  ==========  ===========  ==============
+Level         Clusters  Spare cells  Spare area  Share        Farthest
+                                                 of the cell  register from
+                                                 area         a cluster
+============  ========  ===========  ==========  ===========  ==============
+``mxu_tile``  8         384          50.9 um2    1.86%        18.6 um
+``mxu``       52        1,196        150.9 um2   2.50%        24.2 um
+============  ========  ===========  ==========  ===========  ==============
+
+Every unused spare drives no net, and its inputs, clock pins included, are
+tied low by its cluster's TIELO cell (``spare_cNN_tielo`` on net
+``spare_cNN_lo``), so no spare loads the clock tree. The spares are fixed in
+place and marked dont_touch in the hand-off databases. An equivalence check
+on your side can leave out the spares that drive nothing, as ``make
+check-equivalence`` does. The figures above come from ``make check-spares``
+on the layouts of release 1.3.
 
 Metal-only ECOs
 ===============
 
-Both levels hold spare cells, so that a late logic fix can be made in the
-wiring alone: 52 clusters with 1,196 spares in the top and 8 clusters with 384
-in each tile. They are placed, locked and kept out of every repair. Cluster
-NN holds cells named ``spare_cNN_TYPE_K`` (inverters, buffers, two-input
-gates, AND-OR gates, a TIEHI, scan flops and clock gates) and a TIELO cell,
-``spare_cNN_tielo``, whose net ``spare_cNN_lo`` ties every spare input of the
-cluster, the clock pins of the spare flops and clock gates included. Every
-spare output is open. To clock a spare flop, connect a spare clock gate's
-``CLK`` to a nearby leaf net of the clock tree, its ``ENA`` to the cluster's
-TIEHI or to an enable, and the flop's ``CLK`` to the gate's ``GCLK``.
+A metal-only ECO uses the spares of one level. To clock a spare flop,
+connect a spare clock gate's ``CLK`` to a nearby leaf net of the clock tree
+of its region, its ``ENA`` to the cluster's TIEHI or to an enable, and the
+flop's ``CLK`` to the gate's ``GCLK``.
 
 You write the change as a short file, ``eco/mxu/NAME.eco`` for the top or
 ``eco/mxu_tile/NAME.eco`` for the tile, with one action on each line and
@@ -412,6 +412,30 @@ check holds the result to the base's DEF (``signoff/mxu_eco_trial.toml``,
 A change in the tile changes all sixteen of its instances. The tile's pins
 and outline stay the same, but the top must take the tile's new GDS in its
 merge and be timed again with the tile's new timing views.
+
+
+What the core and the load-store unit must do
+=============================================
+
+The interface document gives the full rules, in its sections "What the core
+must obey" and "Reset". In short:
+
+* Give every accepted LOAD its beat. A missing beat holds back every later
+  LOAD and every later access to its register.
+* After a reset, drop the tags of the discarded operations and withdraw every
+  beat of a LOAD accepted before the reset. Such a beat may still be offered
+  up to the cycle in which the first LOAD after the reset is accepted, and is
+  not taken. From the next cycle on, offer only beats of LOADs accepted after
+  the reset. A load-store unit that keeps an old beat valid longer has it
+  written into the new LOAD's register.
+* Keep the store link moving without waiting for the load link. ``st_ready``
+  must not depend on load beats being taken, or both links can hang.
+* Load the next product's B rows before its A rows. The result is the same,
+  but with A first a product takes about 39 cycles instead of 32.
+* Never issue a tile product whose C group overlaps its A or B group, and keep
+  the tags of outstanding operations distinct.
+* Follow ``op_ready``. The block keeps it low while 16 operations are
+  outstanding, so you need no count of your own.
 
 Open items
 ==========

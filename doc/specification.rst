@@ -502,7 +502,8 @@ ICGx1_ASAP7_75t_R, with scan_en on test_enable. Gates serve three purposes:
 each lockstep stage group (valid and not frozen), each register-file register
 (its write enable), and the DPUs of a disabled lane.
 
-Every flop is a scan flop. Each tile has two chains and the top has four, all
+Every flop of the design is a scan flop, and the spare flops are on no
+chain. Each tile has two chains and the top has four, all
 on top-level ports. scan_in and scan_out are 4 + 2 x LANES bits wide. Bits 3:0
 are the top's chains and bit 4+2i+k is chain k of tile i. The flow replaces the
 flops with scan flops after the floorplan and stitches the chains after
@@ -613,14 +614,14 @@ the outline below. The floorplan scripts print it on every run
 ==========================  ======================================
 Item                        Size
 ==========================  ======================================
-tile outline                93.744 x 48.6 um (core 92.016 x 46.44)
-tile utilization            60% at the floorplan, 63% routed
-die                         420.768 x 221.4 um (1.90:1)
-control region              40.608 um wide
+tile outline                94.176 x 49.14 um (core 92.448 x 46.98)
+tile utilization            60% at the floorplan with the spares, 63% routed
+die                         425.088 x 223.56 um (1.90:1)
+control region              43.2 um wide
 spines A and B              10.8 um each
 channel between rows 1, 2   5.4 um
 column gaps                 1.728 um
-fabric bus corridor         x from 351.648 to 396.144 um
+fabric bus corridor         x from 355.536 to 400.032 um
 west register strip         10.8 um wide, full height
 bumps                       77 (VDD and VSS)
 ==========================  ======================================
@@ -702,6 +703,87 @@ right net runs under the centre of every pad. Inside the bump
 array no point is farther than 25 x sqrt(2) = 35 um from a bump of each kind.
 The 3% static drop of each rail is split into 1% inside a tile and 2% in the
 top, because the drops of the two levels add.
+
+Spare cells
+===========
+
+Both levels carry spare cells, so that a change of function after tape-out
+can be made in the metal layers alone. The spares stand in clusters, and
+every cluster holds one cell of every spare type of its level. The mix serves
+control logic in general and no change that is known in advance.
+
+=======  ====================  ====  ===  ===========================================
+Type     Cell                  Tile  Top  Use
+=======  ====================  ====  ===  ===========================================
+inv      INVx2_ASAP7_75t_R     6     3    inversion, or an inverter pair that splits
+                                          or delays a net
+buf      BUFx2_ASAP7_75t_R     3     2    a repeater on a rerouted net
+buf4     BUFx4f_ASAP7_75t_R    2     1    a long or heavily loaded net
+nand2    NAND2x1_ASAP7_75t_R   8     3    AND and OR terms with either polarity
+nor2     NOR2x1_ASAP7_75t_R    8     3    AND and OR terms with either polarity
+aoi21    AOI21x1_ASAP7_75t_R   2     1    an enable or clear term in one stage
+oai21    OAI21x1_ASAP7_75t_R   2     1    an enable or clear term in one stage
+ao22     AO22x1_ASAP7_75t_R    2     1    a 2:1 multiplexer or two AND terms
+oa22     OA22x2_ASAP7_75t_R    2     1    two OR terms
+xor2     XOR2x1_ASAP7_75t_R    2     1    a compare, toggle or parity bit
+xnor2    XNOR2x1_ASAP7_75t_R   2     1    a compare, toggle or parity bit
+sdf      SDFHx1_ASAP7_75t_R    5     2    a new state bit
+icg      ICGx1_ASAP7_75t_R     2     1    a new gated clock branch
+tiehi    TIEHIx1_ASAP7_75t_R   1     1    a constant 1 for a spare input
+tielo    TIELOx1_ASAP7_75t_R   1     1    holds every spare input of the cluster low
+=======  ====================  ====  ===  ===========================================
+
+Every spare is of regular threshold, as most of the design's own cells are,
+and leaks little while it waits. A threshold cannot be changed later without
+new base layers. The sizes are x1 and larger, because the flow keeps the
+kit's xp and x1p sizes out of the design for pin access. A tile cluster takes
+6.36 um2 and a top cluster 2.90 um2.
+
+The clusters are placed after global placement by a fixed rule. The
+registers of each clock region are boxed, and the box is cut into equal
+cells no wider or taller than the level's pitch, 24 um in the tile and 35 um
+in the top (the tile is one region). A cluster is placed at the centroid of
+the registers in each cell that holds any. A register that lies more than
+20 um from every cluster's centre then gets a cluster of its own, at the
+centroid of the uncovered registers within 20 um of it. The cells of a
+cluster are put in a block about 3 um wide around its centre, and detailed
+placement makes them legal. Every register must lie within 25 um of every
+cell of some cluster, and the spares must take between 1.5% and 3% of the
+level's cell area. ``make check-spares`` measures both on the routed levels.
+The tile's floorplan counts the spares' area into its 60% utilization.
+
+All inputs of a cluster's spares are tied to the net spare_cNN_lo of its
+TIELO cell, the clock pins of the spare flip-flops and clock gates included,
+and their outputs are left open. No spare loads the clock tree, so the tree
+is built for the design's own registers alone and the idle spares take no
+clock power.
+
+An ECO clocks a spare flip-flop from a spare clock gate of its cluster. The
+gate's clock pin moves to the nearest leaf net of its clock region's tree,
+its enable to the cluster's TIEHI cell or to an enable term, and its gated
+clock to the flip-flops' clock pins. Every clock region of the top holds
+spare clock gates, so such a branch never leaves its region. The ECO times
+the new branch as it times the new logic. With the spares on the running
+clock instead, a tile's spare flip-flops would take 0.05 mW of clock-pin
+power, 2% of the tile's power, which its power aim of 2.73 mW cannot carry.
+
+The spare flip-flops are scan flops with D, SE and SI tied low, and they are
+on no scan chain. The chains are stitched before the spares are added, so
+their lengths and the scan test do not change. An ECO that uses a spare flop
+can link it into a chain with the same metal change (SI from a chain's flop,
+SE on scan_en) where the test needs it.
+
+Spares are named spare_cNN_TYPE_K, with NN the cluster and K the copy, and
+each cluster's tie cell is spare_cNN_tielo. Unused spares drive no net.
+Equivalence leaves out the spares that drive nothing and lists them, and a
+spare that an ECO has put to use is paired like any other cell.
+
+Once inserted, every spare and every tie net is set dont_touch, so no
+repair sizes, buffers or removes them. Every spare is locked in place before
+the clock tree, so no later legalization moves it.
+
+The spares are not part of the design's size. The records give the placed
+cells, cell area and power of each level with and without them.
 
 Tile port budgets
 =================

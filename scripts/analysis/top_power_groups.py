@@ -23,6 +23,7 @@ tiles left out, into one group:
                            store ports drive
   hold cells               the hold repair's cells, by their names
   port buffers             the buffers at the ports, by their names
+  spare cells              the spare cells, by their names (spare_cNN_...)
 
 A register goes to the group of its module. A combinational cell goes to
 the group of the source that drives it: the register, tile or input port
@@ -45,6 +46,7 @@ SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
 CLOCK_GATE = re.compile(r"^ICG")
 HOLD_NAME = re.compile(r"^hold\d")
 PORT_BUFFER = re.compile(r"^(input|output)\d+$")
+SPARE = re.compile(r"^spare_c\d+_")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
 
 GROUP_ORDER = [
@@ -56,6 +58,7 @@ GROUP_ORDER = [
     "load and store units",
     "hold cells",
     "port buffers",
+    "spare cells",
 ]
 
 # Register modules, first match wins
@@ -234,7 +237,9 @@ def main():
     sys.setrecursionlimit(100000)
     group_of = {}
     for name, (cell, pins) in cells.items():
-        if name in clock_cells:
+        if SPARE.match(name):
+            group = "spare cells"
+        elif name in clock_cells:
             group = "clock tree and gates"
         elif HOLD_NAME.match(name):
             group = "hold cells"
