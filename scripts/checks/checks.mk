@@ -251,7 +251,7 @@ endif
 # Every own check of this file that needs a layout or a simulation
 .PHONY: check-own
 check-own:
-	$(MAKE) --no-print-directory -k check-fanout check-reset-sim check-scan check-flat-timing check-equivalence
+	$(MAKE) --no-print-directory -k check-fanout check-reset-sim check-scan check-flat-timing check-equivalence check-spares
 
 # Spares of each routed level: every cluster whole, every register within
 # 25 um of a whole cluster, the spares at 1.5 to 3% of the cell area, and at

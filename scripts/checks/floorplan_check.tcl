@@ -276,13 +276,17 @@ if {$level eq "mxu"} {
     }
 }
 
-# Scan: no plain flop left, chains balanced within 10%
+# Scan: no plain flop left, chains balanced within 10%. The spare flops,
+# named spare_cNN_sdf_K, are on no chain by design.
 set plain_flops 0
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match DFF* $name]} {
         incr plain_flops
+    } elseif {[string match SDF* $name] && [regexp {^spare_c[0-9]+_sdf_[0-9]+$} [$inst getName]]} {
+        incr spare_flops
     } elseif {[string match SDF* $name]} {
         incr scan_flops
     }
@@ -292,6 +296,7 @@ if {$plain_flops} {
 } else {
     pass "$scan_flops scan flops, none without scan"
 }
+puts "floorplan check: $spare_flops spare scan flops, on no chain"
 
 # Follow a chain from its scan input pin through buffers to each SI pin
 proc next_scan_pin {net} {
