@@ -139,30 +139,30 @@ west   41.196     50.844   M4     68    0.144       ld_data[128:159], st_data[12
 west   50.988     60.636   M4     68    0.144       ld_data[160:191], st_data[160:191], scan_in[14:15], scan_out[14:15]
 west   60.780     70.428   M4     68    0.144       ld_data[192:223], st_data[192:223], scan_in[16:17], scan_out[16:17]
 west   70.572     80.220   M4     68    0.144       ld_data[224:255], st_data[224:255], scan_in[18:19], scan_out[18:19]
-west   90.732     90.732   M4     1                 rst_n
-west   91.548     91.548   M4     1                 scan_en
-west   92.364     94.812   M4     4     0.816       scan_in[0:3]
-west   95.628     98.076   M4     4     0.816       scan_out[0:3]
-west   98.892     98.892   M4     1                 ld_valid
-west   99.708     99.708   M4     1                 ld_ready
-west   100.524    100.524  M4     1                 st_valid
-west   101.340    101.340  M4     1                 st_ready
-west   102.156    102.156  M4     1                 cpl_valid
-west   102.972    108.684  M4     8     0.816       cpl_tag[0:7]
-west   110.700    110.700  M4     1                 clk
-west   111.708    111.708  M4     1                 op_valid
-west   111.948    111.948  M4     1                 op_ready
-west   112.188    127.308  M4     64    0.240       op_data[0:63]
-west   130.716    140.364  M4     68    0.144       ld_data[256:287], st_data[256:287], scan_in[20:21], scan_out[20:21]
-west   140.508    150.156  M4     68    0.144       ld_data[288:319], st_data[288:319], scan_in[22:23], scan_out[22:23]
-west   150.300    159.948  M4     68    0.144       ld_data[320:351], st_data[320:351], scan_in[24:25], scan_out[24:25]
-west   160.092    169.740  M4     68    0.144       ld_data[352:383], st_data[352:383], scan_in[26:27], scan_out[26:27]
-west   169.884    179.532  M4     68    0.144       ld_data[384:415], st_data[384:415], scan_in[28:29], scan_out[28:29]
-west   179.676    189.324  M4     68    0.144       ld_data[416:447], st_data[416:447], scan_in[30:31], scan_out[30:31]
-west   189.468    199.116  M4     68    0.144       ld_data[448:479], st_data[448:479], scan_in[32:33], scan_out[32:33]
-west   199.260    208.908  M4     68    0.144       ld_data[480:511], st_data[480:511], scan_in[34:35], scan_out[34:35]
-south  351.696    395.984  M7     288   0.128       fab_in[0:287]
-north  351.696    395.984  M7     288   0.128       fab_out[0:287]
+west   91.788     91.788   M4     1                 rst_n
+west   92.604     92.604   M4     1                 scan_en
+west   93.420     95.868   M4     4     0.816       scan_in[0:3]
+west   96.684     99.132   M4     4     0.816       scan_out[0:3]
+west   99.948     99.948   M4     1                 ld_valid
+west   100.764    100.764  M4     1                 ld_ready
+west   101.580    101.580  M4     1                 st_valid
+west   102.396    102.396  M4     1                 st_ready
+west   103.212    103.212  M4     1                 cpl_valid
+west   104.028    109.740  M4     8     0.816       cpl_tag[0:7]
+west   111.804    111.804  M4     1                 clk
+west   112.812    112.812  M4     1                 op_valid
+west   113.052    113.052  M4     1                 op_ready
+west   113.292    128.412  M4     64    0.240       op_data[0:63]
+west   131.820    141.468  M4     68    0.144       ld_data[256:287], st_data[256:287], scan_in[20:21], scan_out[20:21]
+west   141.612    151.260  M4     68    0.144       ld_data[288:319], st_data[288:319], scan_in[22:23], scan_out[22:23]
+west   151.404    161.052  M4     68    0.144       ld_data[320:351], st_data[320:351], scan_in[24:25], scan_out[24:25]
+west   161.196    170.844  M4     68    0.144       ld_data[352:383], st_data[352:383], scan_in[26:27], scan_out[26:27]
+west   170.988    180.636  M4     68    0.144       ld_data[384:415], st_data[384:415], scan_in[28:29], scan_out[28:29]
+west   180.780    190.428  M4     68    0.144       ld_data[416:447], st_data[416:447], scan_in[30:31], scan_out[30:31]
+west   190.572    200.220  M4     68    0.144       ld_data[448:479], st_data[448:479], scan_in[32:33], scan_out[32:33]
+west   200.364    210.012  M4     68    0.144       ld_data[480:511], st_data[480:511], scan_in[34:35], scan_out[34:35]
+south  355.536    399.888  M7     288   0.128       fab_in[0:287]
+north  355.536    399.888  M7     288   0.128       fab_out[0:287]
 =====  =========  =======  =====  ====  ==========  ===================================================================
 
 .. end of table pins
@@ -193,9 +193,9 @@ drops add. The top keeps 2% and each tile 1%.
 =====================  ==============================  ==================
 Figure                 Value                           Check
 =====================  ==============================  ==================
-static drop, top       0.85% (6.0 mV)                  sign-off ``ir``
-static drop, tile      0.31% (2.2 mV)                  sign-off ``ir``
-power, workload at TT  65.7 mW (42.5 mW in the tiles)  sign-off ``power``
+static drop, top       0.54% (3.8 mV)                  sign-off ``ir``
+static drop, tile      0.24% (1.7 mV)                  sign-off ``ir``
+power, workload at TT  65.9 mW (43.2 mW in the tiles)  sign-off ``power``
 =====================  ==============================  ==================
 
 .. end of table power
@@ -223,15 +223,15 @@ at zero clock slew.
 ============  ============  =================  ===================  =================
 Level         Corner        Mean arrival (ps)  View, earliest (ps)  View, latest (ps)
 ============  ============  =================  ===================  =================
-``mxu``       slow (SS)     466.6              367.4                469.5
-``mxu``       typical (TT)  347.9              279.5                365.4
-``mxu``       fast (FF)     280.7              228.8                308.4
-``mxu_tile``  slow (SS)     194.4              132.3                200.5
-``mxu_tile``  typical (TT)  137.0              93.6                 143.6
-``mxu_tile``  fast (FF)     105.1              71.4                 112.3
+``mxu``       slow (SS)     468.5              388.9                486.2
+``mxu``       typical (TT)  351.1              295.6                370.2
+``mxu``       fast (FF)     284.5              241.9                304.1
+``mxu_tile``  slow (SS)     207.2              169.1                209.0
+``mxu_tile``  typical (TT)  145.9              118.7                149.0
+``mxu_tile``  fast (FF)     111.4              89.6                 115.3
 ============  ============  =================  ===================  =================
 
-The block's port registers lie within 14.7 ps of the mean arrival at every
+The block's port registers lie within 31.2 ps of the mean arrival at every
 corner (sign-off ``clocks``).
 
 .. end of table clock
@@ -440,21 +440,24 @@ must obey" and "Reset". In short:
 Open items
 ==========
 
-These items are open in release 1.1:
+These items are open in release 1.3:
 
-* The block carries 2,672 hold cells, most of them on the inputs of the load
+* The block carries 2,637 hold cells, most of them on the inputs of the load
   unit and the fabric stage. Each input's register needs 25 to 40 ps of data
   delay at the fast corner, because its budget counts from the early clock of
   a register at the mean arrival and its capture from the late clock
-  (``runs/top-hold-buffers.rst``). No action is needed on your side.
+  (``runs/top-power-hold.rst``). No action is needed on your side.
 * One mutant of the block's RTL survives the testbench, because no port can
   show it; the tile's own testbench catches it (``runs/mutants-closure.rst``).
-* The block's routed netlist holds 47 copies of clock gates, one in each
-  clock region that a gate serves, beside the 57 gates of the RTL. The paired
+* The block's routed netlist holds 37 copies of clock gates, one in each
+  clock region that a gate serves, beside the gates of the RTL. The paired
   equivalence check reads the routed netlist and lets each copy stand for its
   gate once the copy is proved to act as it; an equivalence check on your side
   needs the same allowance (``runs/equivalence-pairing.rst``).
-* The unit has about 306,000 placed cells against the estimate of 430,000,
-  with every unit at full size.
-* The lane tile's cell area is 2,679.7 um2, against an aim of 2,617 um2
-  (``runs/tile-power-area.rst``). Its outline follows its cell area.
+* The unit has about 302,000 placed cells without its spares against the
+  estimate of 430,000, with every unit at full size.
+* The lane tile's cell area is 2,679.3 um2 without its spares, against an
+  aim of 2,617 um2 (``runs/tile-power-area.rst``). Its outline follows its
+  cell area and its spares.
+* No ECO has yet clocked a spare flop, and no make target carries a tile ECO
+  into the block's GDS and timing views.

@@ -16,6 +16,10 @@ slack through that net, and the cluster stands 3 um away::
    use spare_c08_inv_1 A=eco_trial_lane9_a Y=eco_trial_lane9_b
    move rebuffer3723 A _03184_ eco_trial_lane9_b
 
+The base is release 1.3's layout: its DEF (SHA-256 ``dc16ef37``), netlist and
+GDS equal those of the release's fresh-clone build of ``8c7655b``, whose flow
+files are ``31802e2``'s.
+
 Before the base existed, the flow was developed on a copy of the earlier
 routed top with five spare-like cells put in place of decaps. Those runs
 decided nothing and are not recorded further.

@@ -388,6 +388,54 @@ Run                                                 Verdict
 ``524c6d6``), with an empty ``HOME``, ended ``ci: 10 passed, 0 failed`` in 13
 minutes 51 seconds.
 
+Release 1.3
+-----------
+
+Release 1.3 (commit ``cb03d98``) keeps release 1.2's RTL, constraints and
+benches, adds spare cells to both levels and a metal-only ECO flow, and
+rebuilds every stage by content (``runs/spare-cells.rst``,
+``runs/metal-eco-trial.rst``, ``runs/make-order.rst``).
+
+The first fresh-clone build, of ``8c7655b``, ran ``make signoff`` in one
+command with an empty build folder on the machine of 15 cores and 47 GB, four
+threads a flow stage, beside both ``--release`` runs of that commit for its
+first 34 minutes. It took 1 hour 1 minute 21 seconds (643% of a core on
+average, 10.9 GB at most in one process) and ended ``make signoff: a step
+failed``. Both levels were built and signed off (SIGNOFF PASS, tile 28
+checks, top 30), and every own check passed but the two floorplan checks,
+which counted the spare flops among the scan flops that the chains must
+hold::
+
+   floorplan check: FAIL chains hold 3242 of 3282 scan flops
+   floorplan check: FAIL chains hold 7479 of 7583 scan flops
+
+The spare flops are on no chain by design, so ``cb03d98`` counts them apart
+and states them (40 in a tile, 104 in the top); the chains still must hold
+every other scan flop. That commit changes no file that the flow reads, and
+its ``check-own`` runs the spare check too.
+
+@@CLONE13B@@
+
+A second fresh clone of ``cb03d98``, with ``build/`` pointed at the first
+clone's build folder, ran::
+
+   make final-tile views-tile synth-top final-top views-top
+
+in 13 seconds and printed nothing: no stamp changed and no file was remade.
+With ``--trace`` it listed 34 targets, each a stamp checked for its
+``FORCE`` prerequisite.
+
+Release 1.2 from its commit
+---------------------------
+
+A fresh clone checked out at ``524c6d6`` (release 1.2), with an empty build
+folder, ran ``make final-tile views-tile`` and then ``make synth-top
+final-top``, in calls of their own as that commit needs, at low priority
+beside release 1.3's runs (29 min 23 s in all). The tile's DEF, netlist and
+GDS (``e78d9546``, ``7729a1ff``, ``d280ed15``) and the top's
+(``c07eeb86``, ``ece68b9a``, ``fe393137``) equal release 1.2's, so release
+1.2 still builds from its own commit. Sign-off was not run on that clone.
+
 Release 1.1.1 from its commit
 -----------------------------
 

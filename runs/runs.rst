@@ -77,6 +77,21 @@ top --release, 524c6d6       mxu       sign-off        +45.2     0         +7.6 
 clone 6d6ac83, top           mxu       final           +31.1     0         +6.0                 0    5,953       release-build.rst
 rebuild, content stamps      mxu       final           +39.2     0         +8.4                 0    5,965       make-order.rst
 metal ECO trial, top         mxu       final           +32.5     0         +11.4                0    6,022       metal-eco-trial.rst
+tile route, spares clocked   mxu_tile  final           +96.5     0         +12.0      0         0    2,731       spare-cells.rst
+tile route, spares tied      mxu_tile  final           +98.9     0         +11.5      0         0    2,729       spare-cells.rst
+tile sign-off, 31802e2       mxu_tile  sign-off        +108.4    0         +11.2      0         0    2,730       spare-cells.rst
+top route, tree buffering    mxu       detailed route                                           44               spare-cells.rst
+top route, spares            mxu       final           +32.5     0         +11.4                0    6,022       spare-cells.rst
+top sign-off, 31802e2        mxu       sign-off        +33.0     0         +11.4                0    6,027       spare-cells.rst
+fresh clone 8c7655b, tile    mxu_tile  sign-off        +108.4    0         +11.2      0         0    2,730       release-build.rst
+fresh clone 8c7655b, top     mxu       sign-off        +33.0     0         +11.4                0    6,027       release-build.rst
+tile --release, 8c7655b      mxu_tile  sign-off        +108.4    0         +11.2      0         0    2,730       release-build.rst
+top --release, 8c7655b       mxu       sign-off        +33.0     0         +11.4                0    6,027       release-build.rst
+fresh clone cb03d98, tile    mxu_tile  sign-off        +108.4    0         +11.2      0         0    2,730       release-build.rst
+fresh clone cb03d98, top     mxu       sign-off        +33.0     0         +11.4                0    6,027       release-build.rst
+tile --release, cb03d98      mxu_tile  sign-off        +108.4    0         +11.2      0         0    2,730       release-build.rst
+top --release, cb03d98       mxu       sign-off        +33.0     0         +11.4                0    6,027       release-build.rst
+clone 524c6d6, top           mxu       final           +39.2     0         +8.4                 0    5,964       release-build.rst
 ===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
 
 (1) Gcell edges over the capacity that the router keeps after its layer

@@ -82,6 +82,15 @@ shows the top's hold repair to swing by up to 19% between layouts that
 differ by a few picoseconds, and this rise of 4.6% lies within that swing.
 No spare is on a timed path, so no hold cell serves one.
 
+Sign-off needed no list of the spares. With them in place, every check of
+both levels passed without an entry for them, among them ``structure``
+(spare outputs that drive nothing), ``equiv`` and ``rtl`` (spares that no
+output sees), ``constrained`` and ``clocks`` (spare flops and clock gates
+with their clock pins tied low) and ``gatesim``. The project's own checks
+that count flops state the spares: the paired equivalence leaves out and
+lists the unused ones, and the floorplan checks count the spare flops apart
+from the chains.
+
 What was tried
 --------------
 
