@@ -414,7 +414,70 @@ and states them (40 in a tile, 104 in the top); the chains still must hold
 every other scan flop. That commit changes no file that the flow reads, and
 its ``check-own`` runs the spare check too.
 
-@@CLONE13B@@
+The fresh-clone build of ``cb03d98`` ran ``make signoff`` in one command with
+an empty build folder, on another machine of the same kind (15 cores, 47 GB),
+four threads a flow stage. It ran alone for its first 47 minutes, through the
+tile and the top's layout; both ``--release`` runs of ``cb03d98`` then ran
+beside it in the same clone, and the machine's load stood near 30 for an hour.
+It took 2 hours 2 minutes 13 seconds (567% of a core on average, 10.3 GB at
+most in one process) and ended ``make signoff: every step passed``.
+
+=================================  ===========================================
+Step                               Result
+=================================  ===========================================
+Tile to GDS and views              built
+Tile sign-off                      SIGNOFF PASS, 28 checks; setup +108.4 ps SS,
+                                   hold +11.2 ps FF, 4,627.8 um2, 2.700 mW
+Top to GDS, repair, views          built
+Top sign-off                       SIGNOFF PASS, 30 checks; setup +33.0 ps SS,
+                                   hold +11.4 ps FF, 95,033 um2, 65.93 mW
+Stage slack of the tile            spread 41.2 ps, limit 60
+Flop fanout                        pass, synthesized and routed, both levels
+Four-state reset                   pass: top and tile RTL, synthesized tile
+Scan shift                         pass, both levels (chains of 1,621 in the
+                                   tile; 1,870, 1,870, 1,870 and 1,869 in the
+                                   top)
+Flat timing                        pass, func and shift at SS and FF
+Paired equivalence                 tile 3,292 of 3,292 (384 spares left out),
+                                   top 7,536 of 7,536 with 37 copies of clock
+                                   gates (1,196 spares left out)
+Spares                             tile 8 clusters, 384 cells, 1.86%, farthest
+                                   register 18.6 um; top 52 clusters, 1,196
+                                   cells, 2.50%, farthest 24.2 um; spare clock
+                                   gates in all 11 clock regions; 0 failures
+Floorplan checks                   0 failures at both levels; the tile's 40
+                                   and the top's 104 spare flops on no chain
+SLVT share                         0% at both levels
+Bump feed points                   equal to the committed ones
+=================================  ===========================================
+
+The clone's DEF, netlist and GDS of both levels equal those that the runs
+above recorded (SHA-256, first 8 digits: tile DEF ``acd5e53a``, netlist
+``73e38bdd``, GDS ``031c69ec``; top DEF ``dc16ef37``, netlist ``229fa86e``,
+GDS ``51fae632``), so the new machine rebuilt the signed-off layouts byte for
+byte.
+
+The whole sign-off runs with ``--release`` ran in that clone of ``cb03d98``,
+on its build:
+
+==================================================  ===========================================
+Run                                                 Verdict
+==================================================  ===========================================
+``signoff run signoff/mxu_tile.toml --release``     SIGNOFF PASS, 28 checks (27 min 50 s, beside
+                                                    the top's two runs); record 14 of 14 within
+                                                    2%
+``signoff run signoff/mxu.toml --release``          SIGNOFF PASS, 30 checks (1 h 21 min 44 s,
+                                                    beside the build and the tile's run);
+                                                    record 22 of 22 within 2%
+==================================================  ===========================================
+
+``make handoff`` then ran in the same clone on those two runs
+(``HANDOFF_SIGNOFF_mxu_tile=build/signoff/rel13-tile`` and
+``HANDOFF_SIGNOFF_mxu=build/signoff/rel13-top``) and passed in 4 min 45 s:
+80 files, both sign-off runs PASS with their layout, view and constraint
+files equal to the copies, no pin fault in either LEF, and every timing view
+within 2 ps of its routed level in both modes and at SS, TT and FF (largest
+0.98 ps, the top's clock-to-output at SS with 40 ps and 20 fF).
 
 A second fresh clone of ``cb03d98``, with ``build/`` pointed at the first
 clone's build folder, ran::

@@ -9,6 +9,64 @@ four-term BF16 dot-product units with FP32 accumulation, so the unit does 128
 multiply-accumulates a cycle at 1.0 GHz. It is built in ASAP7 from standard
 cells alone, and the tile is hardened once and placed sixteen times.
 
+## Release 1.3
+
+Release 1.3 is commit `cb03d98`. It keeps release 1.2's RTL, constraints,
+port budgets, clock, uncertainty, OCV and benches, and adds spare cells to
+both levels with a flow that changes metal only:
+
+- Both levels carry clusters of spare cells, each with one of every spare
+  type of its level: inverters, buffers, NAND2, NOR2, AND-OR and OR-AND
+  gates, XOR and XNOR, scan flops, clock gates and tie cells. The tile holds
+  8 clusters (384 cells, 50.9 um2, 1.86% of its cell area) and the top 52
+  (1,196 cells, 150.9 um2, 2.50%). Every register lies within 25 um of a
+  whole cluster (tile 18.6 um, top 24.2 um), and every clock region of the
+  top holds spare clock gates. The spares' inputs and clock pins are tied
+  low, so they take no clock power, and they are locked and kept from every
+  repair. The plan is in the specification, section Spare cells, and the
+  cost in `runs/spare-cells.rst`.
+- The tile's outline counts the spares at 60% utilization and grows to
+  94.176 x 49.14 um (4,627.8 um2 against its goal of 4,675), and the top
+  follows to 425.088 x 223.56 um (95,033 um2 against 95,100). The tile keeps
+  its aims of release 1.1: 2.700 mW against 2.73 mW and 377 hold cells
+  against 550.
+- `make metal-eco-top ECO=NAME` (or `metal-eco-tile`) takes a routed level
+  and a short ECO file that lists each spare to use and the nets of its pins,
+  rewires the routed database, reroutes only the changed nets, and writes
+  the level's files, timing and the slack of the changed nets. A trial on the
+  top, a spare inverter pair in a net of `lane_enable_q[9]`, passed sign-off's
+  `frozen` check with `base_layers` (0 cells added, removed, resized or
+  moved, 4 nets rerouted) and failed it with a resized spare
+  (`runs/metal-eco-trial.rst`).
+- Every stage rebuilds when the content of its inputs changes, not their
+  dates, and the top's synthesis waits for the tile's timing view, so one
+  make call for both levels builds the same top as separate calls
+  (`runs/make-order.rst`).
+- The top's clock tree step sizes cells in its setup repair but adds and
+  removes no buffers: on the placement's estimates it had rebuilt the bus
+  buffers and left the load bus 692 ps short on global routes.
+
+The top's own power at TT on the workload is 22.73 mW against release 1.2's
+22.36 mW, of which the spares take 0.0002 mW. The rise is in the buses that
+cross the larger die, the read-out from the tiles and the spines. The top
+has 2,637 hold cells against 2,520, within the swing of its hold repair that
+release 1.2's record shows (`runs/spare-cells.rst`).
+
+Both levels are signed off on this commit: the installed `signoff` command
+gives SIGNOFF PASS for the tile and the top with `--release` (tile 28 checks,
+top 30, nothing pending, the record within 2%). `make signoff` in a fresh
+clone of `cb03d98` builds both levels from the RTL, signs them off and runs
+the own checks in 2 hours 2 minutes 13 seconds on a 15-core machine, four
+threads a stage, while both `--release` runs shared the machine for its last
+75 minutes, and gives the signed-off layouts byte for byte
+(`runs/release-build.rst`). `make handoff` passes on the two `--release`
+runs (80 files, every view within 0.98 ps of its routed level).
+The first such build, of `8c7655b`, failed the own floorplan checks, which
+counted the spare flops among the flops that the chains must hold; `cb03d98`
+counts them apart. A fresh clone of `cb03d98` on a kept build remakes no
+file, and release 1.2 still builds from its commit: a fresh clone of
+`524c6d6` rebuilt its DEF, netlist and GDS files byte for byte.
+
 ## Release 1.2
 
 Release 1.2 is commit `524c6d6`. It keeps release 1.1's RTL, constraints, port
@@ -136,15 +194,18 @@ cannot show at a port.
 
 ## Releases
 
-| Release | Commit | Tile power (mW, TT) | Top's own power (mW, TT) | Tile cell area (um2) | Top cell area (um2) | Placed cells, tile / top | Top hold cells | Tile setup / hold (ps) | Top setup / hold (ps) |
-|---|---|---|---|---|---|---|---|---|---|
-| 1.2 | `524c6d6` | 2.658 | 22.36 | 2,679.7 | 5,964.7 | 16,767 / 35,166 | 2,520 | +109.1 / +13.1 | +45.2 / +7.6 |
-| 1.1.1 | `6d6ac83` | 2.658 | 23.16 | 2,679.7 | 5,952.6 | 16,767 / 37,382 | 2,672 | +109.1 / +13.1 | +32.5 / +6.0 |
-| 1.1 | `186da60` | 2.658 | 23.16 | 2,679.7 | 5,952.6 | 16,767 / 37,382 | 2,672 | +109.1 / +13.1 | +32.5 / +6.0 |
-| 1.0.1 | `b1b4ba5` | 3.030 | 22.4 | 2,844.9 | 5,817.7 | 18,118 / 37,486 | 2,715 | +109.2 / +13.4 | +22.2 / +7.0 |
-| 1.0 | `c972e4c` | 3.030 | 22.4 | 2,844.9 | 5,817.7 | 18,118 / 37,486 | 2,715 | +109.2 / +13.4 | +22.2 / +7.0 |
+| Release | Commit | Tile power (mW, TT) | Top's own power (mW, TT) | Tile cell area (um2) | Top cell area (um2) | Placed cells, tile / top | Top hold cells | Tile setup / hold (ps) | Top setup / hold (ps) | Spare cells, tile / top | Spare area (um2), tile / top |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1.3 | `cb03d98` | 2.700 | 22.73 | 2,730.1 | 6,027.1 | 17,050 / 36,890 | 2,637 | +108.4 / +11.2 | +33.0 / +11.4 | 384 / 1,196 | 50.9 / 150.9 |
+| 1.2 | `524c6d6` | 2.658 | 22.36 | 2,679.7 | 5,964.7 | 16,767 / 35,166 | 2,520 | +109.1 / +13.1 | +45.2 / +7.6 | none | none |
+| 1.1.1 | `6d6ac83` | 2.658 | 23.16 | 2,679.7 | 5,952.6 | 16,767 / 37,382 | 2,672 | +109.1 / +13.1 | +32.5 / +6.0 | none | none |
+| 1.1 | `186da60` | 2.658 | 23.16 | 2,679.7 | 5,952.6 | 16,767 / 37,382 | 2,672 | +109.1 / +13.1 | +32.5 / +6.0 | none | none |
+| 1.0.1 | `b1b4ba5` | 3.030 | 22.4 | 2,844.9 | 5,817.7 | 18,118 / 37,486 | 2,715 | +109.2 / +13.4 | +22.2 / +7.0 | none | none |
+| 1.0 | `c972e4c` | 3.030 | 22.4 | 2,844.9 | 5,817.7 | 18,118 / 37,486 | 2,715 | +109.2 / +13.4 | +22.2 / +7.0 | none | none |
 
-Release 1.2 keeps the tile of release 1.1 and rebuilds the top on the tile's
+Release 1.3 adds spare cells to both levels; the cell areas and placed cells
+include them, and the spares take 0.0001 mW in a tile and 0.0002 mW in the
+top. Release 1.2 keeps the tile of release 1.1 and rebuilds the top on the tile's
 anchored views, with the clock balanced again on global routes and the port
 registers clocked apart. The top's own power is sign-off's power at TT on the
 workload less the sixteen tiles (1.0 and 1.0.1: 70.9 mW less 48.5 mW).
@@ -159,55 +220,61 @@ release. Each release builds from its own commit with `make signoff`
 
 ![Routed top](doc/images/mxu_routed.png)
 
-The routed top of release 1.2 (420.768 x 221.4 um): the sixteen tiles, the
+The routed top of release 1.3 (425.088 x 223.56 um): the sixteen tiles, the
 port register strip and control logic along the west edge, spines A and B, and
 the fabric bus over the east column. Signal wiring is shown, the supply mesh is
-not. The picture comes from the release layout (`make pictures`).
+not. The spare clusters are too small to show at this scale. The picture
+comes from the release layout (`make pictures`).
 
 ## Targets and results
 
 `signoff` is the installed sign-off command, and a level is signed off only
 when it reports SIGNOFF PASS. Unless a row says otherwise, a figure of release
-1.2 comes from the layouts that `make signoff` builds at `524c6d6`, and a
-figure of release 1.1.1 from those it builds at `6d6ac83`, which are release
-1.1's byte for byte. Runs are listed in `runs/runs.rst` and their records in
+1.3 comes from the layouts that `make signoff` builds at `cb03d98`, and a
+figure of release 1.2 from those it builds at `524c6d6`. Runs are listed in `runs/runs.rst` and their records in
 `runs/`.
 
-| Target | Limit | Release 1.2 (`524c6d6`) | Release 1.1.1 (`6d6ac83`) | Run |
+| Target | Limit | Release 1.3 (`cb03d98`) | Release 1.2 (`524c6d6`) | Run |
 |---|---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks with `--release` | SIGNOFF PASS, 28 checks with `--release` | `signoff run signoff/mxu_tile.toml --record`, `--release` |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 30 checks with `--release` | `signoff run signoff/mxu.toml --record`, `--release` |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | tile +109.1 ps, top +45.2 ps | tile +109.1 ps, top +32.5 ps | sign-off `slack` |
-| Hold at FF, 8 ps | >= 0 | tile +13.1 ps, top +7.6 ps | tile +13.1 ps, top +6.0 ps | sign-off `slack` |
-| Top's own power, workload at TT | aim 20.9 mW (10% below 1.1) | 22.36 mW (not met) | 23.16 mW | sign-off `power` less the tiles, `runs/top-power-hold.rst` |
-| Hold cells in the top | aim 800 | 2,520 (not met) | 2,672 | `runs/top-power-hold.rst` |
-| Top cell area | aim: no more than 1.1's 5,952.6 um2 | 5,964.7 um2 (not met, 0.2% over) | 5,952.6 um2 | sign-off, `runs/top-power-hold.rst` |
-| Top laid out on the views that sign-off reads | one set | met: synthesis, layout, sign-off and hand-off read the anchored views | the layout read the raw models | `flow/mxu/config.mk` |
-| Steady hold repair: two layouts with tile views 0.4 ps apart | within 10% | 2,520 and 3,873 (not met) | 2,715 and 4,686 (earlier record) | `runs/top-power-hold.rst` |
-| Tile power, workload at TT | aim 2.73 mW (10% below 1.0) | 2.658 mW | 2.658 mW | sign-off `power`, `runs/tile-power-area.rst` |
-| Tile cell area | aim 2,617 um2 (8% below 1.0) | 2,679.7 um2 (not met) | 2,679.7 um2 | sign-off, `runs/tile-power-area.rst` |
-| Hold cells a tile | aim 550 | 477 | 477 | `runs/tile-power-area.rst` |
-| Port registers near the mean clock arrival | 50 ps | tile 36.8 ps, top 44.8 ps | tile 36.8 ps, top 14.7 ps | sign-off `clocks` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | tile +108.4 ps, top +33.0 ps | tile +109.1 ps, top +45.2 ps | sign-off `slack` |
+| Hold at FF, 8 ps | >= 0 | tile +11.2 ps, top +11.4 ps | tile +13.1 ps, top +7.6 ps | sign-off `slack` |
+| Top's own power, workload at TT | recorded against 1.2; a rise beyond the spares' own explained | 22.73 mW, of it 0.0002 mW in the spares; the rise is in the buses across the larger die (`runs/spare-cells.rst`) | 22.36 mW (not met) | sign-off `power` less the tiles, `runs/top-power-hold.rst` |
+| Hold cells in the top | recorded against 1.2; a rise explained | 2,637, within the repair's swing (`runs/spare-cells.rst`) | 2,520 (not met) | `runs/top-power-hold.rst` |
+| Top cell area | recorded | 6,027.1 um2, 5,876.2 um2 without the spares | 5,964.7 um2 (not met, 0.2% over) | sign-off, `runs/top-power-hold.rst` |
+| Top laid out on the views that sign-off reads | one set | met | met: synthesis, layout, sign-off and hand-off read the anchored views | `flow/mxu/config.mk` |
+| Steady hold repair: two layouts with tile views 0.4 ps apart | within 10% (release 1.2's aim) | not tried again | 2,520 and 3,873 (not met) | `runs/top-power-hold.rst` |
+| Tile power, workload at TT | aim 2.73 mW (10% below 1.0) | 2.700 mW, 0.0001 mW of it in the spares | 2.658 mW | sign-off `power`, `runs/tile-power-area.rst` |
+| Tile cell area | aim 2,617 um2 (8% below 1.0) | 2,730.1 um2, 2,679.3 um2 without the spares (not met) | 2,679.7 um2 (not met) | sign-off, `runs/tile-power-area.rst` |
+| Hold cells a tile | aim 550 | 377 | 477 | `runs/tile-power-area.rst` |
+| Port registers near the mean clock arrival | 50 ps | tile 6.2 ps, top 31.2 ps | tile 36.8 ps, top 44.8 ps | sign-off `clocks` |
 | Port budgets (op 450, ld 500, st 500, cpl 400, fab 550 ps) | as written | met in the constraints | met in the constraints | sign-off `sdc` |
-| Outline | tile 4,675 um2, top 95,100 um2 | 4,556.0 um2, 93,158 um2 | 4,556.0 um2, 93,158 um2 | sign-off `goals` |
-| Timing views against the routed levels: every port, both modes, SS, TT and FF | 2 ps | pass: largest 0.87 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | pass: largest 0.92 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | `make check-handoff` |
-| Flat timing of both levels, every mode, SS and FF | >= 0 | setup +34.9 ps SS, hold +8.3 ps FF, functional mode; shift mode passes | setup +24.0 ps SS, hold +6.0 ps FF, functional mode; shift mode passes | `make check-flat-timing` on both sign-off runs |
+| Outline | tile 4,675 um2, top 95,100 um2 | 4,627.8 um2, 95,033 um2 | 4,556.0 um2, 93,158 um2 | sign-off `goals` |
+| Timing views against the routed levels: every port, both modes, SS, TT and FF | 2 ps | pass: largest 0.98 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | pass: largest 0.87 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | `make check-handoff` |
+| Flat timing of both levels, every mode, SS and FF | >= 0 | setup +14.1 ps SS (at a `fab_in` port), hold +11.4 ps FF, functional mode; shift mode passes | setup +34.9 ps SS, hold +8.3 ps FF, functional mode; shift mode passes | `make check-flat-timing` on both sign-off runs |
 | Throughput, sustained workload | >= 0.90 | 0.943 | 0.943 | bench `+test=workload`, sign-off `bench` |
 | C read to C write-back | <= 8 cycles | 7 | 7 | pipeline, `doc/specification.rst` |
 | Staging register to multiplier inputs | 3 cycles, every lane | 3 | 3 | pipeline, `doc/specification.rst` |
-| DPU stage slack spread after routing | <= 60 ps | 36.6 ps (slowest stage D4 at 108.4 ps) | 36.6 ps | `make stage-slack-tile` |
-| Flop fanout, broadcast, stall, select | <= 32 sinks | tile 25, top 18, routed | tile 25, top 18, routed | `make check-fanout` |
-| Duplicate registers paired in equivalence | every one | tile 3,292 of 3,292 (routed); top 7,536 of 7,536 (routed), 46 copies of clock gates, each mapped to its gate, with the checker's setting that allows copies of clock gates (its key is in `tools/README.rst`) | tile 3,292 of 3,292 (routed); top 7,536 of 7,536 (routed), 47 copies of clock gates, each mapped to its gate | `make check-equivalence` |
-| Scan chains, shifted through the routed netlists | every chain | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top | `make check-scan` |
+| DPU stage slack spread after routing | <= 60 ps | 41.2 ps (slowest stage D4 at 108.1 ps) | 36.6 ps (slowest stage D4 at 108.4 ps) | `make stage-slack-tile` |
+| Flop fanout, broadcast, stall, select | <= 32 sinks | tile 25, top 25, routed | tile 25, top 18, routed | `make check-fanout` |
+| Duplicate registers paired in equivalence | every one | tile 3,292 of 3,292 (routed, 384 unused spares left out and listed); top 7,536 of 7,536 (routed, 1,196 unused spares left out and listed), 37 copies of clock gates, each mapped to its gate, with the checker's setting that allows copies of clock gates | tile 3,292 of 3,292 (routed); top 7,536 of 7,536 (routed), 46 copies of clock gates, each mapped to its gate, with the checker's setting that allows copies of clock gates (its key is in `tools/README.rst`) | `make check-equivalence` |
+| Scan chains, shifted through the routed netlists | every chain | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top; the spare flops on no chain | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top | `make check-scan` |
 | Control outputs known after reset, four-state | no unknown | pass: top and tile RTL, synthesized tile | pass: top and tile RTL, synthesized tile | `make check-reset-sim` |
 | SLVT share | <= 35% | tile 0%, top 0% | tile 0%, top 0% | `make check-slvt-tile check-slvt-top` |
-| Tile utilization | 60% at start | 60% floorplan, 63% routed | 60% floorplan, 63% routed | `make check-floorplan-tile`, sign-off |
+| Tile utilization | 60% at start | 60% floorplan with the spares, 63% routed | 60% floorplan, 63% routed | `make check-floorplan-tile`, sign-off |
 | Plain channels | <= 12 um | 5.4 um | 5.4 um | `make check-floorplan-top` |
-| Static IR drop | 1% tile, 2% top | tile 0.31%, top 0.70% | tile 0.31%, top 0.85% | sign-off `ir` |
-| Placed cells | about 430,000 | 303,438 (16 x 16,767 in the tiles, 35,166 in the top) | 305,654 (16 x 16,767 in the tiles, 37,382 in the top) | sign-off `placement` |
-| Power, workload at TT | recorded | top 64.9 mW, of it 42.5 in the tiles; tile 2.658 mW | top 65.7 mW, of it 42.5 in the tiles; tile 2.658 mW | sign-off `power` |
+| Static IR drop | 1% tile, 2% top | tile 0.24%, top 0.54% | tile 0.31%, top 0.70% | sign-off `ir` |
+| Placed cells | about 430,000, spares not counted | 302,350 without the spares (16 x 16,666 in the tiles, 35,694 in the top); 309,690 with them | 303,438 (16 x 16,767 in the tiles, 35,166 in the top) | sign-off `placement` |
+| Power, workload at TT | recorded | top 65.9 mW, of it 43.2 in the tiles; tile 2.700 mW | top 64.9 mW, of it 42.5 in the tiles; tile 2.658 mW | sign-off `power` |
 | Line and branch coverage | >= 90% | tile 100/100%, top 100/99.6% | tile 100/100%, top 100/99.6% | sign-off `coverage` |
 | Mutants caught | 85% and 70% | tile 30/30, 20/20; top 29/30, 20/20 | tile 30/30, 20/20; top 29/30, 20/20 | sign-off `mutants` |
+| Spare cells within reach of every register | 25 um to every cell of a whole cluster | tile 18.6 um, top 24.2 um | none | `make check-spares` |
+| Spare cells' share of the cell area | 1.5 to 3% | tile 1.86% (50.9 um2), top 2.50% (150.9 um2) | none | `make check-spares` |
+| Spare clock gates in each clock region of the top | at least one | 1 to 15 in each of the 11 regions | none | `make check-spares` |
+| Metal-only ECO trial, sign-off `frozen` with `base_layers` | pass; fails on a bad ECO | pass (0 cells changed, 4 nets rerouted); fails on a resized spare | none | `runs/metal-eco-trial.rst` |
+| One make call builds the same top as separate calls | byte for byte | met | not met | `runs/make-order.rst` |
+| A fresh checkout on a kept build reruns nothing | no stage | met: a fresh clone of `cb03d98` on the build of `8c7655b` remade no file | not met | `runs/make-order.rst` |
 
 ## Status
 
@@ -263,52 +330,51 @@ Closed:
   clock gate, the clock tree's leaves aim at 60 ps of slew, synthesis runs at
   850 ps, and a stage balance after routing keeps the DPU stages within
   36.6 ps (`runs/tile-power-area.rst`).
+- Both levels carry spare cells within 25 um of every register, at 1.5 to 3%
+  of their cell area, and a metal-only ECO flow uses them; sign-off's
+  `frozen` check passed a trial ECO of the top with `base_layers` and failed
+  a bad one (`runs/spare-cells.rst`, `runs/metal-eco-trial.rst`).
+- Every stage rebuilds by the content of its inputs, and one make call for
+  both levels builds the same top as separate calls (`runs/make-order.rst`).
 
 Open:
 
-- The tile's cell area is 2,679.7 um2 against the aim of 2,617 um2 (8% below
-  release 1.0). Synthesis gives 2,302.8 um2 at any period from 850 ps on, and
-  the scan flops and port buffers bring the tile to 2,558 um2 before
-  placement, which leaves 59 um2 for the clock tree, hold cells and repairs
+- The tile's cell area is 2,679.3 um2 without its spares (2,730.1 um2 with
+  them) against the aim of 2,617 um2 (8% below release 1.0). Synthesis gives
+  2,302.8 um2 at any period from 850 ps on, and the scan flops and port
+  buffers bring the tile to 2,558 um2 before placement
   (`runs/tile-power-area.rst`).
-- The top's own power at TT on the workload is 22.36 mW against the aim of
-  20.9 mW (10% below release 1.1's 23.16 mW). 16.9 mW of it are the buses
-  that cross the die at the workload's activity (the B broadcast to the
-  eight spine groups, the load and store units, the fabric stage, the
-  read-out), mostly the switching of wires whose length the floorplan sets
+- The top's own power at TT on the workload is 22.73 mW against release
+  1.2's aim of 20.9 mW. Most of it is the buses that cross the die at the
+  workload's activity, mostly the switching of wires whose length the
+  floorplan sets, and the larger tiles of release 1.3 made them longer
+  (`runs/top-power-hold.rst`, `runs/spare-cells.rst`).
+- The top keeps 2,637 hold cells against release 1.2's aim of 800, most of
+  them on the load unit's inputs and the paths between the tiles and the
+  store queue. Sign-off times an input's budget from the early clock of a
+  register at the mean arrival and its capture from the late clock, with no
+  common path, and the port registers may stand only 50 ps from the mean
   (`runs/top-power-hold.rst`).
-- The top keeps 2,520 hold cells against the aim of 800, most of them on the
-  load unit's inputs and the paths between the tiles and the store queue.
-  Sign-off times an input's budget from the early clock of a register at the
-  mean arrival and its capture from the late clock, with no common path, and
-  every path between the tiles and the control region has clocks that part
-  at the root, so the 5% derates take about 30 ps of the 300 ps latency at
-  the fast corner from each; the port registers may stand only 50 ps from
-  the mean (`runs/top-power-hold.rst`).
-- The top's cell area is 5,964.7 um2, 12.1 um2 (0.2%) over release 1.1's
-  5,952.6 um2: the clock tree and hold cells shrank, the repairs that time by
-  the tables chose larger repeaters and registers (`runs/top-power-hold.rst`).
-- The top's hold repair is not steady within 10%: rebuilt on the tile's raw
-  models, 0.4 ps from the views, the top came out with 3,873 hold cells
-  against 2,520. The clock's share of the swing was found and fixed (the taps
-  are balanced again on global routes, in pads sized to their goals, each to
-  its own tiles); the rest comes from the timing-driven placement, which
-  takes such a change as a different placement, and from paths that need a
-  hold cell or not by a few picoseconds (`runs/top-power-hold.rst`).
+- The top's hold repair is not steady within 10% between layouts that differ
+  by a few picoseconds (`runs/top-power-hold.rst`). It was not tried again in
+  release 1.3.
+- The top's cell area is 5,876.2 um2 without its spares, below release 1.1's
+  5,952.6 um2, and 6,027.1 um2 with them.
 - The top's equivalence pass rests on the checker's setting that allows
   copies of clock gates: a copy is taken to power up as its gate does. With
   copies refused the checker gives no answer on the routed top.
 - One top mutant survives: a lane's read-out leaf valid stuck at 1 shows only
   in the tile bench, whose `regfile` run catches it.
-- The unit is about 303,000 placed cells against the 430,000 estimate, with
-  every unit at full size and nothing added.
-- The top's synthesis reads the tile's timing view if it exists when make
-  starts. `make signoff` builds the tile and the top in calls of their own;
-  a single `make` call for both levels on a fresh clone synthesizes the top
-  without the view and builds another top (`runs/release-build.rst`).
+- The unit is about 302,000 placed cells without the spares against the
+  430,000 estimate, with every unit at full size and nothing added.
 - Sign-off times the top's shift mode with the tile's functional views, since
   its `[[macro]]` entry takes one Liberty file a corner. Flat timing covers
   shift mode across the levels.
+- The metal-only ECO flow was tried on the top with an inverter pair. No ECO
+  has clocked a spare flop yet, no tile ECO has been signed off, and no make
+  target carries a tile ECO into the top's GDS and timing views.
+- The top's farthest register lies 24.2 um from a whole spare cluster,
+  against 25 um.
 
 ## Building
 
@@ -324,8 +390,10 @@ ASAP7 platform, and Python 3.
 | `make synth-top place-top cts-top route-top final-top` | the top to GDS (see `flow/mxu/rules.mk`) |
 | `make eco-top views-top` | the repair of the routed top on its extraction (a stage that `final-top` also runs), then its hand-off views |
 | `make analysis-top` | the routed top's power by group (from a sign-off run, `TOP_POWER_RUN`), hold cells by cause and clock insertion by tap, for `runs/top-power-hold.rst` |
-| `make stage-slack-tile check-own` | the stage-slack report and the own checks: flop fanout, four-state reset, scan shift, flat timing and paired equivalence (for flat timing on a tile run kept in its own folder, add `FLAT_RUN_mxu_tile=FOLDER`) |
+| `make stage-slack-tile check-own` | the stage-slack report and the own checks: flop fanout, four-state reset, scan shift, flat timing, paired equivalence and the spare cells (for flat timing on a tile run kept in its own folder, add `FLAT_RUN_mxu_tile=FOLDER`) |
 | `make handoff` | both levels' hand-off files with a manifest in `build/handoff`, and the cross-check of the views |
+| `make check-spares` | the spare cells of both routed levels: every register within 25 um of a whole cluster, the spares' share of the cell area, a spare clock gate in each clock region of the top |
+| `make metal-eco-top ECO=NAME` | a metal-only ECO of `eco/mxu/NAME.eco` on the routed top, with its files, timing and the slack of the changed nets in `build/metal_eco/mxu/NAME` (`metal-eco-tile` for the tile) |
 | `make pictures` | the README's layout pictures from the routed levels |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
 
@@ -341,6 +409,8 @@ with other work, the table says so.
 
 | Commit | Wall time | Machine | Run |
 |---|---|---|---|
+| `cb03d98` (release 1.3) | 2 h 2 min 13 s | 15 cores, 47 GB, a newly laid machine of the same kind; alone for 47 minutes, then shared with both `--release` runs (load near 30) | `runs/release-build.rst` |
+| `8c7655b` | 61 min 21 s (the own floorplan checks failed) | 15 cores, 47 GB, shared for its first 34 minutes with both `--release` runs | `runs/release-build.rst` |
 | `524c6d6` (release 1.2) | 61 min 31 s | 15 cores, 47 GB, shared with both `--release` runs, a hand-off and a rebuild of release 1.1.1 | `runs/release-build.rst` |
 | `6d6ac83` (release 1.1.1) | 49 min 11 s | 15 cores, 47 GB, shared for about 11 minutes with other runs | `runs/release-build.rst` |
 | `186da60` (release 1.1) | 60 min 31 s | 15 cores, 47 GB, shared with both `--release` runs | `runs/release-build.rst` |
