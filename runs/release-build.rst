@@ -479,6 +479,10 @@ files equal to the copies, no pin fault in either LEF, and every timing view
 within 2 ps of its routed level in both modes and at SS, TT and FF (largest
 0.98 ps, the top's clock-to-output at SS with 40 ps and 20 fF).
 
+``.ci/run`` on a clean clone of ``7a9bd60`` (this release's records on
+``cb03d98``), with an empty ``HOME``, ended ``ci: 10 passed, 0 failed`` in 21
+minutes 57 seconds.
+
 A second fresh clone of ``cb03d98``, with ``build/`` pointed at the first
 clone's build folder, ran::
 
