@@ -12,7 +12,8 @@ case could show. The plan was then fixed, and the specification carries every
 fix. Findings S1 to S3 come from a second reading
 of the plan, in which cases were worked on paper and nothing was run. Each was
 then run against the design as built with a directed test, and the design
-needed no change for any of them. The table lists each finding with the test
+needed no change for any of them. Finding C1 is a change of function made
+after release 1.3. The table lists each finding with the test
 or run that covers it. Bench runs are named as the testbench names them.
 
 .. list-table::
@@ -153,6 +154,21 @@ or run that covers it. Bench runs are named as the testbench names them.
      - The same fault as R8, fixed there by the load unit of eight. The
        required order stays B before A.
      - workload (0.9429 with B before A)
+   * - C1
+     - A CONFIG whose mask is zero in every lane present, after a CONFIG with
+       a partial mask. Up to release 1.3 it disabled every lane, so each later
+       product ran its full length, wrote no register and completed as if it
+       had worked. A core that builds the mask from a lane count of zero, or
+       for the other lane count, gets no result and no error.
+     - medium
+     - From release 1.4 such a CONFIG keeps the lane enable that it finds and
+       still replaces the k-quads and the C pairs, so no product runs with
+       every lane disabled. The specification and the interface document
+       state the rule. The configuration decoder's RTL changes, and release
+       1.3's routed top takes the change in its metal layers alone, with its
+       spare cells.
+     - config_keep (a zero mask after a partial mask, then products that show
+       which lanes run and the k-quads and C pairs of that CONFIG)
 
 The readings also worked through the register mapping and gather, the equal
 3-cycle B path, the 8-step chaining distance with idle steps for fewer C pairs,

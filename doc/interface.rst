@@ -99,13 +99,18 @@ CONFIG   1:0     k-quads minus 1. A value above LANES/4-1 is taken as
                  LANES/4-1.
 CONFIG   4:2     C pairs minus 1
 CONFIG   31:16   lane enable mask, bit i for lane i. Bits at LANES and above
-                 are ignored.
+                 are ignored. A mask with bits 0 to LANES-1 all zero leaves
+                 the lane enable as it was.
 =======  ======  ============================================================
 
 After reset the configuration is LANES/4 k-quads, 8 C pairs and every lane
-enabled. A CONFIG replaces all three settings. It affects only tile products
-accepted after it, and it never affects loads or stores, which always move
-every lane.
+enabled. A CONFIG replaces the k-quads and the C pairs. It replaces the lane
+enable too, unless its mask enables none of the lanes present: such a CONFIG
+keeps the lane enable that it finds, and completes as any other. So at least
+one lane is always enabled. A CONFIG affects only tile products accepted
+after it, and it never affects loads or stores, which always move every lane.
+From release 1.4 on; in earlier releases a CONFIG replaced all three settings,
+and a zero mask disabled every lane.
 
 The unit passes the tag back unchanged and does not interpret it. It works
 with repeated tags, but the core must keep the tags of outstanding operations
@@ -147,8 +152,8 @@ Operations take effect exactly as if they ran one at a time in the order in
 which the unit accepted them. What a tile product computes is defined in the
 specification, sections "Register groups and the tile product" and
 "Arithmetic". A product whose C group overlaps its A group or its B group has
-an undefined result. A product with every lane disabled writes no register and
-completes like any other.
+an undefined result. No product runs with every lane disabled, since reset
+enables every lane and a CONFIG that enables none keeps the lane enable.
 
 =========  ====================================================
 Operation  Finishes when

@@ -39,7 +39,9 @@ LOAD              One beat from the load link is written into one register of
 STORE             One register of every lane is read into one beat on the store
                   link.
 CONFIG            Sets the k-quads (1 to LANES/4), the C pairs (1 to 8) and the
-                  lane enable mask for later tile products.
+                  lane enable mask for later tile products. A mask that
+                  enables none of the lanes present leaves the lane enable
+                  as it was.
 ================  =============================================================
 
 Operations take effect exactly as if they ran one at a time in the order in
@@ -87,6 +89,12 @@ With the reset configuration (K = LANES/4, P = 8) a product is 32 steps with
 16 lanes and 24 with 12. A disabled lane writes no C register and keeps its DPU
 clocks off, but it still supplies its B rows to the gather and still takes
 loads and stores. Register contents are not reset.
+
+Reset enables every lane. A CONFIG whose mask bits 0 to LANES-1 are all zero
+still replaces the k-quads and the C pairs and completes as any other CONFIG,
+but keeps the lane enable that it finds. So from reset on at least one lane is
+enabled, and no product runs with every lane idle. This rule holds from
+release 1.4; in earlier releases such a CONFIG disabled every lane.
 
 Arithmetic
 ==========
@@ -230,7 +238,8 @@ Operations leave the head in order.
   takes the next MMA while the current product is still issuing, so that
   products issue back to back.
 * A CONFIG waits at the head until no product is in the sequencer and every C
-  write-back has landed. It then applies its settings and completes.
+  write-back has landed. It then applies its settings and completes. A mask
+  that enables no lane present leaves the lane enable unchanged.
 
 Scoreboard
 ----------
@@ -443,7 +452,8 @@ Level     Unit                    Function
 mxu       operation queue         eight packets (opcode, tag and the operand
                                   bits in use), never stalled
 mxu       configuration decoder   applies a CONFIG once every earlier product
-                                  has drained
+                                  has drained, and keeps the lane enable when
+                                  the mask enables no lane present
 mxu       sequencer and           issues steps, stores and load acceptance,
           scoreboard              tracks every pending access to each register,
                                   and decides the stall
