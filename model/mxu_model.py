@@ -143,7 +143,11 @@ class MxuModel:
     def configure(self, operands):
         self.kquads = min((operands & 0x3) + 1, self.lanes // 4)
         self.cpairs = (operands >> 2 & 0x7) + 1
-        self.mask = operands >> 16 & ((1 << self.lanes) - 1)
+
+        # Keep the lane enable when the mask enables no lane present
+        mask = operands >> 16 & ((1 << self.lanes) - 1)
+        if mask != 0:
+            self.mask = mask
 
     def gather(self, reg, quad):
         """Eight BF16 values of register reg in lanes 4q..4q+3: (columns 2p, 2p+1)."""
@@ -169,9 +173,6 @@ class MxuModel:
             registers[c_even + 1] = odd
 
     def mma(self, a_group, b_group, c_group):
-        # Skip the B gather when every lane is off, because nothing uses it
-        if self.mask == 0:
-            return
         for quad in range(self.kquads):
             for pair in range(self.cpairs):
                 self.step(8 * a_group, 8 * b_group, 16 * c_group, quad, pair)

@@ -78,11 +78,11 @@ class Problem:
         return result
 
 
-def run_product(problem, config=None):
+def run_product(problem, *configs):
     ops, beats = problem.load_ops()
-    if config is not None:
-        ops.append(encode_config(200, *config))
-    ops.append(encode_mma(201, A_GROUP, B_GROUP, C_GROUP))
+    for index, config in enumerate(configs):
+        ops.append(encode_config(200 + index, *config))
+    ops.append(encode_mma(240, A_GROUP, B_GROUP, C_GROUP))
     for column in range(16):
         ops.append(encode_store(column, 16 * C_GROUP + column))
     model = MxuModel(problem.lanes)
@@ -171,6 +171,72 @@ def test_reset_discards_state():
     assert stores == [[9] * 16]
 
 
+PARTIAL_MASK = 0x5A3C
+
+
+def test_zero_mask_keeps_lane_enable():
+    problem = Problem(16, seed=6)
+    result = run_product(problem, (4, 8, PARTIAL_MASK), (2, 3, 0x0000))
+    assert result == problem.expected(2, 3, PARTIAL_MASK), "zero mask did not keep the partial mask"
+    for lane in range(16):
+        if not PARTIAL_MASK >> lane & 1:
+            assert result[lane] == problem.c[lane], f"lane {lane} outside the kept mask changed its C"
+        assert result[lane][6:] == problem.c[lane][6:], f"lane {lane} wrote C beyond 3 pairs"
+
+    # A second zero mask keeps it too
+    result = run_product(problem, (4, 8, PARTIAL_MASK), (1, 8, 0x0000), (3, 2, 0x0000))
+    assert result == problem.expected(3, 2, PARTIAL_MASK), "second zero mask did not keep the partial mask"
+
+
+def test_mask_above_lanes_is_ignored():
+    problem = Problem(12, seed=7)
+    partial = 0x0A65
+    result = run_product(problem, (4, 8, partial), (2, 5, 0xF000))
+    assert result == problem.expected(2, 5, partial), "bits 12 to 15 replaced the lane enable of 12 lanes"
+
+    result = run_product(problem, (1, 4, 0xF000))
+    assert result == problem.expected(1, 4, 0xFFF), "bits 12 to 15 after reset disabled lanes of 12 lanes"
+
+    result = run_product(problem, (4, 8, partial), (3, 8, 0xF801))
+    assert result == problem.expected(3, 8, 0x801), "bits 0 to 11 did not replace the lane enable"
+
+
+def test_nonzero_mask_replaces_lane_enable():
+    problem = Problem(16, seed=8)
+    for first, second in ((PARTIAL_MASK, 0x8001), (0x0001, 0xFFFE), (0xFFFF, 0xF000)):
+        result = run_product(problem, (4, 8, first), (1, 7, second))
+        assert result == problem.expected(1, 7, second), f"mask {second:04X} did not replace {first:04X}"
+
+
+def test_config_replaces_kquads_and_cpairs():
+    for lanes in (16, 12):
+        model = MxuModel(lanes)
+        for kquads, cpairs, mask in ((2, 3, PARTIAL_MASK), (1, 6, 0x0000), (4, 1, 0xF000),
+                                     (3, 8, 0x0000), (1, 1, 0xFFFF), (2, 2, 0x0000)):
+            model.run([encode_config(0, kquads, cpairs, mask)], [])
+            assert (model.kquads, model.cpairs) == (min(kquads, lanes // 4), cpairs), \
+                f"{lanes} lanes: mask {mask:04X} did not replace k-quads {kquads} and C pairs {cpairs}"
+
+
+def test_reset_enables_every_lane():
+    for lanes in (16, 12):
+        model = MxuModel(lanes)
+        every = (1 << lanes) - 1
+        assert model.mask == every, f"{lanes} lanes: not every lane enabled from the start"
+        model.run([encode_config(0, 4, 8, 0x0000)], [])
+        assert model.mask == every, f"{lanes} lanes: zero mask after the start changed the lane enable"
+        model.run([encode_config(1, 4, 8, 0x0003), encode_config(2, 2, 2, 0x0000)], [])
+        assert model.mask == 0x0003
+        model.reset()
+        assert model.mask == every, f"{lanes} lanes: reset did not enable every lane"
+        model.run([encode_config(3, 1, 1, 0x0000)], [])
+        assert model.mask == every, f"{lanes} lanes: zero mask after reset changed the lane enable"
+
+    # Every lane runs after a zero mask that follows reset
+    problem = Problem(16, seed=9)
+    assert run_product(problem, (2, 4, 0x0000)) == problem.expected(2, 4, 0xFFFF)
+
+
 TESTS = [
     test_product_matches_dot4_loop,
     test_disabled_lane_keeps_c,
@@ -180,6 +246,11 @@ TESTS = [
     test_beat_format,
     test_unwritten_register_raises,
     test_reset_discards_state,
+    test_zero_mask_keeps_lane_enable,
+    test_mask_above_lanes_is_ignored,
+    test_nonzero_mask_replaces_lane_enable,
+    test_config_replaces_kquads_and_cpairs,
+    test_reset_enables_every_lane,
 ]
 
 
