@@ -826,6 +826,71 @@ def load_ready_case(name, lanes, tag_base):
     return program
 
 
+# Lane enable kept by a zero mask
+
+def config_keep_case(name, lanes):
+    rng = random.Random(0x5EED0061)
+    program = Program(name, lanes)
+    partial = 0x5A3C
+
+    # Zero mask as the first op after reset, so every lane runs
+    program.config(2, 5, 0x0000)
+    program.load_all(rng)
+    program.mma(0, 1, 1)
+    for reg in range(16, 32):
+        program.store(reg)
+
+    # Fresh C for each product, stored whole, so that every lane and pair
+    # shows whether it was written. The mask 0xF000 has no bit in the lanes
+    # present with 12 lanes and is then kept.
+    settings = [
+        (4, 8, partial, False),
+        (1, 3, 0x0000, True),
+        (3, 6, 0xF000, False),
+        (2, 8, 0x0000, False),
+        (4, 2, 0x0001, False),
+        (1, 7, 0x0000, True),
+        (4, 8, 0xFFFF, False),
+        (3, 4, 0x0000, False),
+    ]
+    for kquads, cpairs, mask, junk in settings:
+        program.config(kquads, cpairs, mask, junk=random_junk(rng, "config") if junk else 0)
+        for reg in range(16, 32):
+            program.load(reg, [moderate_fp32(rng) for _ in range(lanes)])
+        program.mma(0, 1, 1)
+        for reg in range(16, 32):
+            program.store(reg)
+
+    # Zero mask right behind a running product, whose steps keep the old settings
+    program.config(4, 8, partial)
+    for reg in range(16, 32):
+        program.load(reg, [moderate_fp32(rng) for _ in range(lanes)])
+    program.mma(0, 1, 1)
+    program.config(2, 4, 0x0000)
+    program.mma(0, 1, 1)
+    for reg in range(16, 32):
+        program.store(reg)
+
+    # Reset in a product with a kept partial mask, once every store has left
+    program.config(4, 8, 0x0003)
+    program.config(4, 8, 0x0000)
+    program.mma(0, 1, 1, hints=HINT_BARRIER | HINT_RESET)
+    return program
+
+
+def config_keep_reset_case(name, lanes, tag_base):
+    rng = random.Random(0x5EED0062)
+    program = Program(name, lanes, tag_base)
+
+    # Zero mask as the first op after the reset, so every lane runs again
+    program.config(3, 8, 0x0000)
+    program.load_all(rng)
+    program.mma(0, 1, 1)
+    for reg in range(16, 32):
+        program.store(reg)
+    return program
+
+
 # Dot-product vectors for the tile
 
 # A BF16 product of about 2^exponent, as two factors
@@ -1028,6 +1093,8 @@ def main():
         reset_alike_check_case("reset_alike_check_0", lanes, 64),
         reset_alike_case("reset_alike_1", lanes, 0, 0x5EED0052),
         reset_alike_check_case("reset_alike_check_1", lanes, 64),
+        config_keep_case("config_keep", lanes),
+        config_keep_reset_case("config_keep_reset", lanes, 128),
     ]
 
     # One-cycle resets while frozen. A full store queue freezes the product
