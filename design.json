@@ -56,7 +56,8 @@
       "+test=review_r2",
       "+test=review_r4",
       "+test=reset_mid",
-      "+test=stall"
+      "+test=stall",
+      "+test=config_keep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -25,6 +25,7 @@ module mxu_tb;
   localparam int LOAD_READY_DELAY = 3;
   localparam int ALIKE_RESET_DELAY = 12;
   localparam int ALIKE_RESET_CYCLES [2] = '{12, 1};
+  localparam int KEEP_RESET_DELAY = 12;
 
   localparam logic [1:0] OPCODE_MMA = 2'd0;
   localparam logic [1:0] OPCODE_LOAD = 2'd1;
@@ -189,6 +190,7 @@ module mxu_tb;
   int k_quads;
   int c_pairs;
   logic [LANES-1:0] lane_mask;
+  bit report_configs;
   longint macs;
   int products;
   int first_accept_cycle;
@@ -596,7 +598,13 @@ module mxu_tb;
         if (k_quads > LANES / 4)
           k_quads = LANES / 4;
         c_pairs = op[4:2] + 1;
-        lane_mask = op[16 +: LANES];
+
+        // A mask with no lane present keeps the lane enable
+        if (op[16 +: LANES] != '0)
+          lane_mask = op[16 +: LANES];
+        if (report_configs)
+          $display("cycle %0d: CONFIG %0d k-quads, %0d C pairs, mask %04h, lanes enabled %04h",
+                   cycle, k_quads, c_pairs, op[31:16], lane_mask);
       end
     endcase
 
@@ -928,6 +936,23 @@ module mxu_tb;
       report_error("too few load beats were taken back to back while the store link was held");
   endtask
 
+  task automatic run_config_keep();
+    report_configs = 1;
+    load_case("config_keep");
+    start_program();
+    reset_delay = KEEP_RESET_DELAY;
+    run_program();
+    if (store_index != store_count)
+      report_error($sformatf("%0d of %0d store beats compared before the reset", store_index, store_count));
+    $display("%0d products accepted before the reset, %0d multiply-accumulates", products, macs);
+
+    // Reset in a product, then a zero mask as the first op
+    reset_now("config_keep_reset", MID_RESET_CYCLES);
+    run_program();
+    drain();
+    $display("%0d products accepted after the reset, %0d multiply-accumulates", products, macs);
+  endtask
+
   task automatic finish_run();
     $display("test %s: %0d cycles, longest store wait %0d cycles, %0d errors", test_name, cycle, store_wait_longest, errors);
     if (errors == 0)
@@ -981,6 +1006,7 @@ module mxu_tb;
     stale_offered = 0;
     stale_from = -1;
     stale_holds = 0;
+    report_configs = 0;
     forget_outstanding();
   endtask
 
@@ -1027,6 +1053,7 @@ module mxu_tb;
       "stall": run_stall();
       "review_r4": run_collisions();
       "reset_mid": run_reset_mid();
+      "config_keep": run_config_keep();
       "review_r1": begin
         beat_after_op = 1;
         load_case(test_name);
