@@ -44,7 +44,9 @@ module mxu_config #(
     end else if (apply) begin
       k_quads_m1_q <= k_quads_clipped;
       c_pairs_m1_q <= operands[4:2];
-      lane_enable_q <= mask[LANES-1:0];
+      // A mask without a lane present keeps the lane enable
+      if (mask[LANES-1:0] != '0)
+        lane_enable_q <= mask[LANES-1:0];
     end
   end
 
