@@ -24,6 +24,8 @@ help:
 	@echo "make final-tile      the tile through clock tree, routing and GDS"
 	@echo "make floorplan-top place-top cts-top route-top eco-top final-top views-top"
 	@echo "                     the top's stages to GDS, with the repair of the routed top (eco-top), its views"
+	@echo "make release-top     the released top: the routed top with the metal-only ECO of the release"
+	@echo "make synth-top-rtl   the current RTL of the top synthesized, for equivalence with the released top"
 	@echo "make stage-slack-tile the DPU stage slack report of the routed tile"
 	@echo "make check-own       flop fanout, reset, scan shift, flat timing and equivalence checks"
 	@echo "make handoff         both levels' hand-off files, manifest and view cross-check in build/handoff"
@@ -55,6 +57,12 @@ TOP_SYNTH := $(PROJECT_ROOT)/build/synth/mxu
 TOP_SDC := constraints/mxu.func.sdc
 TOP_RTL = $(sort $(wildcard rtl/*.sv))
 
+# The top's layout is release 1.3's, and release 1.4 changes it in metal
+# alone (eco/mxu). Its synthesis reads release 1.3's RTL: each file of
+# eco/mxu/base/rtl stands in for the file of its name in rtl/.
+TOP_BASE_RTL_FILES := $(wildcard eco/mxu/base/rtl/*.sv)
+TOP_BASE_RTL = $(foreach file,$(TOP_RTL),$(or $(filter %/$(notdir $(file)),$(TOP_BASE_RTL_FILES)),$(file)))
+
 # The routed tile's slow timing view gives the tile's port timing. It is a
 # prerequisite of synthesis, so that one make call that builds the tile and
 # the top synthesizes the same top as separate calls. Synthesis, the top's
@@ -65,15 +73,32 @@ TOP_TILE_VIEW := $(TILE_VIEWS)/mxu_tile_slow.lib
 synth-top: $(TOP_SYNTH)/mxu.v
 
 $(PROJECT_ROOT)/build/stamps/synth-top.in: $(TOP_TILE_VIEW) FORCE
-	@flow/common/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) $(TOP_TILE_VIEW) tools/synth.tcl tools/tools.mk \
+	@flow/common/stamp.sh $@ $(TOP_BASE_RTL) $(TOP_SDC) $(TOP_TILE_VIEW) tools/synth.tcl tools/tools.mk \
 		flow/common/cell_summary.py "$(SYNTH_LIBS)" "$(SYNTH_DONT_USE)"
 
-# Netlist, cell report and the copy that sign-off reads, written together
+# Netlist, cell report and the copy that the layout reads, written together
 $(TOP_SYNTH)/mxu.v $(TOP_SYNTH)/cells.txt $(PROJECT_ROOT)/build/mxu/synth/mxu.v &: $(PROJECT_ROOT)/build/stamps/synth-top.in
-	$(call synthesize,$(TOP_SYNTH),mxu,$(TOP_RTL),mxu_tile,$(TOP_SDC),$(TOP_TILE_VIEW))
+	$(call synthesize,$(TOP_SYNTH),mxu,$(TOP_BASE_RTL),mxu_tile,$(TOP_SDC),$(TOP_TILE_VIEW))
 	python3 flow/common/cell_summary.py $(TOP_SYNTH)/cells.txt | tee $(TOP_SYNTH)/counts.txt
 	mkdir -p $(PROJECT_ROOT)/build/mxu/synth
 	cp $(TOP_SYNTH)/mxu.v $(PROJECT_ROOT)/build/mxu/synth/mxu.v
+
+# The current RTL synthesized alone, which sign-off and the equivalence check
+# compare the ECO'd top with
+TOP_RTL_SYNTH := $(PROJECT_ROOT)/build/synth/mxu_rtl
+
+.PHONY: synth-top-rtl
+synth-top-rtl: $(TOP_RTL_SYNTH)/mxu.v
+
+$(PROJECT_ROOT)/build/stamps/synth-top-rtl.in: $(TOP_TILE_VIEW) FORCE
+	@flow/common/stamp.sh $@ $(TOP_RTL) $(TOP_SDC) $(TOP_TILE_VIEW) tools/synth.tcl tools/tools.mk \
+		flow/common/cell_summary.py "$(SYNTH_LIBS)" "$(SYNTH_DONT_USE)"
+
+$(TOP_RTL_SYNTH)/mxu.v $(PROJECT_ROOT)/build/mxu/synth_rtl/mxu.v &: $(PROJECT_ROOT)/build/stamps/synth-top-rtl.in
+	$(call synthesize,$(TOP_RTL_SYNTH),mxu,$(TOP_RTL),mxu_tile,$(TOP_SDC),$(TOP_TILE_VIEW))
+	python3 flow/common/cell_summary.py $(TOP_RTL_SYNTH)/cells.txt | tee $(TOP_RTL_SYNTH)/counts.txt
+	mkdir -p $(PROJECT_ROOT)/build/mxu/synth_rtl
+	cp $(TOP_RTL_SYNTH)/mxu.v $(PROJECT_ROOT)/build/mxu/synth_rtl/mxu.v
 
 # Top level floorplan and placement
 -include flow/mxu/rules.mk
@@ -113,7 +138,7 @@ ci: check-tools test-model test-cases check-docs
 		"signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-mxu_tile" \
 		"signoff run signoff/mxu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-mxu" \
 		"$(MAKE) ci-tile check-floorplan-tile check-slvt-tile $(TILE_BUILD)/ci/global_place.def" \
-		"$(MAKE) views-tile synth-top check-slvt-top check-floorplan-top" \
+		"$(MAKE) views-tile synth-top synth-top-rtl check-slvt-top check-floorplan-top" \
 		"signoff run signoff/mxu_tile.toml --early $(TILE_BUILD)/ci/global_place.def --out build/signoff/ci-early-mxu_tile" \
 		"signoff run signoff/mxu.toml --early build/mxu/synth/mxu.v --out build/signoff/ci-early-mxu"; do \
 		echo "ci: $$step"; \
@@ -136,7 +161,7 @@ signoff:
 	@status=0; \
 	$(MAKE) final-tile views-tile || status=1; \
 	signoff run signoff/mxu_tile.toml || status=1; \
-	$(MAKE) synth-top final-top views-top || status=1; \
+	$(MAKE) synth-top final-top release-top synth-top-rtl views-top || status=1; \
 	signoff run signoff/mxu.toml || status=1; \
 	$(MAKE) -k stage-slack-tile check-own check-floorplan-tile check-floorplan-top check-slvt-tile check-slvt-top \
 		check-power-sources || status=1; \

@@ -11,6 +11,15 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_SIGNOFF_mxu_tile ?= build/signoff/mxu_tile
 HANDOFF_SIGNOFF_mxu ?= build/signoff/mxu
 
+# Routed layouts: the tile's final one, and the released top, which is the
+# routed top with the release's metal-only ECO
+HANDOFF_LAYOUT_mxu_tile := build/mxu_tile/final
+HANDOFF_DATABASE_mxu_tile := build/mxu_tile/orfs/results/asap7/mxu_tile/base/6_final.odb
+HANDOFF_TIMING_mxu_tile := build/mxu_tile/reports/final.txt
+HANDOFF_LAYOUT_mxu := build/mxu/release
+HANDOFF_DATABASE_mxu := build/mxu/release/mxu.odb
+HANDOFF_TIMING_mxu := build/mxu/release/reports/final.txt
+
 # Entries DESTINATION=SOURCE=TARGET. A source under build/ is taken from
 # HANDOFF_BUILD, any other from the checkout. The flow's own extraction is the
 # one that the Liberty views were written from.
@@ -25,9 +34,9 @@ handoff_views = \
 	spef/$(1)_typical.spef=$(HANDOFF_SIGNOFF_$(1))/parasitics/TT.spef=signoff \
 	spef/$(1)_fast.spef=$(HANDOFF_SIGNOFF_$(1))/parasitics/FF.spef=signoff \
 	$(foreach mode,func shift,sdc/$(1).$(mode).sdc=constraints/$(1).$(mode).sdc=committed) \
-	database/$(1).odb=build/$(1)/orfs/results/asap7/$(1)/base/6_final.odb=$(3) \
-	database/$(1).def=build/$(1)/final/$(1).def=$(3) \
-	reports/final_timing.txt=build/$(1)/reports/final.txt=$(3) \
+	database/$(1).odb=$(HANDOFF_DATABASE_$(1))=$(3) \
+	database/$(1).def=$(HANDOFF_LAYOUT_$(1))/$(1).def=$(3) \
+	reports/final_timing.txt=$(HANDOFF_TIMING_$(1))=$(3) \
 	reports/scan_chains.txt=build/$(1)/orfs/reports/asap7/$(1)/base/scan_chains.txt=$(4) \
 	reports/fanout_synthesized.txt=build/checks/fanout/$(1).$(1).v.txt=check-fanout \
 	reports/fanout_routed.txt=build/checks/fanout/$(1).$(1).def.txt=check-fanout \
@@ -40,7 +49,9 @@ HANDOFF_RUNS_mxu = $(notdir $(wildcard runs/*.rst))
 HANDOFF_FILES_mxu_tile = $(call handoff_views,mxu_tile,views-tile,final-tile,global-place-tile) \
 	reports/stage_slack.txt=build/mxu_tile/reports/stage_slack.txt=stage-slack-tile \
 	$(foreach record,$(HANDOFF_RUNS_mxu_tile),runs/$(record)=runs/$(record)=committed)
-HANDOFF_FILES_mxu = $(call handoff_views,mxu,views-top,final-top,place-top) \
+HANDOFF_FILES_mxu = $(call handoff_views,mxu,views-top,release-top,place-top) \
+	eco/$(TOP_RELEASE_ECO).eco=eco/mxu/$(TOP_RELEASE_ECO).eco=committed \
+	reports/eco_net_slack.txt=build/mxu/release/reports/slack.txt=release-top \
 	power/mxu_power.toml=signoff/mxu_power.toml=committed \
 	$(foreach record,$(HANDOFF_RUNS_mxu),runs/$(record)=runs/$(record)=committed)
 

@@ -105,3 +105,22 @@ metal-eco-top metal-eco-tile:
 		$(call pnr_script,flow/common/net_slack.tcl,$(ECO_OUT)/reports/slack.log)
 	diff $(ECO_OUT)/reports/base.txt $(ECO_OUT)/reports/final.txt || true
 	cat $(ECO_OUT)/reports/slack.txt
+
+# Base of the released top: release 1.3 (commit cb03d98). Its RTL differs
+# from the current RTL in the files of eco/mxu/base/rtl, which base-rtl
+# takes from that commit. base-digests records the layouts of a build of
+# that commit, and the release's ECO runs only on a build that gives them.
+TOP_BASE_COMMIT := cb03d98
+TOP_BASE_LAYOUTS := build/mxu_tile/final/mxu_tile.def build/mxu_tile/final/mxu_tile.v \
+	build/mxu_tile/final/mxu_tile.gds build/mxu/final/mxu.def build/mxu/final/mxu.v build/mxu/final/mxu.gds
+
+.PHONY: base-rtl base-digests
+base-rtl:
+	for file in $(TOP_BASE_RTL_FILES); do \
+		git show $(TOP_BASE_COMMIT):rtl/$$(basename $$file) > $$file || exit 1; \
+	done
+
+base-digests:
+	{ echo "# generated-by: make base-digests, from a build of commit $(TOP_BASE_COMMIT) (release 1.3)"; \
+	  sha256sum $(TOP_BASE_LAYOUTS); } > eco/mxu/base/layout.sha256
+	cat eco/mxu/base/layout.sha256

@@ -2,10 +2,19 @@ include = ["signoff/mxu.limits.toml", "signoff/mxu_power.toml"]
 design = "design.json"
 patience = 4
 
+# The released top is release 1.3's routed top with a metal-only ECO
+# (eco/mxu/lane_enable_keep.eco). Its netlist is compared with the current
+# RTL synthesized alone, and its layout with the routed top that the ECO
+# started from.
 [files]
-synth = "build/mxu/synth/mxu.v"
-def = "build/mxu/final/mxu.def"
-gds = "build/mxu/final/mxu.gds"
+synth = "build/mxu/synth_rtl/mxu.v"
+def = "build/mxu/release/mxu.def"
+gds = "build/mxu/release/mxu.gds"
+
+# A metal-only ECO keeps every cell of its start in place, fill included
+[frozen]
+start = "build/mxu/final/mxu.def"
+keep = ["ports", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
 
 # Hardened lane tile
 [[macro]]

@@ -15,6 +15,11 @@ TOP_ROUTED := $(TOP_BUILD)/route/5_2_route.odb
 TOP_REPAIRED := $(TOP_BUILD)/eco/5_2_route.odb
 TOP_FINAL := $(TOP_BUILD)/final
 
+# The released top: the routed top with the metal-only ECO of the release,
+# in files of the same names. The views, the hand-off and sign-off read it.
+TOP_RELEASE_ECO := lane_enable_keep
+TOP_RELEASE := $(TOP_BUILD)/release
+
 # Tile views, which the tile's rules make with its slow Liberty; another folder
 # with the same files can stand in for them
 TOP_TILE_VIEWS ?= $(PROJECT_ROOT)/build/mxu_tile/views
@@ -321,6 +326,34 @@ $(TOP_FINAL)/mxu.gds: $(TOP_STAMPS)/gds-dates.in
 	mkdir -p $(TOP_FINAL)
 	python3 flow/common/gds_dates.py $(TOP_RESULTS)/6_final.gds $@
 
+# Released top. The routed top must be release 1.3's layout byte for byte,
+# as eco/mxu/base/layout.sha256 records it with the tile's, before the
+# release's ECO (flow/metal_eco.mk) changes its metal.
+.PHONY: release-top
+release-top: $(TOP_RELEASE)/mxu.def $(TOP_RELEASE)/mxu.gds
+
+TOP_RELEASE_ECO_FILES := eco/mxu/$(TOP_RELEASE_ECO).eco eco/mxu/base/layout.sha256 flow/metal_eco.mk \
+	flow/common/metal_eco.tcl tools/eco_detailed_route.tcl flow/common/extract.tcl flow/common/route_timing.tcl \
+	flow/common/net_slack.tcl flow/common/gds_dates.py
+
+$(TOP_STAMPS)/release.in: $(TOP_FINAL)/mxu.def $(TOP_FINAL)/mxu.gds FORCE
+	@flow/common/stamp.sh $@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/mxu.def \
+		$(TOP_FINAL)/mxu.v $(TOP_FINAL)/mxu.spef $(TOP_FINAL)/mxu.gds $(TOP_BUILD)/floorplan/floorplan.mk \
+		$(TILE_FINAL)/mxu_tile.def $(TILE_FINAL)/mxu_tile.v $(TILE_FINAL)/mxu_tile.gds $(TOP_RELEASE_ECO_FILES) \
+		$(TOP_FLOW_SETTINGS)
+
+$(TOP_RELEASE)/mxu.def $(TOP_RELEASE)/mxu.v $(TOP_RELEASE)/mxu.spef $(TOP_RELEASE)/mxu.gds $(TOP_RELEASE)/mxu.odb &: \
+		$(TOP_STAMPS)/release.in
+	grep -v '^#' eco/mxu/base/layout.sha256 | sha256sum --check --strict
+	rm -rf $(TOP_RELEASE)
+	$(MAKE) --no-print-directory metal-eco-top ECO=$(TOP_RELEASE_ECO)
+	mkdir -p $(TOP_RELEASE)/reports
+	for file in mxu.def mxu.v mxu.spef mxu.gds $(TOP_RELEASE_ECO).eco base.sha256; do \
+		cp $(METAL_ECO_BUILD)/mxu/$(TOP_RELEASE_ECO)/$$file $(TOP_RELEASE)/ || exit 1; \
+	done
+	cp $(METAL_ECO_BUILD)/mxu/$(TOP_RELEASE_ECO)/reports/*.txt $(TOP_RELEASE)/reports/
+	cp $(METAL_ECO_BUILD)/mxu/$(TOP_RELEASE_ECO)/orfs/results/asap7/mxu/metal_eco/6_final.odb $(TOP_RELEASE)/mxu.odb
+
 # Timing after each back-end stage: both corners, setup, hold and clock arrival
 TOP_FAST_LIBS = $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(MXU_TILE_VIEWS)/mxu_tile_fast.lib
 
@@ -348,7 +381,7 @@ $(TOP_BUILD)/reports/global_route.txt: $(TOP_STAMPS)/global-route-timing.in
 	cat $@
 
 
-# Hand-off views of the routed top: GDS, abstract, netlist, parasitics,
+# Hand-off views of the released top: GDS, abstract, netlist, parasitics,
 # constraints, and a timing view for each corner and mode, made as the tile's
 # are: a model by the layout tool in a session of its own from constraints
 # without the port drivers, the port timing of the routed top by the sign-off
@@ -371,8 +404,8 @@ views-top: $(TOP_VIEW_FILES)
 TOP_TILE_TIMING_VIEWS := $(foreach corner,$(TOP_VIEW_CORNERS),$(MXU_TILE_VIEWS)/mxu_tile_$(corner).lib \
 	$(MXU_TILE_VIEWS)/mxu_tile_shift_$(corner).lib)
 
-$(TOP_STAMPS)/views.in: $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/mxu.spef $(TOP_TILE_TIMING_VIEWS) FORCE
-	@flow/common/stamp.sh $@ $(TOP_RESULTS)/6_final.odb $(TOP_FINAL)/mxu.v $(TOP_FINAL)/mxu.spef $(TOP_SDC) \
+$(TOP_STAMPS)/views.in: $(TOP_RELEASE)/mxu.odb $(TOP_RELEASE)/mxu.spef $(TOP_TILE_TIMING_VIEWS) FORCE
+	@flow/common/stamp.sh $@ $(TOP_RELEASE)/mxu.odb $(TOP_RELEASE)/mxu.v $(TOP_RELEASE)/mxu.spef $(TOP_SDC) \
 		$(TOP_SHIFT_SDC) flow/common/write_views.tcl flow/common/port_timing.tcl flow/common/view_anchor.py \
 		$(TOP_TILE_TIMING_VIEWS) "$(SYNTH_LIBS)" "$(SIGNOFF_TIMER)"
 
@@ -388,7 +421,7 @@ $(TOP_VIEWS)/mxu.shift.sdc: $(TOP_STAMPS)/views.in
 # $(2) more settings. The slow corner's session also writes the abstract.
 define top_model
 	mkdir -p $(TOP_VIEWS)/model
-	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/mxu.spef VIEW_SDC=$(TOP_VIEWS)/mxu.sdc \
+	VIEW_ODB=$(TOP_RELEASE)/mxu.odb VIEW_SPEF=$(TOP_RELEASE)/mxu.spef VIEW_SDC=$(TOP_VIEWS)/mxu.sdc \
 	VIEW_LIBS="$(TOP_CELL_LIBS_$(1)) $(MXU_TILE_VIEWS)/mxu_tile_$(1).lib" VIEW_CORNER=$(1) \
 	VIEW_LIB=$(TOP_VIEWS)/model/mxu_$(1).lib $(2) \
 		$(call pnr_script,flow/common/write_views.tcl,$(TOP_VIEWS)/model/$(1).log)
@@ -402,7 +435,7 @@ $(TOP_VIEWS)/model/mxu_%.lib: $(TOP_VIEWS)/mxu.sdc
 
 $(TOP_VIEWS)/model/mxu_shift_%.lib: $(TOP_VIEWS)/mxu.shift.sdc
 	mkdir -p $(@D)
-	VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_FINAL)/mxu.spef VIEW_SDC=$< \
+	VIEW_ODB=$(TOP_RELEASE)/mxu.odb VIEW_SPEF=$(TOP_RELEASE)/mxu.spef VIEW_SDC=$< \
 	VIEW_LIBS="$(TOP_CELL_LIBS_$*) $(MXU_TILE_VIEWS)/mxu_tile_shift_$*.lib" VIEW_CORNER=shift_$* VIEW_LIB=$@ \
 		$(call pnr_script,flow/common/write_views.tcl,$(@D)/shift_$*.log)
 
@@ -413,10 +446,10 @@ $(TOP_VIEWS)/model/mxu_shift_%.lib: $(TOP_VIEWS)/mxu.shift.sdc
 
 # Port timing of the routed top by the sign-off timer, for each mode and corner
 $(TOP_VIEWS)/ports/func_%.txt: $(TOP_VIEWS)/mxu.sdc
-	$(call port_timing,$(TOP_CELL_LIBS_$*) $(MXU_TILE_VIEWS)/mxu_tile_$*.lib,$(TOP_FINAL)/mxu.v,$(TOP_FINAL)/mxu.spef,$<,mxu,$@)
+	$(call port_timing,$(TOP_CELL_LIBS_$*) $(MXU_TILE_VIEWS)/mxu_tile_$*.lib,$(TOP_RELEASE)/mxu.v,$(TOP_RELEASE)/mxu.spef,$<,mxu,$@)
 
 $(TOP_VIEWS)/ports/shift_%.txt: $(TOP_VIEWS)/mxu.shift.sdc
-	$(call port_timing,$(TOP_CELL_LIBS_$*) $(MXU_TILE_VIEWS)/mxu_tile_shift_$*.lib,$(TOP_FINAL)/mxu.v,$(TOP_FINAL)/mxu.spef,$<,mxu,$@)
+	$(call port_timing,$(TOP_CELL_LIBS_$*) $(MXU_TILE_VIEWS)/mxu_tile_shift_$*.lib,$(TOP_RELEASE)/mxu.v,$(TOP_RELEASE)/mxu.spef,$<,mxu,$@)
 
 # Timing views: outputs indexed by the load outside, arcs anchored to the sign-off timer
 $(TOP_VIEWS)/mxu_%.lib: $(TOP_VIEWS)/model/mxu_%.lib $(TOP_VIEWS)/ports/func_%.txt
@@ -427,17 +460,17 @@ $(TOP_VIEWS)/mxu_shift_%.lib: $(TOP_VIEWS)/model/mxu_shift_%.lib $(TOP_VIEWS)/po
 	python3 flow/common/view_anchor.py --model $< --ports $(word 2,$^) --sdc $(TOP_VIEWS)/mxu.shift.sdc \
 		--label "mxu, $* corner, shift mode" --out $@
 
-$(TOP_STAMPS)/views-gds.in: $(TOP_FINAL)/mxu.gds FORCE
-	@flow/common/stamp.sh $@ $(TOP_FINAL)/mxu.gds
+$(TOP_STAMPS)/views-gds.in: $(TOP_RELEASE)/mxu.gds FORCE
+	@flow/common/stamp.sh $@ $(TOP_RELEASE)/mxu.gds
 
 $(TOP_VIEWS)/mxu.gds: $(TOP_STAMPS)/views-gds.in
 	mkdir -p $(TOP_VIEWS)
-	cp $(TOP_FINAL)/mxu.gds $@
+	cp $(TOP_RELEASE)/mxu.gds $@
 
 # The views stamp holds both files, so that a new extraction date alone copies nothing
 $(TOP_VIEWS)/mxu.v $(TOP_VIEWS)/mxu.spef: $(TOP_VIEWS)/mxu.%: $(TOP_STAMPS)/views.in
 	mkdir -p $(TOP_VIEWS)
-	cp $(TOP_FINAL)/mxu.$* $@
+	cp $(TOP_RELEASE)/mxu.$* $@
 
 # Bump feed points for sign-off's drop analysis: the committed copy must equal
 # the one made from the current floorplan

@@ -45,13 +45,13 @@ CHECKS_LEFS := $(ASAP7_LEFS) $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 CHECKS_CELL_LIB := $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 first_built = $(firstword $(wildcard $(1)))
 CHECK_TILE_LAYOUT ?= $(call first_built,$(TILE_BUILD)/final/mxu_tile.def $(TILE_BUILD)/place.def $(TILE_BUILD)/ci/global_place.v)
-CHECK_TOP_LAYOUT ?= $(call first_built,$(PROJECT_ROOT)/build/mxu/final/mxu.def $(PROJECT_ROOT)/build/mxu/place.def)
+CHECK_TOP_LAYOUT ?= $(call first_built,$(TOP_RELEASE)/mxu.def $(PROJECT_ROOT)/build/mxu/place.def)
 CHECK_TILE_LEF ?= $(TILE_BUILD)/views/mxu_tile.lef
 # Where a check reads a level's routed layout, it depends on the stage that
 # makes it, so that a stale build is brought up to date first: for the top
-# that is the finish after the repair of the routed top
+# that is the release's ECO of the routed top
 routed_tile = $(filter $(TILE_FINAL)/%,$(1))
-routed_top = $(filter $(TOP_FINAL)/%,$(1))
+routed_top = $(filter $(TOP_RELEASE)/%,$(1))
 
 .PHONY: check-fanout check-fanout-tile check-fanout-top
 
@@ -87,7 +87,7 @@ check-fanout-top: $(call routed_top,$(CHECK_TOP_LAYOUT))
 # copy to its gate by name (runs/equivalence-pairing.rst).
 .PHONY: check-equivalence check-equivalence-tile check-equivalence-top
 CHECK_TILE_NETLIST ?= $(TILE_BUILD)/final/mxu_tile.v
-CHECK_TOP_NETLIST ?= $(TOP_FINAL)/mxu.v
+CHECK_TOP_NETLIST ?= $(TOP_RELEASE)/mxu.v
 
 check-equivalence: check-equivalence-tile check-equivalence-top
 
@@ -96,10 +96,12 @@ check-equivalence-tile: $(filter $(TILE_FINAL)/%,$(CHECK_TILE_NETLIST))
 	@test -d $(TILE_SYNTH)/stages || { echo "equivalence mxu_tile: FAIL no synthesis stages in $(TILE_SYNTH)"; exit 1; }
 	$(call equivalence,$(CHECKS_BUILD)/equivalence/mxu_tile,mxu_tile,$(TILE_RTL),$(CHECK_TILE_NETLIST),$(TILE_SYNTH)/stages)
 
-check-equivalence-top: $(CHECK_TOP_NETLIST)
+# The released top is compared with the current RTL, and the synthesis of
+# that RTL alone gives the stages.
+check-equivalence-top: $(CHECK_TOP_NETLIST) $(TOP_RTL_SYNTH)/mxu.v
 	@test -f $(CHECK_TOP_NETLIST) || { echo "equivalence mxu: FAIL no netlist $(CHECK_TOP_NETLIST)"; exit 1; }
-	@test -d $(TOP_SYNTH)/stages || { echo "equivalence mxu: FAIL no synthesis stages in $(TOP_SYNTH)"; exit 1; }
-	$(call equivalence,$(CHECKS_BUILD)/equivalence/mxu,mxu,$(TOP_RTL),$(CHECK_TOP_NETLIST),$(TOP_SYNTH)/stages,mxu_tile,allow)
+	@test -d $(TOP_RTL_SYNTH)/stages || { echo "equivalence mxu: FAIL no synthesis stages in $(TOP_RTL_SYNTH)"; exit 1; }
+	$(call equivalence,$(CHECKS_BUILD)/equivalence/mxu,mxu,$(TOP_RTL),$(CHECK_TOP_NETLIST),$(TOP_RTL_SYNTH)/stages,mxu_tile,allow)
 
 # Four-state reset runs: the top and the tile as RTL, and the synthesized tile
 .PHONY: check-reset-sim check-reset-sim-top check-reset-sim-tile check-reset-sim-tile-gates
@@ -180,25 +182,26 @@ FLAT_LIBS_fast := $(call flat_libs,FF)
 FLAT_RUN_mxu_tile ?= $(PROJECT_ROOT)/build/signoff/mxu_tile
 FLAT_RUN_mxu ?= $(PROJECT_ROOT)/build/signoff/mxu
 
-# Source of one level: $(1) level, $(2) its build folder
-flat_source = $(if $(wildcard $(FLAT_RUN_$(1))/parasitics/SS.spef),signoff,$(if $(wildcard $(2)/final/$(1).spef),final,placed))
-FLAT_TILE_SOURCE ?= $(call flat_source,mxu_tile,$(TILE_BUILD))
-FLAT_TOP_SOURCE ?= $(call flat_source,mxu,$(PROJECT_ROOT)/build/mxu)
+# Source of one level: $(1) level, $(2) folder of its final files (the
+# released top's for the top)
+flat_source = $(if $(wildcard $(FLAT_RUN_$(1))/parasitics/SS.spef),signoff,$(if $(wildcard $(2)/$(1).spef),final,placed))
+FLAT_TILE_SOURCE ?= $(call flat_source,mxu_tile,$(TILE_FINAL))
+FLAT_TOP_SOURCE ?= $(call flat_source,mxu,$(TOP_RELEASE))
 
-# Netlist and parasitics of a level for a corner: $(1) level, $(2) build folder, $(3) source, $(4) corner
-flat_netlist = $(if $(filter signoff,$(3)),$(FLAT_RUN_$(1))/layout/final.v,$(if $(filter final,$(3)),$(2)/final/$(1).v,$(CHECKS_FLAT)/$(1).v))
-flat_spef = $(if $(filter signoff,$(3)),$(FLAT_RUN_$(1))/parasitics/$(if $(filter slow,$(4)),SS,FF).spef,$(if $(filter final,$(3)),$(2)/final/$(1).spef,$(CHECKS_FLAT)/$(1).spef))
-FLAT_TILE_NETLIST = $(call flat_netlist,mxu_tile,$(TILE_BUILD),$(FLAT_TILE_SOURCE))
-FLAT_TOP_NETLIST = $(call flat_netlist,mxu,$(PROJECT_ROOT)/build/mxu,$(FLAT_TOP_SOURCE))
+# Netlist and parasitics of a level for a corner: $(1) level, $(2) folder of its final files, $(3) source, $(4) corner
+flat_netlist = $(if $(filter signoff,$(3)),$(FLAT_RUN_$(1))/layout/final.v,$(if $(filter final,$(3)),$(2)/$(1).v,$(CHECKS_FLAT)/$(1).v))
+flat_spef = $(if $(filter signoff,$(3)),$(FLAT_RUN_$(1))/parasitics/$(if $(filter slow,$(4)),SS,FF).spef,$(if $(filter final,$(3)),$(2)/$(1).spef,$(CHECKS_FLAT)/$(1).spef))
+FLAT_TILE_NETLIST = $(call flat_netlist,mxu_tile,$(TILE_FINAL),$(FLAT_TILE_SOURCE))
+FLAT_TOP_NETLIST = $(call flat_netlist,mxu,$(TOP_RELEASE),$(FLAT_TOP_SOURCE))
 FLAT_CLOCKS = $(if $(filter placed,$(FLAT_TILE_SOURCE) $(FLAT_TOP_SOURCE)),ideal,propagated)
 CHECK_FLAT_TILE_DEF ?= $(call first_built,$(TILE_BUILD)/final/mxu_tile.def $(TILE_BUILD)/place.def)
-CHECK_FLAT_TOP_DEF ?= $(call first_built,$(PROJECT_ROOT)/build/mxu/final/mxu.def $(PROJECT_ROOT)/build/mxu/place.def)
+CHECK_FLAT_TOP_DEF ?= $(call first_built,$(TOP_RELEASE)/mxu.def $(PROJECT_ROOT)/build/mxu/place.def)
 
 # A level read from a sign-off run or from the flow's final files depends on
 # its routed layout, and a sign-off run must have judged the layout as built
 flat_routed = $(if $(filter placed,$(2)),,$(1))
 check-flat-timing: $(call flat_routed,$(TILE_FINAL)/mxu_tile.def,$(FLAT_TILE_SOURCE)) \
-	$(call flat_routed,$(TOP_FINAL)/mxu.def,$(FLAT_TOP_SOURCE))
+	$(call flat_routed,$(TOP_RELEASE)/mxu.def,$(FLAT_TOP_SOURCE))
 	@echo "flat timing: tile from its $(FLAT_TILE_SOURCE) layout ($(FLAT_TILE_NETLIST))"
 	@echo "flat timing: top from its $(FLAT_TOP_SOURCE) layout ($(FLAT_TOP_NETLIST))"
 ifeq ($(FLAT_TILE_SOURCE),signoff)
@@ -207,7 +210,7 @@ ifeq ($(FLAT_TILE_SOURCE),signoff)
 endif
 ifeq ($(FLAT_TOP_SOURCE),signoff)
 	python3 scripts/checks/judged_layout.py --label "flat timing" --report $(FLAT_RUN_mxu)/report.json \
-		$(patsubst $(PROJECT_ROOT)/%,%,$(TOP_FINAL))/mxu.def
+		$(patsubst $(PROJECT_ROOT)/%,%,$(TOP_RELEASE))/mxu.def
 endif
 	mkdir -p $(CHECKS_FLAT)
 ifeq ($(FLAT_TILE_SOURCE),placed)
@@ -227,11 +230,11 @@ endif
 		for corner in $(CHECK_FLAT_CORNERS); do \
 			case $$corner in \
 				slow) libs="$(FLAT_LIBS_slow)"; \
-					tile_spef=$(call flat_spef,mxu_tile,$(TILE_BUILD),$(FLAT_TILE_SOURCE),slow); \
-					top_spef=$(call flat_spef,mxu,$(PROJECT_ROOT)/build/mxu,$(FLAT_TOP_SOURCE),slow);; \
+					tile_spef=$(call flat_spef,mxu_tile,$(TILE_FINAL),$(FLAT_TILE_SOURCE),slow); \
+					top_spef=$(call flat_spef,mxu,$(TOP_RELEASE),$(FLAT_TOP_SOURCE),slow);; \
 				*) libs="$(FLAT_LIBS_fast)"; \
-					tile_spef=$(call flat_spef,mxu_tile,$(TILE_BUILD),$(FLAT_TILE_SOURCE),fast); \
-					top_spef=$(call flat_spef,mxu,$(PROJECT_ROOT)/build/mxu,$(FLAT_TOP_SOURCE),fast);; \
+					tile_spef=$(call flat_spef,mxu_tile,$(TILE_FINAL),$(FLAT_TILE_SOURCE),fast); \
+					top_spef=$(call flat_spef,mxu,$(TOP_RELEASE),$(FLAT_TOP_SOURCE),fast);; \
 			esac; \
 			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=$(CHECK_FLAT_SDC_DIR)/mxu.$$mode.sdc \
 			FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
@@ -268,9 +271,9 @@ check-spares-tile: $(TILE_FINAL)/mxu_tile.def scripts/checks/spares.tcl
 	grep -E "^spares|^FIGURE" $(CHECKS_BUILD)/spares/mxu_tile.log
 	grep -q "^spares check: 0 failures" $(CHECKS_BUILD)/spares/mxu_tile.log
 
-check-spares-top: $(TOP_FINAL)/mxu.def scripts/checks/spares.tcl
+check-spares-top: $(TOP_RELEASE)/mxu.def scripts/checks/spares.tcl
 	mkdir -p $(CHECKS_BUILD)/spares
-	SPARES_LEVEL=mxu SPARES_ODB=$(TOP_RESULTS)/6_final.odb SPARES_MIX="$(TOP_SPARE_MIX)" \
+	SPARES_LEVEL=mxu SPARES_ODB=$(TOP_RELEASE)/mxu.odb SPARES_MIX="$(TOP_SPARE_MIX)" \
 	SPARES_REACH=$(SPARES_REACH) SPARES_SHARE="1.5 3" SPARES_REGIONS=1 MXU_FLOW=$(PROJECT_ROOT)/flow/mxu \
 	MXU_FLOORPLAN_TCL=$(TOP_BUILD)/floorplan/floorplan.tcl \
 		$(call pnr_script,scripts/checks/spares.tcl,$(CHECKS_BUILD)/spares/mxu.log) || true
