@@ -92,6 +92,12 @@ fresh clone cb03d98, top     mxu       sign-off        +33.0     0         +11.4
 tile --release, cb03d98      mxu_tile  sign-off        +108.4    0         +11.2      0         0    2,730       release-build.rst
 top --release, cb03d98       mxu       sign-off        +33.0     0         +11.4                0    6,027       release-build.rst
 clone 524c6d6, top           mxu       final           +39.2     0         +8.4                 0    5,964       release-build.rst
+lane enable ECO, try 1       mxu       final           -28.2     -222.7    +11.4                0    6,022       release-1.4-eco.rst
+lane enable ECO, try 2       mxu       final           -29.9     -226.8    +11.4                0    6,022       release-1.4-eco.rst
+lane enable ECO, try 3       mxu       final           +32.5     0         +11.4                0    6,022       release-1.4-eco.rst
+lane enable ECO, release     mxu       final           +32.5     0         +11.4                0    6,022       release-1.4-eco.rst
+top sign-off, 9c9ce99        mxu       sign-off        +33.0     0         +11.4                0    6,027       release-1.4-eco.rst
+tile sign-off, 9c9ce99       mxu_tile  sign-off        +108.4    0         +11.2      0         0    2,730       release-1.4-eco.rst
 ===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
 
 (1) Gcell edges over the capacity that the router keeps after its layer

@@ -14,11 +14,11 @@ mxu,exceptions,2
 mxu,hold_slack_ns,0.011403
 mxu,mac_efficiency,0.94291
 mxu,period_ns,1
-mxu,power_mw,65.9296
-mxu,setup_slack_ns,0.03301
-mxu,synth_cells,18557
+mxu,power_mw,65.9297
+mxu,setup_slack_ns,0.033003
+mxu,synth_cells,18636
 mxu,timed_endpoints,37752
-mxu,wire_length_um,761099
+mxu,wire_length_um,761431
 mxu_tile,cell_area_um2,2730.13
 mxu_tile,core_area_um2,4343.21
 mxu_tile,die_area_um2,4627.81
