@@ -47,7 +47,7 @@ Folder              Content                                     Made by
                     and ``_fast`` are sign-off's
 ``sdc/``            constraints of the ``func`` and ``shift``   committed
                     modes
-``database/``       routed database and DEF as ``make``         ``final-top``
+``database/``       routed database and DEF as ``make``         ``release-top``
                     rebuilds them
 ``reports/``        final timing, scan chains, flop fanout,     several
                     sign-off report (and the tile's stage
@@ -413,6 +413,43 @@ A change in the tile changes all sixteen of its instances. The tile's pins
 and outline stay the same, but the top must take the tile's new GDS in its
 merge and be timed again with the tile's new timing views.
 
+Release 1.4
+===========
+
+Release 1.4 changes the block in its metal layers alone. From this release
+on, a CONFIG whose lane enable mask enables none of the lanes present keeps
+the lane enable that it finds. It still replaces the k-quads and the C pairs
+and completes as before, and reset still enables every lane, so no tile
+product runs with every lane disabled (interface document, section Operation
+packet). A core that never sends such a CONFIG sees no change.
+
+The block's cells, their places, the fill, the pins and the outline are
+release 1.3's, and so is every file of the lane tile. The change is
+``eco/mxu/lane_enable_keep.eco`` on release 1.3's routed block. Each lane's
+enable register loads from a gate whose inputs are the lane's selected mask
+bit and the load term of a CONFIG or a reset. Sixteen spare cells of clusters
+04, 06 and 08, beside the configuration registers at the west edge, hold that
+load term low when every mask bit of the CONFIG is zero. They rewire the two
+inverters that drive the load term of lanes 0 to 7 and of lanes 8 to 15, and
+39 nets are rerouted. The block's netlist, DEF, GDS, parasitics and timing
+views in the hand-off come from the changed layout (``make release-top``).
+
+=================================  ==============================
+Figure                             Release 1.4
+=================================  ==============================
+spare cells used                   16 (clusters 04, 06, 08)
+cells added, removed, resized,     0, 0, 0, 0
+moved
+nets rerouted                      39
+setup slack through the changed    +63.5 ps at SS
+nets
+=================================  ==============================
+
+The figures come from sign-off's ``frozen`` check and from the change's own
+slack report (``runs/release-1.4-eco.rst``). An equivalence check on your
+side compares the block's netlist with the RTL of release 1.4, and finds the
+used spares as ordinary cells in the path of the lane enable.
+
 
 What the core and the load-store unit must do
 =============================================
@@ -440,7 +477,7 @@ must obey" and "Reset". In short:
 Open items
 ==========
 
-These items are open in release 1.3:
+These items are open in release 1.4:
 
 * The block carries 2,637 hold cells, most of them on the inputs of the load
   unit and the fabric stage. Each input's register needs 25 to 40 ps of data
@@ -461,3 +498,6 @@ These items are open in release 1.3:
   cell area and its spares.
 * No ECO has yet clocked a spare flop, and no make target carries a tile ECO
   into the block's GDS and timing views.
+* Release 1.4 used 16 of the spares in clusters 04, 06 and 08. Cluster 08
+  has no NAND2, OAI21, AO22 or OA22 left, cluster 06 no NAND2, OAI21 or
+  OA22, and cluster 04 no AO22.

@@ -9,6 +9,48 @@ four-term BF16 dot-product units with FP32 accumulation, so the unit does 128
 multiply-accumulates a cycle at 1.0 GHz. It is built in ASAP7 from standard
 cells alone, and the tile is hardened once and placed sixteen times.
 
+## Release 1.4
+
+Release 1.4 changes one rule of the interface and makes the change in the
+top's metal layers alone:
+
+- A CONFIG whose lane enable mask enables none of the lanes present keeps
+  the lane enable that it finds. It still replaces the k-quads and the C
+  pairs and completes as before, and reset still enables every lane, so no
+  tile product runs with every lane disabled. The specification, the
+  interface document and the design review table (finding C1) state the
+  rule, and the configuration decoder's RTL has it.
+- The released top is release 1.3's routed top with a metal-only ECO
+  (`eco/mxu/lane_enable_keep.eco`). Sixteen spare cells of three clusters
+  next to the configuration registers hold the lane enable's load term low
+  when every selected mask bit is zero, and two inverters move to the new
+  term. Sign-off's `frozen` check holds the released top to release 1.3's
+  routed top with `base_layers`: 0 cells added, removed, resized or moved,
+  39 nets rerouted. The slack through the changed nets is +63.5 ps
+  at SS, and the top's worst setup and hold slack did not move
+  (`runs/release-1.4-eco.rst`).
+- The tile is release 1.3's byte for byte. The top's layout is built from
+  release 1.3's RTL (the changed file is kept in `eco/mxu/base/rtl`), and
+  `make release-top` checks both levels' routed DEF, netlist and GDS against
+  release 1.3's digests before it applies the ECO. Sign-off compares the
+  released top with the current RTL, synthesized alone (`make
+  synth-top-rtl`).
+- The bench has a directed test of the rule, `config_keep`, which fails on
+  release 1.3's RTL with 78 errors, and its count of multiply-accumulates
+  follows the kept mask. The random cases were generated again from the new
+  model, and every other test is unchanged.
+
+Both levels pass the whole sign-off run with `--record` on the layouts built
+from the files of `9c9ce99`, which the release keeps: the tile with 27
+checks and release 1.3's figures, the top with 30 checks, `frozen` among
+them. A first run on the same layouts, which compared the top's figures
+with release 1.3's record, passed 31 checks with every figure within 2%. The
+record takes the top's new synthesis count (18,636 cells) and 332 um more
+wire. A fresh clone of
+`9c9ce99` with an empty `build/` rebuilt release 1.3's layouts of both levels
+byte for byte and then the released top, whose DEF, netlist and GDS equal
+those that sign-off judged (`runs/release-1.4-eco.rst`).
+
 ## Release 1.3
 
 Release 1.3 is commit `cb03d98`. It keeps release 1.2's RTL, constraints,
@@ -196,6 +238,7 @@ cannot show at a port.
 
 | Release | Commit | Tile power (mW, TT) | Top's own power (mW, TT) | Tile cell area (um2) | Top cell area (um2) | Placed cells, tile / top | Top hold cells | Tile setup / hold (ps) | Top setup / hold (ps) | Spare cells, tile / top | Spare area (um2), tile / top |
 |---|---|---|---|---|---|---|---|---|---|---|---|
+| 1.4 | this release | 2.700 | 22.73 | 2,730.1 | 6,027.1 | 17,050 / 36,890 | 2,637 | +108.4 / +11.2 | +33.0 / +11.4 | 384 / 1,196, 16 of the top's in use | 50.9 / 150.9 |
 | 1.3 | `cb03d98` | 2.700 | 22.73 | 2,730.1 | 6,027.1 | 17,050 / 36,890 | 2,637 | +108.4 / +11.2 | +33.0 / +11.4 | 384 / 1,196 | 50.9 / 150.9 |
 | 1.2 | `524c6d6` | 2.658 | 22.36 | 2,679.7 | 5,964.7 | 16,767 / 35,166 | 2,520 | +109.1 / +13.1 | +45.2 / +7.6 | none | none |
 | 1.1.1 | `6d6ac83` | 2.658 | 23.16 | 2,679.7 | 5,952.6 | 16,767 / 37,382 | 2,672 | +109.1 / +13.1 | +32.5 / +6.0 | none | none |
@@ -203,8 +246,9 @@ cannot show at a port.
 | 1.0.1 | `b1b4ba5` | 3.030 | 22.4 | 2,844.9 | 5,817.7 | 18,118 / 37,486 | 2,715 | +109.2 / +13.4 | +22.2 / +7.0 | none | none |
 | 1.0 | `c972e4c` | 3.030 | 22.4 | 2,844.9 | 5,817.7 | 18,118 / 37,486 | 2,715 | +109.2 / +13.4 | +22.2 / +7.0 | none | none |
 
-Release 1.3 adds spare cells to both levels; the cell areas and placed cells
-include them, and the spares take 0.0001 mW in a tile and 0.0002 mW in the
+Release 1.4 keeps every cell of release 1.3 in its place and changes 39 nets
+of the top, with 16 of its spares, in metal alone. Release 1.3 adds spare
+cells to both levels; the cell areas and placed cells include them, and the spares take 0.0001 mW in a tile and 0.0002 mW in the
 top. Release 1.2 keeps the tile of release 1.1 and rebuilds the top on the tile's
 anchored views, with the clock balanced again on global routes and the port
 registers clocked apart. The top's own power is sign-off's power at TT on the
@@ -220,7 +264,8 @@ release. Each release builds from its own commit with `make signoff`
 
 ![Routed top](doc/images/mxu_routed.png)
 
-The routed top of release 1.3 (425.088 x 223.56 um): the sixteen tiles, the
+The routed top of release 1.3 (425.088 x 223.56 um), which release 1.4
+keeps in every cell and changes in 39 nets: the sixteen tiles, the
 port register strip and control logic along the west edge, spines A and B, and
 the fabric bus over the east column. Signal wiring is shown, the supply mesh is
 not. The spare clusters are too small to show at this scale. The picture
@@ -230,58 +275,63 @@ comes from the release layout (`make pictures`).
 
 `signoff` is the installed sign-off command, and a level is signed off only
 when it reports SIGNOFF PASS. Unless a row says otherwise, a figure of release
-1.3 comes from the layouts that `make signoff` builds at `cb03d98`, and a
-figure of release 1.2 from those it builds at `524c6d6`. Runs are listed in `runs/runs.rst` and their records in
+1.4 comes from the layouts built from the files of `9c9ce99`, and a
+figure of release 1.3 from those it builds at `cb03d98`. Runs are listed in `runs/runs.rst` and their records in
 `runs/`.
 
-| Target | Limit | Release 1.3 (`cb03d98`) | Release 1.2 (`524c6d6`) | Run |
-|---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks with `--release` | SIGNOFF PASS, 28 checks with `--release` | `signoff run signoff/mxu_tile.toml --record`, `--release` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--release` | SIGNOFF PASS, 30 checks with `--release` | `signoff run signoff/mxu.toml --record`, `--release` |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | tile +108.4 ps, top +33.0 ps | tile +109.1 ps, top +45.2 ps | sign-off `slack` |
-| Hold at FF, 8 ps | >= 0 | tile +11.2 ps, top +11.4 ps | tile +13.1 ps, top +7.6 ps | sign-off `slack` |
-| Top's own power, workload at TT | recorded against 1.2; a rise beyond the spares' own explained | 22.73 mW, of it 0.0002 mW in the spares; the rise is in the buses across the larger die (`runs/spare-cells.rst`) | 22.36 mW (not met) | sign-off `power` less the tiles, `runs/top-power-hold.rst` |
-| Hold cells in the top | recorded against 1.2; a rise explained | 2,637, within the repair's swing (`runs/spare-cells.rst`) | 2,520 (not met) | `runs/top-power-hold.rst` |
-| Top cell area | recorded | 6,027.1 um2, 5,876.2 um2 without the spares | 5,964.7 um2 (not met, 0.2% over) | sign-off, `runs/top-power-hold.rst` |
-| Top laid out on the views that sign-off reads | one set | met | met: synthesis, layout, sign-off and hand-off read the anchored views | `flow/mxu/config.mk` |
-| Steady hold repair: two layouts with tile views 0.4 ps apart | within 10% (release 1.2's aim) | not tried again | 2,520 and 3,873 (not met) | `runs/top-power-hold.rst` |
-| Tile power, workload at TT | aim 2.73 mW (10% below 1.0) | 2.700 mW, 0.0001 mW of it in the spares | 2.658 mW | sign-off `power`, `runs/tile-power-area.rst` |
-| Tile cell area | aim 2,617 um2 (8% below 1.0) | 2,730.1 um2, 2,679.3 um2 without the spares (not met) | 2,679.7 um2 (not met) | sign-off, `runs/tile-power-area.rst` |
-| Hold cells a tile | aim 550 | 377 | 477 | `runs/tile-power-area.rst` |
-| Port registers near the mean clock arrival | 50 ps | tile 6.2 ps, top 31.2 ps | tile 36.8 ps, top 44.8 ps | sign-off `clocks` |
+| Target | Limit | Release 1.4 | Release 1.3 (`cb03d98`) | Run |
+| --- | --- | --- | --- | --- |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks with `--record` | SIGNOFF PASS, 28 checks with `--release` | `signoff run signoff/mxu_tile.toml --record`, `--release` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--record`, `frozen` among them; 31 with the record compared | SIGNOFF PASS, 30 checks with `--release` | `signoff run signoff/mxu.toml --record`, `--release` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | tile +108.4 ps, top +33.0 ps | tile +108.4 ps, top +33.0 ps | sign-off `slack` |
+| Hold at FF, 8 ps | >= 0 | tile +11.2 ps, top +11.4 ps | tile +11.2 ps, top +11.4 ps | sign-off `slack` |
+| Top's own power, workload at TT | recorded against 1.2; a rise beyond the spares' own explained | 22.73 mW, as release 1.3; the 16 used spares switch only at a CONFIG | 22.73 mW, of it 0.0002 mW in the spares; the rise is in the buses across the larger die (`runs/spare-cells.rst`) | sign-off `power` less the tiles, `runs/top-power-hold.rst` |
+| Hold cells in the top | recorded against 1.2; a rise explained | 2,637, release 1.3's cells | 2,637, within the repair's swing (`runs/spare-cells.rst`) | `runs/top-power-hold.rst` |
+| Top cell area | recorded | 6,027.1 um2, release 1.3's cells | 6,027.1 um2, 5,876.2 um2 without the spares | sign-off, `runs/top-power-hold.rst` |
+| Top laid out on the views that sign-off reads | one set | met | met | `flow/mxu/config.mk` |
+| Steady hold repair: two layouts with tile views 0.4 ps apart | within 10% (release 1.2's aim) | not tried again | not tried again | `runs/top-power-hold.rst` |
+| Tile power, workload at TT | aim 2.73 mW (10% below 1.0) | 2.700 mW, 0.0001 mW of it in the spares | 2.700 mW, 0.0001 mW of it in the spares | sign-off `power`, `runs/tile-power-area.rst` |
+| Tile cell area | aim 2,617 um2 (8% below 1.0) | 2,730.1 um2, 2,679.3 um2 without the spares (not met) | 2,730.1 um2, 2,679.3 um2 without the spares (not met) | sign-off, `runs/tile-power-area.rst` |
+| Hold cells a tile | aim 550 | 377 | 377 | `runs/tile-power-area.rst` |
+| Port registers near the mean clock arrival | 50 ps | tile 6.2 ps, top 31.2 ps | tile 6.2 ps, top 31.2 ps | sign-off `clocks` |
 | Port budgets (op 450, ld 500, st 500, cpl 400, fab 550 ps) | as written | met in the constraints | met in the constraints | sign-off `sdc` |
-| Outline | tile 4,675 um2, top 95,100 um2 | 4,627.8 um2, 95,033 um2 | 4,556.0 um2, 93,158 um2 | sign-off `goals` |
-| Timing views against the routed levels: every port, both modes, SS, TT and FF | 2 ps | pass: largest 0.98 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | pass: largest 0.87 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | `make check-handoff` |
-| Flat timing of both levels, every mode, SS and FF | >= 0 | setup +14.1 ps SS (at a `fab_in` port), hold +11.4 ps FF, functional mode; shift mode passes | setup +34.9 ps SS, hold +8.3 ps FF, functional mode; shift mode passes | `make check-flat-timing` on both sign-off runs |
+| Outline | tile 4,675 um2, top 95,100 um2 | 4,627.8 um2, 95,033 um2 | 4,627.8 um2, 95,033 um2 | sign-off `goals` |
+| Timing views against the routed levels: every port, both modes, SS, TT and FF | 2 ps | not yet run on the released top | pass: largest 0.98 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | `make check-handoff` |
+| Flat timing of both levels, every mode, SS and FF | >= 0 | not yet run on the released top | setup +14.1 ps SS (at a `fab_in` port), hold +11.4 ps FF, functional mode; shift mode passes | `make check-flat-timing` on both sign-off runs |
 | Throughput, sustained workload | >= 0.90 | 0.943 | 0.943 | bench `+test=workload`, sign-off `bench` |
 | C read to C write-back | <= 8 cycles | 7 | 7 | pipeline, `doc/specification.rst` |
 | Staging register to multiplier inputs | 3 cycles, every lane | 3 | 3 | pipeline, `doc/specification.rst` |
-| DPU stage slack spread after routing | <= 60 ps | 41.2 ps (slowest stage D4 at 108.1 ps) | 36.6 ps (slowest stage D4 at 108.4 ps) | `make stage-slack-tile` |
-| Flop fanout, broadcast, stall, select | <= 32 sinks | tile 25, top 25, routed | tile 25, top 18, routed | `make check-fanout` |
-| Duplicate registers paired in equivalence | every one | tile 3,292 of 3,292 (routed, 384 unused spares left out and listed); top 7,536 of 7,536 (routed, 1,196 unused spares left out and listed), 37 copies of clock gates, each mapped to its gate, with the checker's setting that allows copies of clock gates | tile 3,292 of 3,292 (routed); top 7,536 of 7,536 (routed), 46 copies of clock gates, each mapped to its gate, with the checker's setting that allows copies of clock gates (its key is in `tools/README.rst`) | `make check-equivalence` |
-| Scan chains, shifted through the routed netlists | every chain | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top; the spare flops on no chain | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top | `make check-scan` |
+| DPU stage slack spread after routing | <= 60 ps | 41.2 ps (slowest stage D4 at 108.1 ps) | 41.2 ps (slowest stage D4 at 108.1 ps) | `make stage-slack-tile` |
+| Flop fanout, broadcast, stall, select | <= 32 sinks | tile 25, top 25, routed | tile 25, top 25, routed | `make check-fanout` |
+| Duplicate registers paired in equivalence | every one | tile as release 1.3; top 7,536 of 7,536 against the current RTL (the released netlist, 1,177 unused spares left out and listed, the 16 used spares and 3 of their tie cells compared as cells), 37 copies of clock gates, each mapped to its gate | tile 3,292 of 3,292 (routed, 384 unused spares left out and listed); top 7,536 of 7,536 (routed, 1,196 unused spares left out and listed), 37 copies of clock gates, each mapped to its gate, with the checker's setting that allows copies of clock gates | `make check-equivalence` |
+| Scan chains, shifted through the routed netlists | every chain | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top; the spare flops on no chain | 2 x 1,621 a tile, 1,870/1,870/1,870/1,869 in the top; the spare flops on no chain | `make check-scan` |
 | Control outputs known after reset, four-state | no unknown | pass: top and tile RTL, synthesized tile | pass: top and tile RTL, synthesized tile | `make check-reset-sim` |
 | SLVT share | <= 35% | tile 0%, top 0% | tile 0%, top 0% | `make check-slvt-tile check-slvt-top` |
-| Tile utilization | 60% at start | 60% floorplan with the spares, 63% routed | 60% floorplan, 63% routed | `make check-floorplan-tile`, sign-off |
+| Tile utilization | 60% at start | 60% floorplan with the spares, 63% routed | 60% floorplan with the spares, 63% routed | `make check-floorplan-tile`, sign-off |
 | Plain channels | <= 12 um | 5.4 um | 5.4 um | `make check-floorplan-top` |
-| Static IR drop | 1% tile, 2% top | tile 0.24%, top 0.54% | tile 0.31%, top 0.70% | sign-off `ir` |
-| Placed cells | about 430,000, spares not counted | 302,350 without the spares (16 x 16,666 in the tiles, 35,694 in the top); 309,690 with them | 303,438 (16 x 16,767 in the tiles, 35,166 in the top) | sign-off `placement` |
-| Power, workload at TT | recorded | top 65.9 mW, of it 43.2 in the tiles; tile 2.700 mW | top 64.9 mW, of it 42.5 in the tiles; tile 2.658 mW | sign-off `power` |
+| Static IR drop | 1% tile, 2% top | tile 0.24%, top 0.54% | tile 0.24%, top 0.54% | sign-off `ir` |
+| Placed cells | about 430,000, spares not counted | 302,350 without the spares (16 x 16,666 in the tiles, 35,694 in the top); 309,690 with them | 302,350 without the spares (16 x 16,666 in the tiles, 35,694 in the top); 309,690 with them | sign-off `placement` |
+| Power, workload at TT | recorded | top 65.9 mW, of it 43.2 in the tiles; tile 2.700 mW | top 65.9 mW, of it 43.2 in the tiles; tile 2.700 mW | sign-off `power` |
 | Line and branch coverage | >= 90% | tile 100/100%, top 100/99.6% | tile 100/100%, top 100/99.6% | sign-off `coverage` |
 | Mutants caught | 85% and 70% | tile 30/30, 20/20; top 29/30, 20/20 | tile 30/30, 20/20; top 29/30, 20/20 | sign-off `mutants` |
-| Spare cells within reach of every register | 25 um to every cell of a whole cluster | tile 18.6 um, top 24.2 um | none | `make check-spares` |
-| Spare cells' share of the cell area | 1.5 to 3% | tile 1.86% (50.9 um2), top 2.50% (150.9 um2) | none | `make check-spares` |
-| Spare clock gates in each clock region of the top | at least one | 1 to 15 in each of the 11 regions | none | `make check-spares` |
-| Metal-only ECO trial, sign-off `frozen` with `base_layers` | pass; fails on a bad ECO | pass (0 cells changed, 4 nets rerouted); fails on a resized spare | none | `runs/metal-eco-trial.rst` |
-| One make call builds the same top as separate calls | byte for byte | met | not met | `runs/make-order.rst` |
-| A fresh checkout on a kept build reruns nothing | no stage | met: a fresh clone of `cb03d98` on the build of `8c7655b` remade no file | not met | `runs/make-order.rst` |
+| Spare cells within reach of every register | 25 um to every cell of a whole cluster | tile 18.6 um, top 24.2 um; the check counts the used spares too | tile 18.6 um, top 24.2 um | `make check-spares` |
+| Spare cells' share of the cell area | 1.5 to 3% | tile 1.86% (50.9 um2), top 2.50% (150.9 um2) | tile 1.86% (50.9 um2), top 2.50% (150.9 um2) | `make check-spares` |
+| Spare clock gates in each clock region of the top | at least one | 1 to 15 in each of the 11 regions | 1 to 15 in each of the 11 regions | `make check-spares` |
+| Metal-only ECO trial, sign-off `frozen` with `base_layers` | pass; fails on a bad ECO | not run again | pass (0 cells changed, 4 nets rerouted); fails on a resized spare | `runs/metal-eco-trial.rst` |
+| CONFIG with no lane present keeps the lane enable | a directed test that fails on the old RTL | `config_keep` passes on the RTL and under `gatesim` on the released netlist; 78 errors on release 1.3's RTL | not in the rule | bench `+test=config_keep`, sign-off `bench` and `gatesim` |
+| Release 1.4 in the top's metal alone: sign-off `frozen` with `base_layers` against release 1.3's routed top | pass | pass: 0 cells added, removed, resized or moved, 39 nets rerouted, 16 spares used | none | sign-off `frozen`, `runs/release-1.4-eco.rst` |
+| Slack through the nets that the ECO changed | >= 0, setup at SS and hold at FF | setup +63.5 ps (+300.7 before the ECO), hold +31.7 ps (+26.1 before) | none | `build/mxu/release/reports/slack.txt` |
+| Tile and base top against release 1.3 | byte for byte | met: both levels' DEF, netlist and GDS equal release 1.3's digests | none | `make release-top` |
+| One make call builds the same top as separate calls | byte for byte | met | met | `runs/make-order.rst` |
+| A fresh checkout on a kept build reruns nothing | no stage | met: a fresh clone of `cb03d98` on the build of `8c7655b` remade no file | met: a fresh clone of `cb03d98` on the build of `8c7655b` remade no file | `runs/make-order.rst` |
 
 ## Status
 
 The RTL is frozen. After commit `f141b88`, an RTL change needs a reason from a
 report, a review or a failing test, named in its commit message; commit
 `b8d57b7` bounds two queue selects that the paired equivalence check could
-not prove.
+not prove, and commit `68832fe` makes release 1.4's CONFIG rule (design
+review, finding C1).
 
 Closed:
 
@@ -336,6 +386,12 @@ Closed:
   a bad one (`runs/spare-cells.rst`, `runs/metal-eco-trial.rst`).
 - Every stage rebuilds by the content of its inputs, and one make call for
   both levels builds the same top as separate calls (`runs/make-order.rst`).
+- Release 1.4's CONFIG rule is made in the top's metal alone, with 16 spare
+  cells of release 1.3's layout. Sign-off's `frozen` check passes with
+  `base_layers`, and the released top equals the current RTL under
+  sign-off's `equiv` and `rtl` and the paired equivalence check. The bench's
+  `config_keep` test fails on release 1.3's RTL and passes on the released
+  top's netlist under sign-off's `gatesim` (`runs/release-1.4-eco.rst`).
 
 Open:
 
@@ -370,9 +426,15 @@ Open:
 - Sign-off times the top's shift mode with the tile's functional views, since
   its `[[macro]]` entry takes one Liberty file a corner. Flat timing covers
   shift mode across the levels.
-- The metal-only ECO flow was tried on the top with an inverter pair. No ECO
-  has clocked a spare flop yet, no tile ECO has been signed off, and no make
-  target carries a tile ECO into the top's GDS and timing views.
+- Release 1.4's ECO uses 16 NAND2, NOR2, OAI21, AO22 and OA22 spares of the
+  top. No ECO has clocked a spare flop yet, no tile ECO has been signed off,
+  and no make target carries a tile ECO into the top's GDS and timing views.
+- `make check-spares` counts a cluster as whole when every spare type is
+  placed in it, used or not. After release 1.4, cluster 08 has no NAND2,
+  OAI21, AO22 or OA22 left, cluster 06 no NAND2, OAI21 or OA22, and cluster
+  04 no AO22 (`runs/release-1.4-eco.rst`).
+- The bench runs 16 lanes, so the CONFIG rule for 12 lanes (a mask with bits
+  only at 12 to 15) was run only once by hand, outside the repository.
 - The top's farthest register lies 24.2 um from a whole spare cluster,
   against 25 um.
 
@@ -387,8 +449,11 @@ ASAP7 platform, and Python 3.
 |---|---|
 | `make ci` | the test command: model tests, generated cases, both benches with coverage and mutants, the tile through global placement with its checks and equivalence, early sign-off runs of both levels |
 | `make synth-tile place-tile final-tile views-tile` | the tile to GDS and its hand-off views |
-| `make synth-top place-top cts-top route-top final-top` | the top to GDS (see `flow/mxu/rules.mk`) |
-| `make eco-top views-top` | the repair of the routed top on its extraction (a stage that `final-top` also runs), then its hand-off views |
+| `make synth-top place-top cts-top route-top final-top` | the top to GDS from release 1.3's RTL, the base of the released top (see `flow/mxu/rules.mk`) |
+| `make eco-top` | the repair of the routed top on its extraction, a stage that `final-top` also runs |
+| `make release-top views-top` | the released top (the routed top with the release's metal-only ECO, in `build/mxu/release`), then its hand-off views |
+| `make synth-top-rtl` | the current RTL of the top synthesized alone, which sign-off and the equivalence check compare the released top with |
+| `make base-rtl base-digests` | write release 1.3's changed RTL files into `eco/mxu/base/rtl`, and the digests of a build's routed layouts into `eco/mxu/base/layout.sha256` (`eco/README.rst`) |
 | `make analysis-top` | the routed top's power by group (from a sign-off run, `TOP_POWER_RUN`), hold cells by cause and clock insertion by tap, for `runs/top-power-hold.rst` |
 | `make stage-slack-tile check-own` | the stage-slack report and the own checks: flop fanout, four-state reset, scan shift, flat timing, paired equivalence and the spare cells (for flat timing on a tile run kept in its own folder, add `FLAT_RUN_mxu_tile=FOLDER`) |
 | `make handoff` | both levels' hand-off files with a manifest in `build/handoff`, and the cross-check of the views |
@@ -431,5 +496,6 @@ with other work, the table says so.
 | `tools/` | everything that names the team's tools: synthesis script, make include, versions |
 | `scripts/checks/` | own checks that the sign-off command does not make |
 | `signoff/` | sign-off configurations, locked limits and open items |
+| `eco/` | metal-only ECO files and the base of the released top |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs, run records and `signoff.csv` |
