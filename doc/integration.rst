@@ -47,13 +47,16 @@ Folder              Content                                     Made by
                     and ``_fast`` are sign-off's
 ``sdc/``            constraints of the ``func`` and ``shift``   committed
                     modes
-``database/``       routed database and DEF as ``make``         ``release-top``
-                    rebuilds them
+``database/``       routed database and DEF as ``make``         ``release-top``,
+                    rebuilds them; ``base/mxu.def`` is the      ``final-top``
+                    routed top that the release's ECO
+                    started from
 ``reports/``        final timing, scan chains, flop fanout,     several
                     sign-off report (and the tile's stage
                     slack)
 ``runs/``           run records and the level's rows of         committed
                     ``runs/signoff.csv``
+``eco/``            the release's ECO file                      committed
 ``power/``          bump feed points of the supply mesh         committed
 ==================  ==========================================  ====================
 

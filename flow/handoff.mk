@@ -12,7 +12,9 @@ HANDOFF_SIGNOFF_mxu_tile ?= build/signoff/mxu_tile
 HANDOFF_SIGNOFF_mxu ?= build/signoff/mxu
 
 # Routed layouts: the tile's final one, and the released top, which is the
-# routed top with the release's metal-only ECO
+# routed top with the release's metal-only ECO. The routed top that the ECO
+# started from goes to database/base, since sign-off's frozen check judged
+# it too.
 HANDOFF_LAYOUT_mxu_tile := build/mxu_tile/final
 HANDOFF_DATABASE_mxu_tile := build/mxu_tile/orfs/results/asap7/mxu_tile/base/6_final.odb
 HANDOFF_TIMING_mxu_tile := build/mxu_tile/reports/final.txt
@@ -50,6 +52,7 @@ HANDOFF_FILES_mxu_tile = $(call handoff_views,mxu_tile,views-tile,final-tile,glo
 	reports/stage_slack.txt=build/mxu_tile/reports/stage_slack.txt=stage-slack-tile \
 	$(foreach record,$(HANDOFF_RUNS_mxu_tile),runs/$(record)=runs/$(record)=committed)
 HANDOFF_FILES_mxu = $(call handoff_views,mxu,views-top,release-top,place-top) \
+	database/base/mxu.def=build/mxu/final/mxu.def=final-top \
 	eco/$(TOP_RELEASE_ECO).eco=eco/mxu/$(TOP_RELEASE_ECO).eco=committed \
 	reports/eco_net_slack.txt=build/mxu/release/reports/slack.txt=release-top \
 	power/mxu_power.toml=signoff/mxu_power.toml=committed \
