@@ -226,15 +226,15 @@ at zero clock slew.
 ============  ============  =================  ===================  =================
 Level         Corner        Mean arrival (ps)  View, earliest (ps)  View, latest (ps)
 ============  ============  =================  ===================  =================
-``mxu``       slow (SS)     468.5              388.9                486.2
+``mxu``       slow (SS)     468.5              389.0                486.2
 ``mxu``       typical (TT)  351.1              295.6                370.2
-``mxu``       fast (FF)     284.5              241.9                304.1
+``mxu``       fast (FF)     284.6              241.9                304.1
 ``mxu_tile``  slow (SS)     207.2              169.1                209.0
 ``mxu_tile``  typical (TT)  145.9              118.7                149.0
 ``mxu_tile``  fast (FF)     111.4              89.6                 115.3
 ============  ============  =================  ===================  =================
 
-The block's port registers lie within 31.2 ps of the mean arrival at every
+The block's port registers lie within 31.1 ps of the mean arrival at every
 corner (sign-off ``clocks``).
 
 .. end of table clock

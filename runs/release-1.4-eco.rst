@@ -218,4 +218,8 @@ Not checked
 placed in it, and does not ask whether a spare is used, so its reach figure
 is the same before and after the ECO. After the ECO no spare NAND2, OAI21,
 AO22 or OA22 is left in cluster 08, and no NAND2, OAI21 or OA22 in cluster
-06. The 12-lane behaviour of the rule was run only by hand.
+06. The 12-lane behaviour of the rule was run only by hand. The flat timing
+check (``make check-flat-timing`` on both sign-off runs) passes with +11.6 ps
+of setup at SS on ``fab_in[19]`` to ``u_fabric.fabric_q[19]``, a path outside
+the change, where release 1.3's record reads +14.1 ps; the difference was
+not looked into.

@@ -492,6 +492,107 @@ in 13 seconds and printed nothing: no stamp changed and no file was remade.
 With ``--trace`` it listed 34 targets, each a stamp checked for its
 ``FORCE`` prerequisite.
 
+Release 1.4
+-----------
+
+Release 1.4 (commit ``56065bc``) keeps release 1.3's tile and builds the top
+as release 1.3's routed top with a metal-only ECO (``runs/release-1.4-eco.rst``).
+Its layout is built from release 1.3's RTL, and ``make release-top`` checks
+both levels' routed DEF, netlist and GDS against release 1.3's digests
+(``eco/mxu/base/layout.sha256``) before it applies the ECO.
+
+Two fresh-clone builds came first and were stopped. A clone of ``9c9ce99``,
+the release's flow, ran ``make signoff`` from an empty build folder beside
+the whole sign-off runs with ``--record``, a CI run and the hand-off, at a
+load of 15 to 42. It rebuilt release 1.3's layouts of both levels (all six
+digests OK), applied the ECO, giving the released top that sign-off had
+judged (DEF ``752ec288``, netlist ``717691bb``, GDS ``3fdd3612``), and
+passed the tile's sign-off with 28 checks. It was stopped in the top's DRC
+after 2 hours 16 minutes, once the release's own clone ran. A clone of
+``2d47bba`` was stopped in its tile sign-off after 20 minutes, because
+``make handoff`` on that commit failed: sign-off's ``frozen`` check names the
+routed base's DEF among the files it judged, and the hand-off had no copy of
+it. ``56065bc`` hands it off as ``database/base/mxu.def`` and changes no file
+that the build reads.
+
+The fresh-clone build of ``56065bc`` ran ``make signoff`` in one command with
+an empty build folder on the machine of 15 cores and 47 GB (Intel Xeon at
+2.00 GHz), four threads a flow stage. It ran beside the release's two
+``--release`` runs, a CI run and the rebuild of release 1.3 below, at a load
+near 30 for most of its second hour. It took 2 hours 7 minutes 31 seconds
+(533% of a core on average, 11.4 GB at most in one process) and ended ``make
+signoff: every step passed``.
+
+=================================  ===========================================
+Step                               Result
+=================================  ===========================================
+Tile to GDS and views              built; DEF, netlist and GDS equal release
+                                   1.3's
+Tile sign-off                      SIGNOFF PASS, 28 checks; setup +108.4 ps SS,
+                                   hold +11.2 ps FF, 4,627.8 um2, 2.700 mW
+Top to GDS, release 1.3's layout   built; DEF, netlist and GDS equal release
+                                   1.3's (the base check printed OK for all
+                                   six files)
+Released top (ECO), views          built; DEF ``752ec288``, netlist
+                                   ``717691bb``, GDS ``3fdd3612``
+Top sign-off                       SIGNOFF PASS, 31 checks, ``frozen`` among
+                                   them; setup +33.0 ps SS, hold +11.4 ps FF,
+                                   95,033 um2, 65.93 mW
+Stage slack of the tile            spread 41.2 ps, limit 60
+Flop fanout                        pass, synthesized and routed, both levels
+Four-state reset                   pass: top and tile RTL, synthesized tile
+Scan shift                         pass, both levels
+Flat timing                        pass, func and shift at SS and FF; func
+                                   setup +11.6 ps SS (``fab_in[19]``), hold
+                                   +11.4 ps FF
+Paired equivalence                 tile 3,292 of 3,292; top 7,536 of 7,536
+                                   against the current RTL, with 37 copies
+                                   of clock gates
+Spares                             0 failures; farthest register 18.6 um
+                                   (tile) and 24.2 um (top)
+Floorplan checks                   0 failures at both levels
+SLVT share                         0% at both levels
+Bump feed points                   equal to the committed ones
+=================================  ===========================================
+
+The whole sign-off runs with ``--release`` ran in that clone of
+``56065bc``, on its build:
+
+==================================================  ===========================================
+Run                                                 Verdict
+==================================================  ===========================================
+``signoff run signoff/mxu_tile.toml --release``     SIGNOFF PASS, 28 checks (9 min 39 s);
+                                                    record 14 of 14 within 2%
+``signoff run signoff/mxu.toml --release``          SIGNOFF PASS, 31 checks, ``frozen`` among
+                                                    them (1 h 16 min 17 s, beside the build,
+                                                    at low priority for its last 25 minutes);
+                                                    record 22 of 22 within 2%
+==================================================  ===========================================
+
+``make handoff`` then ran in the same clone on those two runs
+(``HANDOFF_SIGNOFF_mxu_tile=build/signoff/rel14-tile`` and
+``HANDOFF_SIGNOFF_mxu=build/signoff/rel14-top``) and passed in 4 min 17 s:
+84 files, the routed top that the ECO started from
+(``database/base/mxu.def``) and the ECO file among them, both sign-off runs
+PASS with their layout, view and constraint files equal to the copies (10 at
+the top, the base DEF included, and 4 at the tile), no pin fault in either
+LEF, and every timing view within 2 ps of its routed level in both modes and
+at SS, TT and FF (largest 0.98 ps, the top's clock-to-output at SS).
+
+``.ci/run`` on clean clones with an empty ``HOME`` ended ``ci: 10 passed, 0
+failed``: on ``2d47bba`` in 36 minutes 16 seconds and on ``56065bc`` in 41
+minutes 46 seconds, both beside the builds above.
+
+Release 1.3 from its commit
+---------------------------
+
+A fresh clone checked out at ``cb03d98`` (release 1.3), with an empty build
+folder, ran ``make final-tile final-top`` in 33 min 42 s beside release
+1.4's clone. The tile's DEF, netlist and GDS (``acd5e53a``, ``73e38bdd``,
+``031c69ec``) and the top's (``dc16ef37``, ``229fa86e``, ``51fae632``) equal
+release 1.3's, so release 1.3 still builds from its own commit. Sign-off was
+not run on that clone.
+
 Release 1.2 from its commit
 ---------------------------
 

@@ -98,6 +98,11 @@ lane enable ECO, try 3       mxu       final           +32.5     0         +11.4
 lane enable ECO, release     mxu       final           +32.5     0         +11.4                0    6,022       release-1.4-eco.rst
 top sign-off, 9c9ce99        mxu       sign-off        +33.0     0         +11.4                0    6,027       release-1.4-eco.rst
 tile sign-off, 9c9ce99       mxu_tile  sign-off        +108.4    0         +11.2      0         0    2,730       release-1.4-eco.rst
+fresh clone 56065bc, tile    mxu_tile  sign-off        +108.4    0         +11.2      0         0    2,730       release-build.rst
+fresh clone 56065bc, top     mxu       sign-off        +33.0     0         +11.4                0    6,027       release-build.rst
+tile --release, 56065bc      mxu_tile  sign-off        +108.4    0         +11.2      0         0    2,730       release-build.rst
+top --release, 56065bc       mxu       sign-off        +33.0     0         +11.4                0    6,027       release-build.rst
+clone cb03d98, top           mxu       final           +32.5     0         +11.4                0    6,022       release-build.rst
 ===========================  ========  ==============  ========  ========  =========  ========  ===  ==========  ===================
 
 (1) Gcell edges over the capacity that the router keeps after its layer

@@ -11,8 +11,8 @@ cells alone, and the tile is hardened once and placed sixteen times.
 
 ## Release 1.4
 
-Release 1.4 changes one rule of the interface and makes the change in the
-top's metal layers alone:
+Release 1.4 is commit `56065bc`. It changes one rule of the interface and
+makes the change in the top's metal layers alone:
 
 - A CONFIG whose lane enable mask enables none of the lanes present keeps
   the lane enable that it finds. It still replaces the k-quads and the C
@@ -40,16 +40,19 @@ top's metal layers alone:
   follows the kept mask. The random cases were generated again from the new
   model, and every other test is unchanged.
 
-Both levels pass the whole sign-off run with `--record` on the layouts built
-from the files of `9c9ce99`, which the release keeps: the tile with 27
-checks and release 1.3's figures, the top with 30 checks, `frozen` among
-them. A first run on the same layouts, which compared the top's figures
-with release 1.3's record, passed 31 checks with every figure within 2%. The
-record takes the top's new synthesis count (18,636 cells) and 332 um more
-wire. A fresh clone of
-`9c9ce99` with an empty `build/` rebuilt release 1.3's layouts of both levels
-byte for byte and then the released top, whose DEF, netlist and GDS equal
-those that sign-off judged (`runs/release-1.4-eco.rst`).
+Both levels are signed off on this commit: the installed `signoff` command
+gives SIGNOFF PASS for the tile and the top with `--release` (tile 28 checks,
+top 31 with `frozen`, nothing pending, the record within 2%). `make signoff`
+in a fresh clone of `56065bc` rebuilds release 1.3's layouts of both levels
+byte for byte from the committed files, applies the ECO, signs both levels
+off and runs the own checks in 2 hours 7 minutes 31 seconds on a 15-core
+machine, four threads a stage, beside both `--release` runs, a CI run and a
+rebuild of release 1.3 (`runs/release-build.rst`). The released top's DEF,
+netlist and GDS equal those that sign-off judged with `--record`. `make
+handoff` passes on the two `--release` runs (84 files, the ECO's base and
+file among them, every view within 0.98 ps of its routed level).
+Release 1.3 still builds from its commit: a fresh clone of `cb03d98` rebuilt
+its DEF, netlist and GDS files byte for byte.
 
 ## Release 1.3
 
@@ -238,7 +241,7 @@ cannot show at a port.
 
 | Release | Commit | Tile power (mW, TT) | Top's own power (mW, TT) | Tile cell area (um2) | Top cell area (um2) | Placed cells, tile / top | Top hold cells | Tile setup / hold (ps) | Top setup / hold (ps) | Spare cells, tile / top | Spare area (um2), tile / top |
 |---|---|---|---|---|---|---|---|---|---|---|---|
-| 1.4 | this release | 2.700 | 22.73 | 2,730.1 | 6,027.1 | 17,050 / 36,890 | 2,637 | +108.4 / +11.2 | +33.0 / +11.4 | 384 / 1,196, 16 of the top's in use | 50.9 / 150.9 |
+| 1.4 | `56065bc` | 2.700 | 22.73 | 2,730.1 | 6,027.1 | 17,050 / 36,890 | 2,637 | +108.4 / +11.2 | +33.0 / +11.4 | 384 / 1,196, 16 of the top's in use | 50.9 / 150.9 |
 | 1.3 | `cb03d98` | 2.700 | 22.73 | 2,730.1 | 6,027.1 | 17,050 / 36,890 | 2,637 | +108.4 / +11.2 | +33.0 / +11.4 | 384 / 1,196 | 50.9 / 150.9 |
 | 1.2 | `524c6d6` | 2.658 | 22.36 | 2,679.7 | 5,964.7 | 16,767 / 35,166 | 2,520 | +109.1 / +13.1 | +45.2 / +7.6 | none | none |
 | 1.1.1 | `6d6ac83` | 2.658 | 23.16 | 2,679.7 | 5,952.6 | 16,767 / 37,382 | 2,672 | +109.1 / +13.1 | +32.5 / +6.0 | none | none |
@@ -275,14 +278,14 @@ comes from the release layout (`make pictures`).
 
 `signoff` is the installed sign-off command, and a level is signed off only
 when it reports SIGNOFF PASS. Unless a row says otherwise, a figure of release
-1.4 comes from the layouts built from the files of `9c9ce99`, and a
+1.4 comes from the layouts that `make signoff` builds at `56065bc`, and a
 figure of release 1.3 from those it builds at `cb03d98`. Runs are listed in `runs/runs.rst` and their records in
 `runs/`.
 
-| Target | Limit | Release 1.4 | Release 1.3 (`cb03d98`) | Run |
+| Target | Limit | Release 1.4 (`56065bc`) | Release 1.3 (`cb03d98`) | Run |
 | --- | --- | --- | --- | --- |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks with `--record` | SIGNOFF PASS, 28 checks with `--release` | `signoff run signoff/mxu_tile.toml --record`, `--release` |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks with `--record`, `frozen` among them; 31 with the record compared | SIGNOFF PASS, 30 checks with `--release` | `signoff run signoff/mxu.toml --record`, `--release` |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks with `--release` | SIGNOFF PASS, 28 checks with `--release` | `signoff run signoff/mxu_tile.toml --record`, `--release` |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks with `--release`, `frozen` among them | SIGNOFF PASS, 30 checks with `--release` | `signoff run signoff/mxu.toml --record`, `--release` |
 | Setup at SS, 1.0 GHz, 5% OCV, 30 ps | >= 0 | tile +108.4 ps, top +33.0 ps | tile +108.4 ps, top +33.0 ps | sign-off `slack` |
 | Hold at FF, 8 ps | >= 0 | tile +11.2 ps, top +11.4 ps | tile +11.2 ps, top +11.4 ps | sign-off `slack` |
 | Top's own power, workload at TT | recorded against 1.2; a rise beyond the spares' own explained | 22.73 mW, as release 1.3; the 16 used spares switch only at a CONFIG | 22.73 mW, of it 0.0002 mW in the spares; the rise is in the buses across the larger die (`runs/spare-cells.rst`) | sign-off `power` less the tiles, `runs/top-power-hold.rst` |
@@ -293,11 +296,11 @@ figure of release 1.3 from those it builds at `cb03d98`. Runs are listed in `run
 | Tile power, workload at TT | aim 2.73 mW (10% below 1.0) | 2.700 mW, 0.0001 mW of it in the spares | 2.700 mW, 0.0001 mW of it in the spares | sign-off `power`, `runs/tile-power-area.rst` |
 | Tile cell area | aim 2,617 um2 (8% below 1.0) | 2,730.1 um2, 2,679.3 um2 without the spares (not met) | 2,730.1 um2, 2,679.3 um2 without the spares (not met) | sign-off, `runs/tile-power-area.rst` |
 | Hold cells a tile | aim 550 | 377 | 377 | `runs/tile-power-area.rst` |
-| Port registers near the mean clock arrival | 50 ps | tile 6.2 ps, top 31.2 ps | tile 6.2 ps, top 31.2 ps | sign-off `clocks` |
+| Port registers near the mean clock arrival | 50 ps | tile 6.2 ps, top 31.1 ps | tile 6.2 ps, top 31.2 ps | sign-off `clocks` |
 | Port budgets (op 450, ld 500, st 500, cpl 400, fab 550 ps) | as written | met in the constraints | met in the constraints | sign-off `sdc` |
 | Outline | tile 4,675 um2, top 95,100 um2 | 4,627.8 um2, 95,033 um2 | 4,627.8 um2, 95,033 um2 | sign-off `goals` |
-| Timing views against the routed levels: every port, both modes, SS, TT and FF | 2 ps | not yet run on the released top | pass: largest 0.98 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | `make check-handoff` |
-| Flat timing of both levels, every mode, SS and FF | >= 0 | not yet run on the released top | setup +14.1 ps SS (at a `fab_in` port), hold +11.4 ps FF, functional mode; shift mode passes | `make check-flat-timing` on both sign-off runs |
+| Timing views against the routed levels: every port, both modes, SS, TT and FF | 2 ps | pass: largest 0.98 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF, the top's views written from the released top | pass: largest 0.98 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | `make check-handoff` |
+| Flat timing of both levels, every mode, SS and FF | >= 0 | setup +11.6 ps SS (at `fab_in[19]`), hold +11.4 ps FF, functional mode; shift mode passes | setup +14.1 ps SS (at a `fab_in` port), hold +11.4 ps FF, functional mode; shift mode passes | `make check-flat-timing` on both sign-off runs |
 | Throughput, sustained workload | >= 0.90 | 0.943 | 0.943 | bench `+test=workload`, sign-off `bench` |
 | C read to C write-back | <= 8 cycles | 7 | 7 | pipeline, `doc/specification.rst` |
 | Staging register to multiplier inputs | 3 cycles, every lane | 3 | 3 | pipeline, `doc/specification.rst` |
@@ -435,6 +438,10 @@ Open:
   04 no AO22 (`runs/release-1.4-eco.rst`).
 - The bench runs 16 lanes, so the CONFIG rule for 12 lanes (a mask with bits
   only at 12 to 15) was run only once by hand, outside the repository.
+- The flat timing of release 1.4 gives +11.6 ps of setup at SS on
+  `fab_in[19]` to `u_fabric.fabric_q[19]`, a path that the ECO does not
+  touch, where release 1.3's record reads +14.1 ps at a `fab_in` port. Both
+  builds of release 1.4 give +11.6 ps. The cause was not looked into.
 - The top's farthest register lies 24.2 um from a whole spare cluster,
   against 25 um.
 
@@ -474,6 +481,7 @@ with other work, the table says so.
 
 | Commit | Wall time | Machine | Run |
 |---|---|---|---|
+| `56065bc` (release 1.4) | 2 h 7 min 31 s | 15 cores, 47 GB; shared with both `--release` runs, a CI run and a rebuild of release 1.3 (load near 30 in its second hour) | `runs/release-build.rst` |
 | `cb03d98` (release 1.3) | 2 h 2 min 13 s | 15 cores, 47 GB, a newly laid machine of the same kind; alone for 47 minutes, then shared with both `--release` runs (load near 30) | `runs/release-build.rst` |
 | `8c7655b` | 61 min 21 s (the own floorplan checks failed) | 15 cores, 47 GB, shared for its first 34 minutes with both `--release` runs | `runs/release-build.rst` |
 | `524c6d6` (release 1.2) | 61 min 31 s | 15 cores, 47 GB, shared with both `--release` runs, a hand-off and a rebuild of release 1.1.1 | `runs/release-build.rst` |
