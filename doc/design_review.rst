@@ -92,8 +92,8 @@ or run that covers it. Bench runs are named as the testbench names them.
      - RD also unpacks the operands, adds the product exponents and recodes
        the multipliers, WB also rounds and packs, and the D stages carry equal
        logic. One spare cycle (D6) remains within the 8-cycle limit.
-     - stage slack report (scripts/checks/stage_slack.py) after placement and
-       after routing at SS
+     - stage slack report (scripts/checks/stage_slack.tcl, make
+       stage-slack-tile) after placement and after routing at SS
    * - R7
      - Sign-off takes the locked cell count as the planned size and allows 1.5
        times it, so the locked 52,000 and 28,000 pass synthesized counts up to

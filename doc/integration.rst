@@ -290,26 +290,27 @@ block on M7 over the east column of tiles, in a corridor from x = 355.536 um
 to x = 400.032 um. Its one register stage is on ``clk`` and stands in the
 channel between tile rows 1 and 2, at mid-height, so each half of the path
 is about 110 um of M7 with a buffer in the spine that it crosses.
-``fab_out`` is ``fab_in`` delayed by exactly one cycle, on every edge, with no
-reset, no clock gate and no stall, and it keeps running while the unit is in
-reset. With the 550 ps budgets each half keeps 420 ps of the cycle after the
-setup uncertainty. Inside the block every M7 track of the corridor that is
-not a bit's own is blocked over the tile rows, and its broadcast and control
-wires never use M7 there. Drive ``fab_in`` and take ``fab_out`` at their pins
-only, in line with the corridor.
+In functional mode ``fab_out`` is ``fab_in`` delayed by exactly one cycle, on
+every edge, with no reset, no clock gate and no stall, and it keeps running
+while the unit is in reset. In shift mode the stage's flops are on the scan
+chains, and ``fab_out`` shows chain data. With the 550 ps budgets each half
+keeps 420 ps of the cycle after the setup uncertainty. Inside the block every
+M7 track of the corridor that is not a bit's own is blocked over the tile
+rows, and its broadcast and control wires never use M7 there. Drive ``fab_in``
+and take ``fab_out`` at their pins only, in line with the corridor.
 
 Reset
 =====
 
-``rst_n`` is active low and synchronous to ``clk``. The block registers it
-and passes it through a spine register to each tile's reset register, so
-every tile follows the pin three cycles later. While ``rst_n`` is low, and
-until every tile is out of reset, ``op_ready``, ``ld_ready``, ``st_valid`` and
+``rst_n`` is active low and synchronous to ``clk``. The block registers it and
+passes it through a spine register to each tile's reset register, so every
+tile follows the pin three cycles later. While ``rst_n`` is low, and until
+every tile is out of reset, ``op_ready``, ``ld_ready``, ``st_valid`` and
 ``cpl_valid`` stay low. If ``rst_n`` is first low in cycle x, they are low
-from x+1, and if it is high again from cycle y, ``op_ready`` rises in y+4 at
-the earliest. A reset discards every queued and in-flight operation and every
-store beat not yet taken, and leaves the register file undefined. Wait for
-``op_ready`` rather than count cycles.
+from x+1, and if it is high again from cycle y, ``op_ready`` rises in y+4. A
+reset discards every queued and in-flight operation and every store beat not
+yet taken, and leaves the register file undefined. Wait for ``op_ready``
+rather than count cycles.
 
 Scan
 ====
@@ -471,7 +472,8 @@ must obey" and "Reset". In short:
 * Keep the store link moving without waiting for the load link. ``st_ready``
   must not depend on load beats being taken, or both links can hang.
 * Load the next product's B rows before its A rows. The result is the same,
-  but with A first a product takes about 39 cycles instead of 32.
+  but with A first a product takes 39 cycles instead of 33 with 16 lanes (33
+  instead of 25 with 12).
 * Never issue a tile product whose C group overlaps its A or B group, and keep
   the tags of outstanding operations distinct.
 * Follow ``op_ready``. The block keeps it low while 16 operations are

@@ -141,9 +141,10 @@ accepted. If such a LOAD is accepted in cycle a, then in every cycle in which
 it is the oldest waiting LOAD, ld_ready is low before a+3 and high from a+3 on,
 up to the cycle in which its beat is taken. The beats of such LOADs are
 therefore taken in consecutive cycles when they are offered so, even while
-st_ready is low and the unit is frozen. For any other LOAD, ld_ready rises once
-the older accesses to its register have happened, in a cycle that depends on
-the pipeline.
+st_ready is low and the unit is frozen. For any other LOAD accepted in cycle
+a, ld_ready rises once the older accesses to its register have happened, in a
+cycle that depends on the pipeline, but no later than a+3 or the second cycle
+after every older operation has returned its tag, whichever is later.
 
 Semantics and completion
 ========================
@@ -167,10 +168,13 @@ CONFIG     it has been applied
 Every accepted operation returns its tag exactly once on cpl_tag, one tag a
 cycle, with cpl_valid high. A tag returns at the earliest in the cycle after
 its operation finishes, so a STORE's tag never appears before its beat has
-been taken. Tags pass through a queue and come back in about the order in
-which their operations finish, but the order is free. Up to four operations
-(one of each kind) can finish in one cycle, and the core must not rely on any
-order among the tags.
+been taken. When no other tag waits, a tag returns in the cycle after its
+operation finishes, and a STORE's in the second cycle after its beat is taken.
+With no older operation outstanding, a STORE accepted in cycle a offers its
+beat in a+8, and a CONFIG returns its tag in a+2. Tags pass through a queue
+and come back in about the order in which their operations finish, but the
+order is free. Up to four operations (one of each kind) can finish in one
+cycle, and the core must not rely on any order among the tags.
 
 op_ready is high while a queue entry is free, fewer than 16 operations are
 outstanding (accepted and not yet returned on cpl_tag) and the unit is out of
@@ -193,8 +197,8 @@ What the core must obey
 * Load the next product's B rows before its A rows. The order does not change
   any result, but each B register is free for only eight cycles between its
   last read by the running product and its first read by the next one. With A
-  first, B waits behind the last A pair and a product takes about 39 cycles
-  instead of 32.
+  first, B waits behind the last A pair and a product takes 39 cycles instead
+  of 33 with 16 lanes (33 instead of 25 with 12).
 * Expect at most 16 outstanding operations. The unit keeps op_ready low at 16,
   so a core that follows op_ready needs no count of its own.
 
@@ -263,19 +267,23 @@ Every lane goes through a reset in the same way, however, and lanes that were
 alike before it are alike after it. They hold equal values in each register,
 so a STORE returns equal words for them. Two lanes are alike when, since the
 previous reset, every load beat carried the same word for both, all 32
-registers were loaded before the first tile product, every tile product had
-both lanes enabled or both disabled, and at least one had them enabled.
+registers were loaded by LOADs that were accepted before the first tile
+product and returned their tags before the reset, every tile product had both
+lanes enabled or both disabled, and at least one that had them enabled
+returned its tag before the reset. A reset of any length keeps alike lanes
+alike.
 
 If rst_n is first low in cycle x, op_ready, ld_ready, st_valid and cpl_valid
 are low from cycle x+1 on. A transfer at the end of cycle x is discarded with
-everything else. If rst_n is high again from cycle y on, the four stay low
-until every tile is out of reset. The reset reaches the tiles through three
-registers, so op_ready rises in cycle y+4 at the earliest, and an operation
-offered in the first cycle in which op_ready is high is accepted. ld_ready
-rises only when a LOAD accepted after the reset is waiting for its beat, so
-no beat is taken from x+1 until then. st_valid and cpl_valid rise when a beat
-or a tag is ready. A core or testbench must wait for op_ready rather than
-count cycles.
+everything else. A store beat taken at the end of cycle x carries its
+register's value, but its STORE is discarded and its tag does not return. If
+rst_n is high again from cycle y on, the four stay low until every tile is out
+of reset. The reset reaches the tiles through three registers, so op_ready
+rises in cycle y+4, and an operation offered in the first cycle in which
+op_ready is high is accepted. ld_ready rises only when a LOAD accepted after
+the reset is waiting for its beat, so no beat is taken from x+1 until then.
+st_valid and cpl_valid rise when a beat or a tag is ready. A core or testbench
+must wait for op_ready rather than count cycles.
 
 The unit cannot tell which LOAD a beat belongs to, because beats carry no tag.
 The core and the load-store unit must therefore drop the tags of the
@@ -291,9 +299,11 @@ The fabric stage keeps running through reset.
 Fabric bus
 ==========
 
-fab_out is fab_in delayed by exactly one clk cycle, on every edge, with no
-reset, no clock gate and no stall. Its value after power-up is undefined until
-the first edge. The unit does not use the bus.
+In functional mode fab_out is fab_in delayed by exactly one clk cycle, on
+every edge, with no reset, no clock gate and no stall. In shift mode the
+stage's flops are on the scan chains, and fab_out shows chain data. Its value
+after power-up is undefined until the first edge. The unit does not use the
+bus.
 
 Scan
 ====

@@ -285,7 +285,9 @@ younger step are dropped before their A and C reads, they become idle slots,
 and issue starts again from that step. A C pair is read again at least 7
 cycles after its previous read. With seven or eight C pairs the steps run
 without gaps, and with fewer the sequencer inserts idle steps, so a k-quad
-round takes max(P, 7) cycles.
+round takes max(P, 7) cycles. A product that reads an earlier product's C
+registers as A or B starts once their write-backs have landed; its spacing has
+no fixed figure.
 
 Read-out slots are shared by product steps and stores, and a product step
 goes first. A store therefore takes a slot that no product step needs. Because
@@ -422,8 +424,7 @@ undefined afterwards. Each lane computes them from its own registers and
 pipeline and the common B block, though, so lanes in the same state before a
 reset are in the same state after it. The interface document states when two
 lanes count as alike, and the ``reset_mid`` run checks it after a reset of 12
-cycles, long enough for results computed during the reset to reach the
-register file.
+cycles.
 
 op_ready, ld_ready, st_valid and cpl_valid are low from the cycle after rst_n
 is first low. After rst_n rises they stay low until the top has counted the 3
@@ -863,11 +864,11 @@ Budgets
        workload
 
 The sustained workload is a K-chained GEMM of at least 32 tile products into
-one C group. Each product's B rows and then its A rows are loaded while the
-previous product runs, and C is stored at the end. The testbench prints
-``FIGURE lanes``, ``FIGURE workload_macs`` and ``FIGURE workload_cycles`` (from
-the first operation accepted to the last completion), and the efficiency is
-workload_macs / (8 x lanes x workload_cycles).
+one C group; the testbench's has 64. Each product's B rows and then its A rows
+are loaded while the previous product runs, and C is stored at the end. The
+testbench prints ``FIGURE lanes``, ``FIGURE workload_macs`` and ``FIGURE
+workload_cycles`` (from the first operation accepted to the last completion),
+and the efficiency is workload_macs / (8 x lanes x workload_cycles).
 
 The sign-off command judges each level. The project's own scripts cover scan
 shift through every chain, a four-state reset simulation, flat timing across

@@ -301,7 +301,7 @@ figure of release 1.3 from those it builds at `cb03d98`. Runs are listed in `run
 | Outline | tile 4,675 um2, top 95,100 um2 | 4,627.8 um2, 95,033 um2 | 4,627.8 um2, 95,033 um2 | sign-off `goals` |
 | Timing views against the routed levels: every port, both modes, SS, TT and FF | 2 ps | pass: largest 0.98 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF, the top's views written from the released top | pass: largest 0.98 ps at 40 ps and 20 fF, 0.00 ps at 0 ps and 5 fF | `make check-handoff` |
 | Flat timing of both levels, every mode, SS and FF | >= 0 | setup +11.6 ps SS (at `fab_in[19]`), hold +11.4 ps FF, functional mode; shift mode passes | setup +14.1 ps SS (at a `fab_in` port), hold +11.4 ps FF, functional mode; shift mode passes | `make check-flat-timing` on both sign-off runs |
-| Throughput, sustained workload | >= 0.90 | 0.943 | 0.943 | bench `+test=workload`, sign-off `bench` |
+| Throughput, sustained workload (64 products) | >= 0.90 | 0.943 | 0.943 | bench `+test=workload`, sign-off `bench` |
 | C read to C write-back | <= 8 cycles | 7 | 7 | pipeline, `doc/specification.rst` |
 | Staging register to multiplier inputs | 3 cycles, every lane | 3 | 3 | pipeline, `doc/specification.rst` |
 | DPU stage slack spread after routing | <= 60 ps | 41.2 ps (slowest stage D4 at 108.1 ps) | 41.2 ps (slowest stage D4 at 108.1 ps) | `make stage-slack-tile` |
@@ -438,6 +438,10 @@ Open:
   04 no AO22 (`runs/release-1.4-eco.rst`).
 - The bench runs 16 lanes, so the CONFIG rule for 12 lanes (a mask with bits
   only at 12 to 15) was run only once by hand, outside the repository.
+- With 12 lanes, which are not built, the bench run once outside the
+  repository gives a product every 25 cycles (33 with A before B) and 0.893
+  over 32 products, below 0.90, against 0.925 over its 64. With 16 lanes 32
+  products give 0.918.
 - The flat timing of release 1.4 gives +11.6 ps of setup at SS on
   `fab_in[19]` to `u_fabric.fabric_q[19]`, a path that the ECO does not
   touch, where release 1.3's record reads +14.1 ps at a `fab_in` port. Both
