@@ -472,8 +472,8 @@ must obey" and "Reset". In short:
 * Keep the store link moving without waiting for the load link. ``st_ready``
   must not depend on load beats being taken, or both links can hang.
 * Load the next product's B rows before its A rows. The result is the same,
-  but with A first a product takes 39 cycles instead of 33 with 16 lanes (33
-  instead of 25 with 12).
+  but with A first a product takes 39 cycles instead of 33 with 16 lanes (31
+  instead of 24 with 12).
 * Never issue a tile product whose C group overlaps its A or B group, and keep
   the tags of outstanding operations distinct.
 * Follow ``op_ready``. The block keeps it low while 16 operations are

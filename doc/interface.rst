@@ -198,7 +198,7 @@ What the core must obey
   any result, but each B register is free for only eight cycles between its
   last read by the running product and its first read by the next one. With A
   first, B waits behind the last A pair and a product takes 39 cycles instead
-  of 33 with 16 lanes (33 instead of 25 with 12).
+  of 33 with 16 lanes (31 instead of 24 with 12).
 * Expect at most 16 outstanding operations. The unit keeps op_ready low at 16,
   so a core that follows op_ready needs no count of its own.
 

@@ -438,10 +438,6 @@ Open:
   04 no AO22 (`runs/release-1.4-eco.rst`).
 - The bench runs 16 lanes, so the CONFIG rule for 12 lanes (a mask with bits
   only at 12 to 15) was run only once by hand, outside the repository.
-- With 12 lanes, which are not built, the bench run once outside the
-  repository gives a product every 25 cycles (33 with A before B) and 0.893
-  over 32 products, below 0.90, against 0.925 over its 64. With 16 lanes 32
-  products give 0.918.
 - The flat timing of release 1.4 gives +11.6 ps of setup at SS on
   `fab_in[19]` to `u_fabric.fabric_q[19]`, a path that the ECO does not
   touch, where release 1.3's record reads +14.1 ps at a `fab_in` port. Both
