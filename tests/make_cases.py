@@ -73,6 +73,18 @@ def fp32_power(exponent, sign=0):
     return sign << 31 | (127 + exponent) << 23
 
 
+# Values whose significands lie from 1.75 up to 2, so that four products and
+# an addend of one sign, all at the largest top-bit weight 2^Emax, add to
+# about 8 to 10 times 2^Emax: the window's bit 47 (weight 2^(Emax+3)) is set
+# while its sign bit 48 still gives the sum's sign
+def large_bf16(exponent, sign, generator):
+    return sign << 15 | (127 + exponent) << 7 | 0x60 | generator.getrandbits(5)
+
+
+def large_fp32(exponent, sign, generator):
+    return sign << 31 | (127 + exponent) << 23 | 0x600000 | generator.getrandbits(21)
+
+
 # Random values
 
 def moderate_bf16(rng, spread=8):
@@ -480,6 +492,29 @@ def arith_case(name, lanes):
         program.mma(0, 1, 1)
         program.mma(2, 3, 0)
         program.store_all()
+
+    # Sums that fill the window's headroom. Every term of a lane's dot
+    # product with a column has the same sign and the top-bit weight
+    # ea+eb+1, so the sum's magnitude reaches 2^(Emax+3); lanes and columns
+    # alternate the signs, so both positive and negative sums occur
+    program.config(1, 8, 0xFFFF)
+    rows = [[large_bf16(lane // 2 - 4, lane & 1, rng) for _ in range(4)] for lane in range(lanes)]
+    columns = [[large_bf16(column % 8 - 3, column >> 3 & 1, rng) for _ in range(4)]
+               for column in range(16)]
+    program.load(0, [pair_word(row[0], row[1]) for row in rows])
+    program.load(1, [pair_word(row[2], row[3]) for row in rows])
+    for pair in range(8):
+        even = columns[2 * pair]
+        odd = columns[2 * pair + 1]
+        program.load(8 + pair, [pair_word(even[lane], odd[lane]) if lane < 4 else moderate_word(rng)
+                                for lane in range(lanes)])
+    for reg in range(16, 32):
+        column = reg - 16
+        program.load(reg, [large_fp32(lane // 2 - 4 + column % 8 - 3 + 1, (lane ^ column >> 3) & 1, rng)
+                           for lane in range(lanes)])
+    program.mma(0, 1, 1)
+    for reg in range(16, 32):
+        program.store(reg)
     return program
 
 
@@ -1059,6 +1094,28 @@ def dpu_case(directory, blocks):
             second.append((a, b, result, dot4(a, b, result)))
         for a, b, c, expected in first + second:
             lines.append(f"{pack_row(a):016X}{pack_row(b):016X}{c:08X}{expected:08X}")
+
+    # A last block of sums that fill the window's headroom: four products and
+    # an addend of one sign at one top-bit weight. The chained half takes
+    # products three binades up, level with the first half's result
+    rng = random.Random(0x5EED0042)
+    first = []
+    for pair in range(8):
+        a_sign = pair & 1
+        a_exponent = rng.randint(-20, 20)
+        a = [large_bf16(a_exponent, a_sign, rng) for _ in range(4)]
+        for half in range(2):
+            b_sign = pair >> 1 & 1 ^ half
+            b_exponent = rng.randint(-20, 20)
+            b = [large_bf16(b_exponent, b_sign, rng) for _ in range(4)]
+            c = large_fp32(a_exponent + b_exponent + 1, a_sign ^ b_sign, rng)
+            first.append((a, b, c, dot4(a, b, c), b_exponent, b_sign))
+    second = []
+    for a, _, _, result, b_exponent, b_sign in first:
+        b = [large_bf16(b_exponent + 3, b_sign, rng) for _ in range(4)]
+        second.append((a, b, result, dot4(a, b, result)))
+    for a, b, c, expected in [vector[:4] for vector in first] + second:
+        lines.append(f"{pack_row(a):016X}{pack_row(b):016X}{c:08X}{expected:08X}")
     folder = os.path.join(directory, "dpu")
     os.makedirs(folder, exist_ok=True)
     write_hex(os.path.join(folder, "vectors.hex"), lines)
