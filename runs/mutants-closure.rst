@@ -87,3 +87,54 @@ The branch left open in both top runs is the ``else`` at
 ``rtl/mxu_sequencer.sv:313``. The tile's bench did not change, and its run
 caught 30 of 30 and 20 of 20 mutants and covered 100 % of lines and branches.
 The gate-level runs of the new cases were not run for this record.
+
+The sign of the window's sum
+----------------------------
+
+A mutant outside the check's draw, at ``rtl/mxu_dpu.sv:496``, takes the sign
+of the 49-bit sum S from bit 47 instead of bit 48::
+
+   assign sum_sign = window_sum[47];
+
+The two bits differ exactly when the magnitude of S reaches 2^(Emax+3), the
+weight of bit 47 (positive S from 2^(Emax+3), negative S beyond it). The
+specification's section Arithmetic bounds the sum below 2^(Emax+4), and five
+terms each below 2^(Emax+1) reach 2^(Emax+3) when all five have one sign and
+the top-bit weight Emax, with significands near 2. No case did so: of the
+243,444 window sums that the model formed while the generator wrote every
+case of both levels, none had bit 47 apart from bit 48, and the mutant passed
+all eleven runs of the top bench and all four of the tile bench.
+
+The case generator now writes such sums at both levels. Its values have
+significands from 1.75 up to 2, and each addend the exponent that puts its
+top bit level with the products'.
+
+- ``arith`` (top) ends with one more product of 16 lanes by 16 columns:
+  lane l's A row has the exponent l/2 - 4 and the sign of bit 0 of l, column
+  j's B values the exponent j mod 8 - 3 and the sign of bit 3 of j, and the
+  addend the sum of the two exponents plus one and the product's sign. All
+  256 dot products fill the headroom, 128 of them negative.
+- ``dpu`` (tile) ends with one more block of 32 vectors: eight pairs of such
+  sums at random exponents from -20 to 20, and eight pairs chained on their
+  results with products three binades up, level with the result. 25 of the
+  32 fill the headroom, 12 of them negative.
+
+The same count over the new cases finds 281 such sums, all in these two
+additions. The earlier lines of both case files are unchanged, and the
+generated cases equal the committed ones (``make test-cases``).
+
+With the mutant alone, applied by hand to a copy of the RTL in a build folder,
+``arith`` fails at the first store beat of the new product (``cycle 1649:
+store beat 448 of case arith differs from the model``) and the tile's ``dpu``
+run at its first vector that fills the headroom (``cycle 7771: rdo_data
+c3ec65ec, expected 4409cd0a``). On the unchanged RTL all eleven top runs and
+all four tile runs pass with the new cases. The gate-level runs of the new
+cases were not run for this record.
+
+Both levels were then run with ``signoff run signoff/mxu.toml --only
+lock,design,bench,coverage,mutants`` and the same for
+``signoff/mxu_tile.toml`` on commit ``beb27cb``: every run passed, the top
+caught 29 of 30 (1 set aside) and 20 of 20 mutants with 100 % of lines (742
+of 742) and 99.6 % of branches (263 of 264, the same ``else`` open), and the
+tile caught 30 of 30 and 20 of 20 with 100 % of lines and branches. The
+check's draw does not hold this mutant, so these figures do not show it.

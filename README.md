@@ -343,7 +343,9 @@ Closed:
 - Both benches pass with full coverage of the tile and 100% of lines and
   99.6% of branches of the top. The bench checks `ld_ready`'s cycle and that
   alike lanes stay alike across a reset, prints its seed and a digest of each
-  program, and answers two of the three top mutants that had survived
+  program, and answers two of the three top mutants that had survived and a
+  mutant of the dot-product unit's sum sign that no case reached: both
+  benches now hold sums that fill the window's headroom
   (`runs/mutants-closure.rst`).
 - Both levels are built to GDS and hand-off views by `make`, and `make
   handoff` copies what integration takes into `build/handoff` with a manifest
